@@ -2,7 +2,9 @@
 # Paths into the layout flow are read when a recipe runs, so this file may be included before the
 # top Makefile sets them.
 CHECKS_DIR := build/checks
-OPENROAD_RUN := openroad -no_init -no_splash -threads 4 -exit
+# The checks and the floorplan check run in the layout tool, which takes OpenROAD's Tcl. It is
+# expanded when a recipe runs, so a missing tool fails the check that needs it.
+CHECK_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads 4 -exit
 STA_RUN := sta -no_init -no_splash -threads 4 -exit
 CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -16,8 +18,8 @@ define run_check
 	exit $$status
 endef
 
-.PHONY: own-checks grade-report tm2-spacing clock-slew derates
-own-checks: grade-report clock-slew tm2-spacing scan-shift reset-x derates
+.PHONY: own-checks grade-report grade-report-bad tm2-spacing clock-slew derates utilization utilization-bad
+own-checks: grade-report clock-slew tm2-spacing scan-shift reset-x derates utilization
 
 # GRADE REPORT
 # The hand-off report of the clock trunks, from the routed database.
@@ -27,7 +29,14 @@ CLOCK_PORTS ?= core_clk hclk
 grade-report:
 	$(call run_check,$(CHECKS_DIR)/grade/$(basename $(notdir $(GRADE_DEF))).log, \
 		GRADE_DEF=$(GRADE_DEF) GRADE_REPORT=$(CHECKS_DIR)/grade/$(basename $(notdir $(GRADE_DEF))).rst \
-		CLOCK_PORTS="$(CLOCK_PORTS)" $(OPENROAD_RUN) scripts/grade_report.tcl)
+		CLOCK_PORTS="$(CLOCK_PORTS)" $(CHECK_RUN) scripts/grade_report.tcl)
+
+# The small tree with its Metal5 run moved to Metal3 must fail on that run alone.
+grade-report-bad:
+	@! $(MAKE) --no-print-directory grade-report GRADE_DEF=tests/cases/grade_report/metal3_trunk.def CLOCK_PORTS=clk
+	@grep -q '^FAIL  1 exception on 1 trunk net' $(CHECKS_DIR)/grade/metal3_trunk.log
+	@grep -q '^FAIL  clk_trunk: 64.80 um on Metal3' $(CHECKS_DIR)/grade/metal3_trunk.log
+	@echo "grade report: the trunk run on Metal3 is the one exception"
 
 # CLOCK SLEW
 # One target for each mode and corner, so make -j runs them side by side and make -k runs them all.
@@ -44,7 +53,7 @@ $(SLEW_RUNS:%=clock-slew-%): clock-slew-%: build/grade/grade.sdc
 	$(call run_check,$(CHECKS_DIR)/clock_slew/$*.log, \
 		SLEW_DEF=$(SLEW_DEF) SLEW_SDC_DIR=$(SLEW_SDC_DIR) SLEW_SPEF_DIR=$(SLEW_SPEF_DIR) SLEW_WORK=$(CHECKS_DIR)/clock_slew \
 		SLEW_MODE=$(word 1,$(subst -, ,$*)) SLEW_CORNER=$(word 2,$(subst -, ,$*)) \
-		$(OPENROAD_RUN) scripts/clock_slew.tcl)
+		$(CHECK_RUN) scripts/clock_slew.tcl)
 
 # TOPMETAL2 SPACING
 TM2_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
@@ -71,4 +80,37 @@ $(DERATE_RUNS:%=derates-%): derates-%: build/grade/grade.sdc
 	$(call run_check,$(CHECKS_DIR)/derates/$*.log, \
 		DERATE_NETLIST=$(DERATE_NETLIST) DERATE_SDC=$(DERATE_SDC_DIR)/$(word 1,$(subst -, ,$*)).sdc \
 		DERATE_MODE=$(word 1,$(subst -, ,$*)) DERATE_CORNER=$(word 2,$(subst -, ,$*)) \
-		DERATE_WORK=$(CHECKS_DIR)/derates $(STA_RUN) scripts/derates.tcl)
+		DERATE_WORK=$(CHECKS_DIR)/derates $(CHECK_RUN) scripts/derates.tcl)
+
+# UTILIZATION
+# The outline, the notch and both counts of utilization over the L, by the floorplan check's own
+# code, on the routed layout.
+UTILIZATION_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+UTILIZATION_NETLIST ?= $(SYNTH_NETLIST)
+UTILIZATION_LOG = $(CHECKS_DIR)/utilization/$(basename $(notdir $(UTILIZATION_DEF)))-$(basename $(notdir $(UTILIZATION_NETLIST))).log
+
+utilization: $(filter $(CHECKS_DIR)/%,$(UTILIZATION_DEF) $(UTILIZATION_NETLIST))
+	$(call run_check,$(UTILIZATION_LOG), \
+		PLACED_DEF=$(UTILIZATION_DEF) SYNTH_NETLIST=$(UTILIZATION_NETLIST) FLOORPLAN_PARTS=utilization \
+		$(CHECK_RUN) scripts/check_floorplan.tcl)
+
+# A sed script of tests/cases/utilization makes a copy of the synthesized netlist, and a Tcl script
+# there a copy of the routed layout.
+$(CHECKS_DIR)/utilization/%.v: tests/cases/utilization/%.sed FORCE
+	@mkdir -p $(dir $@)
+	sed -f $< $(SYNTH_NETLIST) > $@
+	@! cmp -s $(SYNTH_NETLIST) $@ || { echo "FAIL  $< changes nothing in $(SYNTH_NETLIST)"; exit 1; }
+
+$(CHECKS_DIR)/utilization/%.def: tests/cases/utilization/%.tcl FORCE
+	GOOD_DEF=$(FINAL_DIR)/$(DESIGN).def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# The netlist without image bank 3 must fail on the count, and the layout with a wire in the
+# notch on the notch.
+utilization-bad:
+	@! $(MAKE) --no-print-directory utilization UTILIZATION_NETLIST=$(CHECKS_DIR)/utilization/no_image_bank_3.v
+	@grep -q '^FAIL  utilization over the L at the floorplan' \
+		$(CHECKS_DIR)/utilization/$(basename $(notdir $(UTILIZATION_DEF)))-no_image_bank_3.log
+	@! $(MAKE) --no-print-directory utilization UTILIZATION_DEF=$(CHECKS_DIR)/utilization/notch_wire.def
+	@grep -q '^FAIL  nothing in the notch .*notch_wire wire' \
+		$(CHECKS_DIR)/utilization/notch_wire-$(basename $(notdir $(UTILIZATION_NETLIST))).log
+	@echo "utilization: fails on a netlist off the outline's count and on a wire in the notch"

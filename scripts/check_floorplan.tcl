@@ -48,6 +48,17 @@ foreach {name setting} {
 }
 set halo [lindex $halo 0]
 
+# The utilization check runs the outline, utilization and notch parts alone.
+set parts all
+if {[info exists ::env(FLOORPLAN_PARTS)] && $::env(FLOORPLAN_PARTS) ne ""} {
+    set parts $::env(FLOORPLAN_PARTS)
+}
+if {$parts ni {all utilization}} {
+    puts "FAIL  unknown FLOORPLAN_PARTS $parts"
+    exit 1
+}
+set summary [expr {$parts eq "all" ? "floorplan" : $parts}]
+
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -115,6 +126,7 @@ set cell_area 0.0
 set ties 0
 set tie_loads 0
 set crowded_ties {}
+set netlist_sram_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_tie* [$master getName]]} {
@@ -141,15 +153,44 @@ foreach {- master_name} [regexp -all -line -inline {^\s*(sg13g2_\w+|RM_IHPSG13_\
         puts "FAIL  netlist names an unknown cell $master_name"
         exit 1
     }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isBlock]} {
+        set netlist_sram_area [expr {$netlist_sram_area + $area}]
+    }
 }
 set utilization [expr {100.0 * $cell_area / $core_l}]
+puts [format "%s: at the floorplan %.1f%%, cells of %.3f mm2 and SRAMs of %.3f mm2 from %s" \
+    $summary $utilization [expr {($cell_area - $netlist_sram_area) / 1e6}] [expr {$netlist_sram_area / 1e6}] $netlist]
 check "utilization over the L at the floorplan is ${utilization_wanted}% +-2" \
     [expr {$cell_area > 0 && abs($utilization - $utilization_wanted) <= 2.0}] [format "%.1f%%, %d tie cells" $utilization $ties]
 
 check "tie cells shared, each with 1 to $tie_fanout loads" \
     [expr {$ties > 0 && [llength $crowded_ties] == 0 && $ties <= ($tie_loads + $tie_fanout - 1) / $tie_fanout + 2}] \
     "$ties cells for $tie_loads loads [lrange $crowded_ties 0 9]"
+
+# UTILIZATION AS PLACED
+# Every standard cell of the layout but fill, decap and tap cells, and the SRAMs, over the same L.
+set placed_cells 0
+set placed_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        incr placed_cells
+        set placed_area [expr {$placed_area + $area}]
+    }
+}
+set placed_utilization [expr {100.0 * ($placed_area + $sram_area) / $core_l}]
+puts [format "%s: as placed %.1f%% over the L of %.3f mm2, %d cells of %.3f mm2 and SRAMs of %.3f mm2" \
+    $summary $placed_utilization [expr {$core_l / 1e6}] $placed_cells [expr {$placed_area / 1e6}] [expr {$sram_area / 1e6}]]
+check "standard cells placed in the L" [expr {$placed_cells > 0}] "$placed_cells cells"
 
 # NOTCH AND KEEP-OUTS
 proc in_notch {box} {
@@ -185,7 +226,30 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            if {[in_notch [odb::dbWirePathShape_shape_get $path_shape]]} {
+                lappend in_notch "[$net getName] wire"
+                break
+            }
+        }
+    }
+}
 check "nothing in the notch or on its edges" [expr {[llength $in_notch] == 0}] [lrange $in_notch 0 9]
+
+if {$parts eq "utilization"} {
+    puts "$summary: $passed passed, $failed failed"
+    exit [expr {$failed > 0}]
+}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -571,5 +635,5 @@ foreach net_name {VDD VSS} {
 check "signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2" \
     [expr {[llength $layer_faults] == 0}] [lrange $layer_faults 0 9]
 
-puts "floorplan: $passed passed, $failed failed"
+puts "$summary: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

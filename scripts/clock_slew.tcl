@@ -76,9 +76,9 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Sign-off's own extraction is used where it exists and is newer than the layout. Without it a
-# routed layout is extracted here with the same rules and spread, and a placed one is estimated
-# from placement, which is weaker.
+# Sign-off's own extraction is used where it exists, names the layout's design and is newer than
+# the layout. Without it a routed layout is extracted here with the same rules and spread, and a
+# placed one is estimated from placement, which is weaker.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -87,8 +87,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set spef [file join $spef_dir $corner.spef]
+set spef_design ""
+if {$spef_dir ne "none" && [file readable $spef]} {
+    set channel [open $spef]
+    regexp {\*DESIGN\s+"?([^"\s]+)} [read $channel 4096] -> spef_design
+    close $channel
+}
 source $platform/setRC.tcl
-if {$spef_dir ne "none" && [file readable $spef] && [file mtime $spef] >= [file mtime $layout_def]} {
+if {$spef_design eq [[ord::get_db_block] getName] && [file mtime $spef] >= [file mtime $layout_def]} {
     if {[catch {read_spef $spef} message]} {
         fail "can't read $spef: $message"
     }

@@ -22,9 +22,10 @@ set layout_def [setting GRADE_DEF]
 set report_path [setting GRADE_REPORT]
 set clock_ports [setting CLOCK_PORTS "core_clk hclk"]
 set trunk_layers {Metal4 Metal5}
-# A narrow piece no longer than a cell row is pin access when the router marked it as a taper of
-# the net's rule, or when it touches a pin of its net. Longer pieces are judged like any other.
+# A piece no longer than a cell row is pin access when it touches a pin of its net or the router
+# marked it as a taper of the net's rule. Longer pieces are judged like any other.
 set pin_access_um 4.0
+set bin_edges {4 8 16 32}
 
 if {![file readable $layout_def]} {
     fail "can't read $layout_def"
@@ -104,10 +105,16 @@ foreach port $clock_ports {
                     }
                 }
             }
-            if {$passes} {
-                dict set trunks [get_full_name $net] [list $port [sta::sta_to_db_net $net]]
+            if {[$driver is_top_level_port]} {
+                set driver_cell "port"
             } else {
-                dict set leaves [get_full_name $net] [list $port [sta::sta_to_db_net $net]]
+                set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+            }
+            set entry [list $port [sta::sta_to_db_net $net] $driver_cell]
+            if {$passes} {
+                dict set trunks [get_full_name $net] $entry
+            } else {
+                dict set leaves [get_full_name $net] $entry
             }
         }
         set front $next
@@ -118,17 +125,39 @@ if {[dict size $trunks] == 0} {
 }
 
 # WIRES
-# Lengths are centre lines, so a segment's length is its long side less its width.
+# Lengths are centre lines, so a segment's length is its long side less its width. Segments off
+# the trunk layers, or narrower than the rule on them, are joined into pieces where they touch on
+# one layer, so that a run split into short segments is judged by its whole length.
+proc boxes_touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax1 >= $bx0 && $ax0 <= $bx1 && $ay1 >= $by0 && $ay0 <= $by1}
+}
+proc piece_touches {piece segment} {
+    foreach member $piece {
+        if {[dict get $member layer] eq [dict get $segment layer] \
+                && [boxes_touch [dict get $member box] [dict get $segment box]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set lengths [dict create]
+set net_vias [dict create]
+set net_access [dict create]
+set net_exceptions [dict create]
 set exceptions {}
 set unrouted {}
-set pin_access 0
-set vias 0
+set histogram [dict create]
 set walker [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 dict for {name entry} $trunks {
-    lassign $entry clock net
+    lassign $entry clock net driver_cell
+    dict set net_vias $name 0
+    dict set net_access $name 0
+    dict set net_exceptions $name 0
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted $name
@@ -136,45 +165,99 @@ dict for {name entry} $trunks {
     }
     set pin_boxes {}
     foreach iterm [$net getITerms] {
-        lappend pin_boxes [$iterm getBBox]
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach bterm [$net getBTerms] {
-        lappend pin_boxes [$bterm getBBox]
+        set box [$bterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
     set net_rule [$net getNonDefaultRule]
+    set off_rule {}
     $walker begin $wire
     while {[$walker getNextPath $path]} {
         set taper [expr {$net_rule ne "NULL" && [odb::dbWirePath_rule_get $path] eq "NULL"}]
         while {[$walker getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
             if {[$shape isVia]} {
-                incr vias
+                dict incr net_vias $name
                 continue
             }
             set layer [[$shape getTechLayer] getName]
             set width [expr {min([$shape getDX], [$shape getDY])}]
             set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
             dict set lengths $name $layer $width [expr {[sum_at $lengths $name $layer $width] + $length}]
-            if {![dict exists $needed $layer] || $width >= [dict get $needed $layer]} {
+            if {[dict exists $needed $layer] && $width >= [dict get $needed $layer]} {
                 continue
             }
+            lappend off_rule [dict create layer $layer width $width length $length taper $taper \
+                box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+    }
 
-            set at_pin $taper
+    set pieces {}
+    foreach segment $off_rule {
+        set joined [list $segment]
+        set apart {}
+        foreach piece $pieces {
+            if {[piece_touches $piece $segment]} {
+                lappend joined {*}$piece
+            } else {
+                lappend apart $piece
+            }
+        }
+        set pieces [linsert $apart end $joined]
+    }
+
+    foreach piece $pieces {
+        set layer [dict get [lindex $piece 0] layer]
+        set length 0
+        set widths {}
+        set all_taper 1
+        set at_pin 0
+        set x0 Inf
+        set y0 Inf
+        set x1 -Inf
+        set y1 -Inf
+        foreach segment $piece {
+            set length [expr {$length + [dict get $segment length]}]
+            lappend widths [dict get $segment width]
+            set all_taper [expr {$all_taper && [dict get $segment taper]}]
             foreach box $pin_boxes {
-                if {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax] \
-                        && [$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]} {
+                if {[boxes_touch [dict get $segment box] $box]} {
                     set at_pin 1
                 }
             }
-            if {$at_pin && $length <= $pin_access_um * $dbu} {
-                incr pin_access
-                continue
-            }
-            lappend exceptions [list $name $layer $width $length [$shape xMin] [$shape yMin]]
+            lassign [dict get $segment box] sx0 sy0 sx1 sy1
+            set x0 [expr {min($x0, $sx0)}]
+            set y0 [expr {min($y0, $sy0)}]
+            set x1 [expr {max($x1, $sx1)}]
+            set y1 [expr {max($y1, $sy1)}]
         }
+        set access [expr {($at_pin || $all_taper) && $length <= $pin_access_um * $dbu}]
+        if {$layer ni $trunk_layers} {
+            set bin 0
+            while {$bin < [llength $bin_edges] && $length > [lindex $bin_edges $bin] * $dbu} {
+                incr bin
+            }
+            set kind [expr {$access ? "access" : "exceptions"}]
+            dict set histogram $bin count [expr {[sum_at $histogram $bin count] + 1}]
+            dict set histogram $bin $kind [expr {[sum_at $histogram $bin $kind] + 1}]
+            dict set histogram $bin length [expr {[sum_at $histogram $bin length] + $length}]
+        }
+        if {$access} {
+            dict incr net_access $name
+            continue
+        }
+        dict incr net_exceptions $name
+        set rule [expr {$net_rule eq "NULL" ? "default" : [$net_rule getName]}]
+        lappend exceptions [list $name $clock $driver_cell $rule $layer [lsort -unique -integer $widths] \
+            $length $x0 $y0 $x1 $y1]
     }
 }
+
+set exceptions [lsort -index 0 -dictionary $exceptions]
 
 # REPORT
 proc um {value} {
@@ -196,11 +279,22 @@ proc table {channel header rows} {
     puts $channel $rule
     puts $channel ""
 }
+proc counted {count word} {
+    return "$count $word[expr {$count == 1 ? "" : "s"}]"
+}
+proc heading {channel text} {
+    puts $channel $text
+    puts $channel [string repeat - [string length $text]]
+    puts $channel ""
+}
 
 set totals [dict create]
 set net_rows {}
+set count_rows {}
 foreach name [lsort -dictionary [dict keys $trunks]] {
-    set clock [lindex [dict get $trunks $name] 0]
+    lassign [dict get $trunks $name] clock net driver_cell
+    lappend count_rows [list $name $clock $driver_cell [dict get $net_vias $name] \
+        [dict get $net_access $name] [dict get $net_exceptions $name]]
     if {![dict exists $lengths $name]} {
         lappend net_rows [list $name $clock - - unrouted]
         continue
@@ -221,12 +315,53 @@ foreach clock [lsort [dict keys $totals]] {
         }
     }
 }
-set count_rows {}
+set clock_rows {}
 foreach port $clock_ports {
     set trunk_count [llength [lsearch -all -index 0 [dict values $trunks] $port]]
     set leaf_count [llength [lsearch -all -index 0 [dict values $leaves] $port]]
-    lappend count_rows [list $port $trunk_count $leaf_count]
+    set off 0
+    set all 0
+    if {[dict exists $totals $port]} {
+        dict for {layer widths} [dict get $totals $port] {
+            dict for {width length} $widths {
+                set all [expr {$all + $length}]
+                if {$layer ni $trunk_layers} {
+                    set off [expr {$off + $length}]
+                }
+            }
+        }
+    }
+    lappend clock_rows [list $port $trunk_count $leaf_count [um $all] [um $off]]
 }
+set histogram_rows {}
+set lower 0
+for {set bin 0} {$bin <= [llength $bin_edges]} {incr bin} {
+    set range [expr {$bin < [llength $bin_edges] ? "$lower to [lindex $bin_edges $bin]" : "over $lower"}]
+    lappend histogram_rows [list $range [sum_at $histogram $bin count] [sum_at $histogram $bin access] \
+        [sum_at $histogram $bin exceptions] [um [sum_at $histogram $bin length]]]
+    set lower [lindex $bin_edges $bin]
+}
+set exception_rows {}
+set by_driver [dict create]
+foreach entry $exceptions {
+    lassign $entry name clock driver_cell rule layer widths length x0 y0 x1 y1
+    lappend exception_rows [list $name $driver_cell $rule $layer [join [lmap width $widths {um $width}] /] \
+        [um $length] "([um $x0], [um $y0])" "([um $x1], [um $y1])"]
+    dict set by_driver $driver_cell nets $name 1
+    dict set by_driver $driver_cell count [expr {[sum_at $by_driver $driver_cell count] + 1}]
+    dict set by_driver $driver_cell length [expr {[sum_at $by_driver $driver_cell length] + $length}]
+}
+set driver_rows {}
+foreach driver_cell [lsort -dictionary [dict keys $by_driver]] {
+    lappend driver_rows [list $driver_cell [dict size [dict get $by_driver $driver_cell nets]] \
+        [dict get $by_driver $driver_cell count] [um [dict get $by_driver $driver_cell length]]]
+}
+set vias [tcl::mathop::+ 0 {*}[dict values $net_vias]]
+set pin_access [tcl::mathop::+ 0 {*}[dict values $net_access]]
+set failures [expr {[llength $exceptions] + [llength $unrouted]}]
+set trunk_text [join $trunk_layers " and "]
+set excepted_nets [llength [lsearch -all -inline -not [dict values $net_exceptions] 0]]
+set verdict "[counted [llength $exceptions] exception] on [counted $excepted_nets {trunk net}], [counted [llength $unrouted] {trunk net}] without wires"
 
 file mkdir [file dirname $report_path]
 set out [open $report_path w]
@@ -235,79 +370,60 @@ puts $out $title
 puts $out [string repeat = [string length $title]]
 puts $out ""
 puts $out "This report was written by scripts/grade_report.tcl from $layout_def."
-puts $out "A trunk is a clock net that drives buffers or gates rather than flops. The grade routes"
-puts $out "trunks on [join $trunk_layers " and "] at twice the minimum width of the technology LEF, which"
-puts $out "gives [join [lmap {layer width} $minimum {format "%s um on %s" [um [expr {2 * $width}]] $layer}] " and "]."
-puts $out "Vias are left out, and so is pin access, which is a narrow piece of at most $pin_access_um um"
-puts $out "that the router marked as a taper of the net's rule or that touches a pin of its net."
+puts $out "A trunk is a clock net that drives buffers, inverters or clock gates. The grade routes trunks"
+puts $out "on $trunk_text at twice the minimum width of the technology LEF, which gives"
+puts $out "[join [lmap {layer width} $minimum {format "%s um on %s" [um [expr {2 * $width}]] $layer}] " and "]."
+puts $out "Vias are left out, and so is pin access, which is a piece of at most $pin_access_um um that touches"
+puts $out "a pin of its net or that the router marked as a taper of the net's rule. Every other piece off"
+puts $out "$trunk_text, or narrower than the rule on them, is an exception. Segments that touch on"
+puts $out "one layer count as one piece. Leaf nets, which drive register and macro clock pins alone,"
+puts $out "are not bound."
 puts $out ""
-puts $out "Nets"
-puts $out "----"
-puts $out ""
-table $out {Clock {Trunk nets} {Leaf nets}} $count_rows
-puts $out "Trunk wire"
-puts $out "----------"
-puts $out ""
+heading $out "Clocks"
+table $out {Clock {Trunk nets} {Leaf nets} {Trunk wire (um)} {Off the trunk layers (um)}} $clock_rows
+heading $out "Trunk wire by layer and width"
 table $out {Clock Layer {Width (um)} {Length (um)}} $total_rows
-puts $out "Exceptions"
-puts $out "----------"
-puts $out ""
-if {[llength $exceptions] == 0 && [llength $unrouted] == 0} {
-    puts $out "No trunk segment on [join $trunk_layers " or "] is narrower than the grade's width."
-    puts $out ""
-} else {
-    set rows [lmap entry $unrouted {list $entry - - - unrouted}]
-    foreach entry [lsort -index 0 -dictionary $exceptions] {
-        lassign $entry name layer width length x y
-        lappend rows [list $name $layer [um $width] [um $length] "([um $x], [um $y])"]
-    }
-    table $out {Net Layer {Width (um)} {Length (um)} {Lower left (um)}} $rows
-}
-# Off the trunk layers
-# Stubs from the buffers' Metal1 pins up to the trunk layers are routed on lower layers. They
-# are shown here as a figure, since the grade asks for the trunks on the trunk layers.
-set off_rows {}
-dict for {clock layers} $totals {
-    set off 0
-    dict for {layer widths} $layers {
-        if {$layer in $trunk_layers} {
-            continue
-        }
-        dict for {width length} $widths {
-            set off [expr {$off + $length}]
-        }
-    }
-    lappend off_rows [list $clock [um $off]]
-}
-puts $out "Trunk wire off [join $trunk_layers " and "]"
-puts $out [string repeat - [string length "Trunk wire off [join $trunk_layers " and "]"]]
-puts $out ""
-table $out {Clock {Length (um)}} $off_rows
-puts $out "Trunk nets by layer and width"
-puts $out "-----------------------------"
-puts $out ""
+heading $out "Pieces off $trunk_text"
+table $out {{Length (um)} Pieces {Pin access} Exceptions {Total (um)}} $histogram_rows
+heading $out "Trunk nets"
+table $out {Net Clock Driver Vias {Pin access} Exceptions} $count_rows
+heading $out "Trunk nets by layer and width"
 table $out {Net Clock Layer {Width (um)} {Length (um)}} $net_rows
+heading $out "Exceptions"
+if {$failures == 0} {
+    puts $out "No exception."
+} else {
+    if {[llength $exceptions] > 0} {
+        table $out {Driver Nets Pieces {Length (um)}} $driver_rows
+    }
+    set rows [lmap name $unrouted {list $name - - - - unrouted - -}]
+    lappend rows {*}$exception_rows
+    table $out {Net Driver Rule Layer {Width (um)} {Length (um)} {Lower left (um)} {Upper right (um)}} $rows
+    puts $out "FAIL  $verdict"
+}
 close $out
 
 puts "grade report: [dict size $trunks] trunk nets, [dict size $leaves] leaf nets, $vias vias and $pin_access pin accesses left out"
 foreach row $total_rows {
     puts "grade report: [lindex $row 0] trunk wire on [lindex $row 1] at [lindex $row 2] um: [lindex $row 3] um"
 }
-foreach row $off_rows {
-    puts "grade report: [lindex $row 0] trunk wire off [join $trunk_layers " and "]: [lindex $row 1] um"
+foreach row $clock_rows {
+    puts "grade report: [lindex $row 0] trunk wire off $trunk_text: [lindex $row 4] um of [lindex $row 3] um"
+}
+foreach row $histogram_rows {
+    lassign $row range count access excepted total
+    puts "grade report: pieces off $trunk_text of $range um: $count ($access pin access, $excepted exceptions), $total um"
 }
 puts "grade report: wrote $report_path"
-if {[llength $unrouted] > 0} {
-    puts "FAIL  [llength $unrouted] trunk nets have no wires, first [lindex $unrouted 0]"
+foreach name [lrange $unrouted 0 9] {
+    puts "FAIL  $name has no wires"
 }
 foreach entry [lrange $exceptions 0 9] {
-    lassign $entry name layer width length x y
-    puts "FAIL  $name: [um $length] um on $layer at [um $width] um, from ([um $x], [um $y])"
+    lassign $entry name clock driver_cell rule layer widths length x0 y0
+    puts "FAIL  $name: [um $length] um on $layer at [join [lmap width $widths {um $width}] /] um, from ([um $x0], [um $y0])"
 }
-if {[llength $exceptions] > 10} {
-    puts "FAIL  [expr {[llength $exceptions] - 10}] more trunk segments below the grade's width"
-}
-if {[llength $exceptions] > 0 || [llength $unrouted] > 0} {
+if {$failures > 0} {
+    puts "FAIL  $verdict"
     exit 1
 }
-puts "pass  every trunk segment on [join $trunk_layers " and "] is at twice the minimum width"
+puts "pass  every trunk piece is on $trunk_text at twice the minimum width or is pin access"
