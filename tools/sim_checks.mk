@@ -20,7 +20,7 @@ SCAN_WORK = $(SIM_CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_DEF)))
 
 scan-shift: $(filter $(SIM_CHECKS_DIR)/%,$(SCAN_DEF))
 	@mkdir -p $(SCAN_WORK)
-	@SCAN_DEF=$(SCAN_DEF) SCAN_WORK=$(SCAN_WORK) openroad -no_init -no_splash -threads 4 -exit \
+	@SCAN_DEF=$(SCAN_DEF) SCAN_WORK=$(SCAN_WORK) $(CHECK_RUN) \
 		scripts/scan_chains.tcl > $(SCAN_WORK)/chains.log 2>&1 \
 		|| { grep -E '^FAIL  ' $(SCAN_WORK)/chains.log || tail -n 20 $(SCAN_WORK)/chains.log; exit 1; }
 	@grep -E '^scan chains: chain' $(SCAN_WORK)/chains.log
@@ -31,7 +31,7 @@ scan-shift: $(filter $(SIM_CHECKS_DIR)/%,$(SCAN_DEF))
 	exit $$status
 
 $(SIM_CHECKS_DIR)/scan/closed_gate.def: tests/cases/scan_shift/closed_gate.tcl
-	GOOD_DEF=$(SCAN_LAYOUT) BAD_DEF=$@ openroad -no_init -no_splash -threads 4 -exit $<
+	GOOD_DEF=$(SCAN_LAYOUT) BAD_DEF=$@ $(CHECK_RUN) $<
 
 # RESET X
 # From X, both resets for their minimum lengths, then an idle period, on the RTL and on the
