@@ -57,3 +57,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_lane_ops_pct"
 min = 90.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8.5e6
