@@ -21,7 +21,7 @@ flow-gate: final
 	@mkdir -p $(CI_DIR)
 	FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def FINAL_SPEF=$(RESULTS)/6_final.spef \
 		ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
-		openroad -no_init -no_splash -threads 4 -exit scripts/flow_gate.tcl > $(CI_DIR)/flow_gate.log 2>&1; \
+		$(CHECK_RUN) scripts/flow_gate.tcl > $(CI_DIR)/flow_gate.log 2>&1; \
 	status=$$?; grep -E '^FAIL|^flow gate' $(CI_DIR)/flow_gate.log || tail -n 20 $(CI_DIR)/flow_gate.log; exit $$status
 
 equivalence-final: final
