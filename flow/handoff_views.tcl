@@ -75,32 +75,32 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # CORNERS
-# Names as sign-off gives them, with the SRAM view that goes with each, the grade's role and the
-# spread that sign-off puts on the nominal extraction's capacitance.
+# Names as sign-off gives them, with the SRAM view that goes with each and the grade's role.
 set corners {
-    slow_1p08V_125C {sram slow_1p08V_125C role slow rc_scale 1.12}
-    typ_1p20V_25C {sram typ_1p20V_25C role typical rc_scale 1.0}
-    fast_1p32V_m40C {sram fast_1p32V_m55C role fast rc_scale 0.88}
+    slow_1p08V_125C {sram slow_1p08V_125C role slow}
+    typ_1p20V_25C {sram typ_1p20V_25C role typical}
+    fast_1p32V_m40C {sram fast_1p32V_m55C role fast}
 }
 
 # DERATES
 # write_timing_model takes set_timing_derate into the view's checks but not into its delays.
 # The grade's derates for the corner are therefore put into copies of the Liberty, on cell
 # delays, and of the extraction, on resistance, which scales each wire's delay. The early copies
-# time min paths and the late ones max paths. The derates are read by running the grade's SDC
+# time min paths and the late ones max paths. The derates are read by running the mode's SDC
 # with every other command left out.
 if {$step eq "view"} {
+    set mode [setting HANDOFF_MODE]
     set corner [setting HANDOFF_CORNER]
-    set grade_sdc [setting HANDOFF_GRADE]
+    set sdc [setting HANDOFF_SDC]
     set spef [setting HANDOFF_SPEF]
-    set work [file join [setting HANDOFF_WORK] $corner]
+    set work [file join [setting HANDOFF_WORK] ${mode}_$corner]
     if {![dict exists $corners $corner]} {
         fail "unknown corner $corner"
     }
     set role [dict get $corners $corner role]
 
-    set channel [open $grade_sdc]
-    set grade [read $channel]
+    set channel [open $sdc]
+    set constraints [read $channel]
     close $channel
     set reader [interp create -safe]
     interp eval $reader [list set ::SIGNOFF_ROLE $role]
@@ -110,17 +110,24 @@ if {$step eq "view"} {
         proc set_timing_derate {args} {
             global derates
             set edge [expr {"-early" in $args ? "early" : "late"}]
-            set kind [expr {"-net_delay" in $args ? "net" : "cell"}]
-            dict set derates $edge $kind [lindex $args end]
+            set kinds {}
+            foreach kind {cell net} {
+                if {"-${kind}_delay" in $args} {
+                    lappend kinds $kind
+                }
+            }
+            foreach kind [expr {[llength $kinds] ? $kinds : {cell net}}] {
+                dict set derates $edge $kind [lindex $args end]
+            }
         }
     }
-    interp eval $reader $grade
+    interp eval $reader $constraints
     set derates [interp eval $reader {set derates}]
     interp delete $reader
     foreach edge {early late} {
         foreach kind {cell net} {
             if {![dict exists $derates $edge $kind] || ![string is double -strict [dict get $derates $edge $kind]]} {
-                fail "$grade_sdc sets no $edge $kind derate for $role"
+                fail "$sdc sets no $edge $kind derate for $role"
             }
         }
     }
@@ -150,25 +157,6 @@ if {[catch {read_def $layout_def} message]} {
 set block [ord::get_db_block]
 
 switch -- $step {
-    extract {
-        # EXTRACTION
-        # The kit's rules are nominal only. Each corner's file scales the capacitance unit, as
-        # sign-off does.
-        set work [setting HANDOFF_WORK]
-        set out [setting HANDOFF_OUT]
-        file mkdir $work $out
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        set raw [file join $work $design.raw.spef]
-        write_spef $raw
-
-        dict for {corner entry} $corners {
-            set spef [file join $out ${design}_$corner.spef]
-            scaled_spef $raw $spef {C_UNIT PF} [dict get $entry rc_scale]
-            puts "handoff: wrote $spef, capacitance times [dict get $entry rc_scale]"
-        }
-        file delete $raw
-    }
-
     abstract {
         # ABSTRACT
         # The writer blocks every layer over the whole bounding box, TopMetal2 and the notch
@@ -251,13 +239,11 @@ switch -- $step {
         # The SDC has no set_driving_cell, because the view would count the driver into every
         # arc. Its derates are set back to 1, since the copies carry them and the checks would
         # otherwise take them twice.
-        set sdc [setting HANDOFF_SDC]
         set lib [setting HANDOFF_LIB]
-        foreach {name value} [list SIGNOFF_MODE func SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
+        foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
             set ::$name $value
             set ::env($name) $value
         }
-        set ::clock_tree_built 1
         if {[catch {read_sdc $sdc} message]} {
             fail "can't read $sdc: $message"
         }
@@ -276,14 +262,56 @@ switch -- $step {
         }
 
         # TIMING VIEW
-        write_timing_model -library_name ${design}_$corner -cell_name $design $lib.new
-        file rename -force $lib.new $lib
+        write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib.new
         foreach edge {early late} {
             file delete [file join $work ${design}_$edge.spef]
         }
-        puts [format "handoff: wrote %s, %s derates cells %.2f %.2f, nets %.2f %.2f" $lib $role \
-            [dict get $derates early cell] [dict get $derates late cell] \
-            [dict get $derates early net] [dict get $derates late net]]
+
+        # TRANSITION LIMITS
+        # The writer gives each input the limit of what it drives inside, so the clock ports get
+        # the data limit of their first buffer. Every pin is held to the grade's limit for its kind
+        # where that is tighter.
+        if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $constraints -> data_limit]} {
+            fail "$sdc sets no transition limit on the design"
+        }
+        set clock_limits [regexp -all -inline {\nset_max_transition -clock_path ([0-9.]+) } $constraints]
+        if {[llength $clock_limits] == 0} {
+            fail "$sdc sets no transition limit on clock paths"
+        }
+        set data_limit [format %g $data_limit]
+        set clock_limit [format %g [tcl::mathfunc::min {*}[lmap {- value} $clock_limits {set value}]]]
+        set channel [open $lib.new]
+        set lines [split [read $channel] \n]
+        close $channel
+        set clock_pins {}
+        foreach line $lines {
+            if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+                set current $pin
+            } elseif {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+                lappend clock_pins $current
+            }
+        }
+        set tightened 0
+        set current ""
+        set lines [lmap line $lines {
+            if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+                set current $pin
+            } elseif {$current ne "" && [regexp {^(\s*max_transition\s*:\s*)([0-9.eE+-]+)\s*;} $line -> head value]} {
+                set limit [expr {$current in $clock_pins ? $clock_limit : $data_limit}]
+                if {$value > $limit} {
+                    set line "$head$limit;"
+                    incr tightened
+                }
+            }
+            set line
+        }]
+        set channel [open $lib.new w]
+        puts -nonewline $channel [join $lines \n]
+        close $channel
+        file rename -force $lib.new $lib
+        puts [format "handoff: wrote %s, %s mode, %s derates cells %.2f %.2f, nets %.2f %.2f; %d transition limits tightened to %s ns on %s and %s ns elsewhere" \
+            $lib $mode $role [dict get $derates early cell] [dict get $derates late cell] \
+            [dict get $derates early net] [dict get $derates late net] $tightened $clock_limit [join $clock_pins {, }] $data_limit]
     }
 
     default {

@@ -6,22 +6,39 @@ HANDOFF_WORK := build/handoff-work
 HANDOFF_FROM ?= $(FINAL_DIR)
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
 HANDOFF_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads 4 -exit
 
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,def gds v)
-HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
+HANDOFF_VIEW_NAMES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_LIBS := $(HANDOFF_VIEW_NAMES:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef)
-HANDOFF_SDCS := $(addprefix $(HANDOFF_DIR)/constraints/,func.sdc shift.sdc views.sdc)
-HANDOFF_GRADE := $(addprefix $(HANDOFF_DIR)/build/grade/,grade.sdc clock_trunk_ndr.tcl grade.log)
+HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/constraints/%.sdc)
+HANDOFF_GRADE := $(addprefix $(HANDOFF_DIR)/grade/,grade.tcl grade.sdc clock_trunk_ndr.tcl grade.log)
 HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
 	$(HANDOFF_DIR)/parasitics.txt $(HANDOFF_SDCS) $(HANDOFF_GRADE) $(HANDOFF_DIR)/grade_report.rst \
+	$(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/notch.txt $(HANDOFF_DIR)/equivalence.txt $(HANDOFF_DIR)/figures.rst \
 	$(HANDOFF_DIR)/integration.rst
 
-.PHONY: handoff handoff-check handoff-check-bad
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+handoff_report = HANDOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json tclsh scripts/handoff_report.tcl
 
-handoff: $(HANDOFF_FILES) handoff-check handoff-check-bad
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $(HANDOFF_DIR) holds $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files, parasitics $$(head -n 1 $(HANDOFF_DIR)/parasitics.txt)"
+.PHONY: handoff handoff-gds handoff-sdc-check handoff-check handoff-check-bad
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS handoff-gds handoff-sdc-check handoff-check handoff-check-bad
+	@echo "handoff: $(HANDOFF_DIR) holds $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files of the layout in $(HANDOFF_FROM), judged by $(HANDOFF_SIGNOFF)"
+
+# Files that the set no longer names are left over from an earlier set and are removed.
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_WORK)
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort > $(abspath $(HANDOFF_WORK))/found.txt
+	@printf '%s\n' $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) | LC_ALL=C sort > $(HANDOFF_WORK)/named.txt
+	@LC_ALL=C comm -23 $(HANDOFF_WORK)/found.txt $(HANDOFF_WORK)/named.txt | while read -r stray; do \
+		rm $(HANDOFF_DIR)/$$stray && echo "handoff: removed $$stray, which the set no longer holds"; \
+	done
+	cd $(HANDOFF_DIR) && find . -type f ! -name 'SHA256SUMS*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS.new
+	mv $@.new $@
 
 # LAYOUT
 # The routed layout is copied only when it differs, so the views are rebuilt for a new layout
@@ -30,6 +47,15 @@ $(HANDOFF_LAYOUT): $(HANDOFF_DIR)/%: FORCE
 	@test -f $(HANDOFF_FROM)/$* || { echo "handoff: no $(HANDOFF_FROM)/$*"; exit 1; }
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_FROM)/$* $@ || { cp $(HANDOFF_FROM)/$* $@.new && mv $@.new $@ && echo "handoff: copied $(HANDOFF_FROM)/$*"; }
+
+# The GDS must be the one that sign-off judged, byte for byte, since a GDS streamed again from
+# the same DEF differs.
+handoff-gds: $(HANDOFF_WORK)/gds.txt
+
+$(HANDOFF_WORK)/gds.txt: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_SIGNOFF)/report.json scripts/handoff_report.tcl
+	@mkdir -p $(@D)
+	HANDOFF_STEP=layout HANDOFF_FILE=$< $(handoff_report) > $@.log 2>&1; \
+	status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
 
 # ABSTRACT
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN).def flow/handoff_views.tcl
@@ -40,73 +66,191 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN).def flow/handoff_views.tc
 	@grep '^handoff: ' $(HANDOFF_WORK)/logs/abstract.log
 
 # PARASITICS
-# Sign-off's extraction is taken when it has all three corners and is newer than the routed
-# layout. Otherwise the layout is extracted here with the same rules and the same spread.
-HANDOFF_SIGNOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
-
-$(HANDOFF_WORK)/parasitics.txt: $(HANDOFF_DIR)/$(DESIGN).def FORCE
+# Sign-off's extraction of this DEF: its report must name the DEF with the same checksum, and
+# each corner's file is taken as it is.
+$(HANDOFF_DIR)/parasitics.txt: $(HANDOFF_DIR)/$(DESIGN).def $(HANDOFF_SIGNOFF)/report.json scripts/handoff_report.tcl
 	@mkdir -p $(@D)
-	@fresh=1; for spef in $(HANDOFF_SIGNOFF_SPEFS); do \
-		test $$spef -nt $(HANDOFF_FROM)/$(DESIGN).def || fresh=0; \
-	done; \
-	if [ $$fresh = 1 ]; then \
-		echo "sign-off's extraction in $(HANDOFF_SIGNOFF)/parasitics"; \
-		sha256sum $(HANDOFF_SIGNOFF_SPEFS); \
-	else \
-		echo "extracted from $(HANDOFF_FROM)/$(DESIGN).def with the platform's IHP_rcx_patterns.rules, capacitance times 1.12, 1.0 and 0.88"; \
-	fi > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	HANDOFF_STEP=layout HANDOFF_FILE=$< $(handoff_report) > $@.new 2>&1; \
+	status=$$?; cat $@.new; test $$status -eq 0
+	cd $(HANDOFF_SIGNOFF)/parasitics && sha256sum $(HANDOFF_CORNERS:%=%.spef) >> $(abspath $@.new)
+	mv $@.new $@
 
-$(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/parasitics.txt $(HANDOFF_DIR)/$(DESIGN).def flow/handoff_views.tcl
-	@mkdir -p $(HANDOFF_WORK)/logs
-	if grep -q '^sign-off' $<; then \
-		for corner in $(HANDOFF_CORNERS); do \
-			cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef.new \
-				&& mv $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef.new $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef || exit 1; \
-		done; \
-	else \
-		HANDOFF_STEP=extract HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-			$(HANDOFF_RUN) flow/handoff_views.tcl > $(HANDOFF_WORK)/logs/extract.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_WORK)/logs/extract.log; exit 1; }; \
-	fi
+# A file is copied only when it differs, so a new record alone rebuilds nothing after it.
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/parasitics.txt
+	@test "$$(sha256sum < $(HANDOFF_SIGNOFF)/parasitics/$*.spef | cut -d' ' -f1)" = "$$(grep " $*.spef$$" $< | cut -d' ' -f1)" \
+		|| { echo "handoff: $(HANDOFF_SIGNOFF)/parasitics/$*.spef is not the file that $< records"; exit 1; }
+	@cmp -s $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@ \
+		|| { cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@.new && mv $@.new $@ && echo "handoff: copied $*.spef"; }
 
-$(HANDOFF_DIR)/parasitics.txt: $(HANDOFF_WORK)/parasitics.txt $(HANDOFF_SPEFS)
-	cp $< $@
+# CONSTRAINTS
+# Each mode's SDC is read on the layout by four sessions, one at each corner as sign-off times it
+# and one with all three, and written out. The merge keeps what they share and puts the derates
+# and the port budgets' reference registers of each corner into a branch of its own.
+HANDOFF_WRITERS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%) $(mode)_all)
+
+$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.written.sdc): $(HANDOFF_WORK)/sdc/%.written.sdc: \
+		$(HANDOFF_DIR)/$(DESIGN).def $(HANDOFF_SPEFS) build/grade/grade.sdc scripts/handoff_sdc.tcl \
+		constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	HANDOFF_STEP=write HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def HANDOFF_SPEF_PATTERN=$(HANDOFF_DIR)/$(DESIGN)_%CORNER%.spef \
+		HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+		$(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+		|| { tail -n 20 $(@:.sdc=.log); exit 1; }
+
+$(foreach mode,$(HANDOFF_MODES),$(eval \
+	$(HANDOFF_DIR)/constraints/$(mode).sdc: $(filter $(HANDOFF_WORK)/sdc/$(mode)_%,$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.written.sdc))))
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: build/grade/grade.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_STEP=merge HANDOFF_MODE=$* HANDOFF_WRITTEN_PATTERN=$(HANDOFF_WORK)/sdc/$*_%CORNER%.written.sdc \
+		HANDOFF_GRADE=build/grade/grade.sdc HANDOFF_SDC_NAME=constraints/$*.sdc HANDOFF_OUT=$@ \
+		tclsh scripts/handoff_sdc.tcl
+
+# Each standalone SDC is timed against its original at every corner and without a role. The
+# standalone session runs in the hand-off folder and refuses any file outside it.
+HANDOFF_SDC_RUNS := $(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.alone)
+
+handoff-sdc-check: $(HANDOFF_SDC_RUNS)
+
+$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.original): $(HANDOFF_WORK)/sdc/%.original: \
+		$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) build/grade/grade.sdc scripts/handoff_sdc.tcl \
+		constraints/func.sdc constraints/shift.sdc
+	$(call run_check,$(@:=.log), \
+		HANDOFF_STEP=time HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_SPEF_PATTERN=$(HANDOFF_DIR)/$(DESIGN)_%CORNER%.spef \
+		HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_FIGURES=$@ \
+		$(HANDOFF_RUN) scripts/handoff_sdc.tcl)
+
+$(HANDOFF_SDC_RUNS): $(HANDOFF_WORK)/sdc/%.alone: $(HANDOFF_WORK)/sdc/%.original $(HANDOFF_SDCS)
+	$(call run_check,$(@:=.log), \
+		( cd $(HANDOFF_DIR) && HANDOFF_STEP=time HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_NETLIST=$(DESIGN).v \
+		HANDOFF_SPEF_PATTERN=$(DESIGN)_%CORNER%.spef HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc \
+		HANDOFF_ALONE=1 HANDOFF_FIGURES=$(abspath $@) HANDOFF_AGAINST=$(abspath $<) \
+		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl ))
 
 # TIMING VIEWS
-# One session for each corner, with only that corner's Liberty loaded. A view written with
-# several corners loaded carries the slow corner's clock to output at every corner.
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN).def \
-		$(HANDOFF_DIR)/constraints/views.sdc $(HANDOFF_DIR)/build/grade/grade.sdc flow/handoff_views.tcl
+# One session for each mode and corner, with only that corner's Liberty loaded. A view written
+# with several corners loaded carries the slow corner's clock to output at every corner. The
+# views are written from the standalone SDC without its drivers, which a view would count into
+# every arc.
+$(HANDOFF_MODES:%=$(HANDOFF_WORK)/views/%.sdc): $(HANDOFF_WORK)/views/%.sdc: $(HANDOFF_DIR)/constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell ' $< || { echo "handoff: no set_driving_cell in $<, check the filter"; exit 1; }
+	grep -v '^set_driving_cell ' $< > $@.new
+	! grep -n 'set_driving_cell' $@.new
+	mv $@.new $@
+
+$(foreach name,$(HANDOFF_VIEW_NAMES),$(eval \
+	$(HANDOFF_DIR)/$(DESIGN)_$(name).lib: $(HANDOFF_DIR)/$(DESIGN)_$(call handoff_corner,$(name)).spef \
+		$(HANDOFF_WORK)/views/$(call handoff_mode,$(name)).sdc)$(eval \
+	$(HANDOFF_WORK)/checks/block_$(name).txt: $(HANDOFF_DIR)/constraints/$(call handoff_mode,$(name)).sdc))
+
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).def flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
-	HANDOFF_STEP=view HANDOFF_CORNER=$* HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def HANDOFF_SPEF=$< \
-		HANDOFF_SDC=$(HANDOFF_DIR)/constraints/views.sdc HANDOFF_GRADE=$(HANDOFF_DIR)/build/grade/grade.sdc \
-		HANDOFF_WORK=$(HANDOFF_WORK)/views HANDOFF_LIB=$@ \
+	HANDOFF_STEP=view HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(call handoff_corner,$*).spef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/views/$(call handoff_mode,$*).sdc HANDOFF_WORK=$(HANDOFF_WORK)/views HANDOFF_LIB=$@ \
 		$(HANDOFF_RUN) flow/handoff_views.tcl > $(HANDOFF_WORK)/logs/view_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/logs/view_$*.log; exit 1; }
 	@grep '^handoff: ' $(HANDOFF_WORK)/logs/view_$*.log
 
-# CONSTRAINTS
-# The copies keep the folders of the repository, so that each SDC finds the grade file one
-# folder up as it does here. The views' SDC is the functional one without its drivers.
-$(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/constraints/shift.sdc: $(HANDOFF_DIR)/constraints/%: constraints/%
+# CHECK
+# The block is timed on its netlist and extraction at each mode and corner, at a sample of the
+# ports of each interface, and each view must give the same setup, hold and clock to output
+# there within the check's tolerance. Its clock to output must also fall from the slow view to
+# the typical one and from the typical to the fast one, so each mode's views are checked in
+# that order.
+HANDOFF_BLOCKS := $(HANDOFF_VIEW_NAMES:%=$(HANDOFF_WORK)/checks/block_%.txt)
+HANDOFF_FIGURES := $(HANDOFF_VIEW_NAMES:%=$(HANDOFF_WORK)/checks/%.txt)
+handoff_slower = $(or $(filter $(HANDOFF_WORK)/checks/$(call handoff_mode,$(1))_%.txt,$(2)),none)
+
+handoff-check: $(HANDOFF_FIGURES)
+
+$(HANDOFF_BLOCKS): $(HANDOFF_WORK)/checks/block_%.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/check_views.tcl
+	$(call run_check,$(@:.txt=.log), \
+		VIEWS_STEP=block VIEWS_MODE=$(call handoff_mode,$*) VIEWS_CORNER=$(call handoff_corner,$*) \
+		VIEWS_SDC=$(HANDOFF_DIR)/constraints/$(call handoff_mode,$*).sdc VIEWS_FIGURES=$@ \
+		VIEWS_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(call handoff_corner,$*).spef \
+		$(HANDOFF_RUN) scripts/check_views.tcl)
+
+$(HANDOFF_FIGURES): $(HANDOFF_WORK)/checks/%.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_WORK)/checks/block_%.txt \
+		$(HANDOFF_DIR)/$(DESIGN).lef scripts/check_views.tcl
+	$(call run_check,$(@:.txt=.log), \
+		VIEWS_STEP=view VIEWS_MODE=$(call handoff_mode,$*) VIEWS_CORNER=$(call handoff_corner,$*) \
+		VIEWS_SDC=$(HANDOFF_DIR)/constraints/$(call handoff_mode,$*).sdc VIEWS_FIGURES=$@ \
+		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$*.txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_LIB=$< \
+		VIEWS_SLOWER=$(call handoff_slower,$*,$^) VIEWS_WORK=$(HANDOFF_WORK)/checks $(HANDOFF_RUN) scripts/check_views.tcl)
+
+$(foreach mode,$(HANDOFF_MODES),\
+	$(eval $(HANDOFF_WORK)/checks/$(mode)_$(word 2,$(HANDOFF_CORNERS)).txt: $(HANDOFF_WORK)/checks/$(mode)_$(word 1,$(HANDOFF_CORNERS)).txt)\
+	$(eval $(HANDOFF_WORK)/checks/$(mode)_$(word 3,$(HANDOFF_CORNERS)).txt: $(HANDOFF_WORK)/checks/$(mode)_$(word 2,$(HANDOFF_CORNERS)).txt))
+
+# BAD INPUTS
+# Each check must refuse what it is there to catch: the slow view under the fast view's name,
+# a view whose delays were scaled down, the repository's own SDC or one with a moved budget read
+# as a standalone one, a GDS other than the one sign-off judged, and a wire in the notch.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff_bad_check = ( $(1) ) > $(HANDOFF_BAD)/$(2).log 2>&1; status=$$?; \
+	grep '^FAIL  ' $(HANDOFF_BAD)/$(2).log || tail -n 20 $(HANDOFF_BAD)/$(2).log; \
+	test $$status -ne 0 && grep -q '^FAIL  $(3)' $(HANDOFF_BAD)/$(2).log
+bad_slow := func_$(word 1,$(HANDOFF_CORNERS))
+bad_typical := func_$(word 2,$(HANDOFF_CORNERS))
+bad_fast := func_$(word 3,$(HANDOFF_CORNERS))
+
+handoff-check-bad: $(HANDOFF_WORK)/checks/$(bad_typical).txt $(HANDOFF_WORK)/checks/block_$(bad_fast).txt \
+		$(HANDOFF_WORK)/checks/block_$(bad_slow).txt $(HANDOFF_WORK)/sdc/$(bad_slow).original $(HANDOFF_SDCS) \
+		tests/cases/check_views/scale_delays.tcl tests/cases/handoff/moved_budget.sed tests/cases/handoff/other_gds.py \
+		tests/cases/handoff/notch_shape.py
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/set/constraints
+	sed 's/^library ($(DESIGN)_$(bad_slow))/library ($(DESIGN)_$(bad_fast))/' \
+		$(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib > $(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib
+	@$(call handoff_bad_check, \
+		VIEWS_STEP=view VIEWS_MODE=func VIEWS_CORNER=$(word 3,$(HANDOFF_CORNERS)) \
+		VIEWS_SDC=$(HANDOFF_DIR)/constraints/func.sdc VIEWS_FIGURES=$(HANDOFF_BAD)/slow_as_fast.txt \
+		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$(bad_fast).txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
+		VIEWS_LIB=$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib VIEWS_SLOWER=$(HANDOFF_WORK)/checks/$(bad_typical).txt \
+		VIEWS_WORK=$(HANDOFF_BAD) $(HANDOFF_RUN) scripts/check_views.tcl,slow_as_fast,$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib differs from the block)
+	tclsh tests/cases/check_views/scale_delays.tcl $(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib \
+		$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib 0.9
+	@$(call handoff_bad_check, \
+		VIEWS_STEP=view VIEWS_MODE=func VIEWS_CORNER=$(word 1,$(HANDOFF_CORNERS)) \
+		VIEWS_SDC=$(HANDOFF_DIR)/constraints/func.sdc VIEWS_FIGURES=$(HANDOFF_BAD)/scaled.txt \
+		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$(bad_slow).txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
+		VIEWS_LIB=$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib VIEWS_WORK=$(HANDOFF_BAD) \
+		$(HANDOFF_RUN) scripts/check_views.tcl,scaled,$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib differs from the block)
+	ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(HANDOFF_CORNERS:%=$(abspath $(HANDOFF_DIR))/$(DESIGN)_%.spef) $(HANDOFF_BAD)/set/
+	cp constraints/func.sdc $(HANDOFF_BAD)/set/constraints/original.sdc
+	sed -f tests/cases/handoff/moved_budget.sed $(HANDOFF_DIR)/constraints/func.sdc > $(HANDOFF_BAD)/set/constraints/moved.sdc
+	! cmp -s $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_BAD)/set/constraints/moved.sdc
+	@$(foreach case,original moved,$(call handoff_bad_check, \
+		cd $(HANDOFF_BAD)/set && HANDOFF_STEP=time HANDOFF_MODE=func HANDOFF_CORNER=$(word 1,$(HANDOFF_CORNERS)) \
+		HANDOFF_NETLIST=$(DESIGN).v HANDOFF_SPEF_PATTERN=$(DESIGN)_%CORNER%.spef HANDOFF_SDC=constraints/$(case).sdc \
+		HANDOFF_ALONE=1 HANDOFF_FIGURES=$(abspath $(HANDOFF_BAD))/$(case).alone \
+		HANDOFF_AGAINST=$(abspath $(HANDOFF_WORK))/sdc/$(bad_slow).original \
+		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl,$(case)_sdc,constraints/$(case).sdc) &&) true
+	python3 tests/cases/handoff/other_gds.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/$(DESIGN).def \
+		$(HANDOFF_BAD)/report.json
+	@$(call handoff_bad_check, \
+		HANDOFF_REPORT=$(HANDOFF_BAD)/report.json HANDOFF_STEP=layout HANDOFF_FILE=$(HANDOFF_DIR)/$(DESIGN).gds \
+		tclsh scripts/handoff_report.tcl,other_gds,$(HANDOFF_DIR)/$(DESIGN).gds)
+	$(CHECK_PYTHON) tests/cases/handoff/notch_shape.py $(HANDOFF_BAD)/notch_shape.gds
+	@$(call handoff_bad_check,$(CHECK_PYTHON) scripts/handoff_notch.py $(HANDOFF_BAD)/notch_shape.gds,notch_shape,$(HANDOFF_BAD)/notch_shape.gds draws 1 shapes inside the notch)
+	@echo "handoff: the checks refuse the slow view as the fast one, scaled delays, the repository's SDC, a moved budget, another GDS and a wire in the notch"
+
+# GRADE
+# The grade script goes with its outputs. It is run again into the work folder, and the outputs
+# that the layout used must equal that run's.
+$(HANDOFF_DIR)/grade/grade.tcl: flow/grade.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/constraints/views.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell ' $< > $@.new
-	grep -q '^set_driving_cell ' $< || { echo "handoff: no set_driving_cell in $<, check the filter"; exit 1; }
-	! grep -n 'set_driving_cell' $@.new
-	mv $@.new $@
-
-# GRADE
-# The grade is written again into the work folder and must equal the one the layout used.
-$(HANDOFF_DIR)/build/grade/grade.sdc $(HANDOFF_DIR)/build/grade/clock_trunk_ndr.tcl: $(HANDOFF_DIR)/build/grade/%: build/grade/% $(HANDOFF_DIR)/build/grade/grade.log
+$(HANDOFF_DIR)/grade/grade.sdc $(HANDOFF_DIR)/grade/clock_trunk_ndr.tcl: $(HANDOFF_DIR)/grade/%: build/grade/% $(HANDOFF_DIR)/grade/grade.log
 	cmp $< $(HANDOFF_WORK)/grade/$*
 	cp $< $@
 
-$(HANDOFF_DIR)/build/grade/grade.log: flow/grade.tcl build/grade/grade.sdc
+$(HANDOFF_DIR)/grade/grade.log: flow/grade.tcl build/grade/grade.sdc
 	@mkdir -p $(@D)
 	tclsh flow/grade.tcl $(HANDOFF_WORK)/grade > $@.new
 	mv $@.new $@
@@ -115,35 +259,35 @@ $(HANDOFF_DIR)/grade_report.rst: $(HANDOFF_DIR)/$(DESIGN).def scripts/grade_repo
 	$(MAKE) --no-print-directory grade-report GRADE_DEF=$< CHECKS_DIR=$(HANDOFF_WORK)/checks
 	cp $(HANDOFF_WORK)/checks/grade/$(DESIGN).rst $@
 
+# PINS AND NOTCH
+$(HANDOFF_DIR)/pins.csv: $(HANDOFF_DIR)/$(DESIGN).def scripts/handoff_pins.py
+	python3 scripts/handoff_pins.py $< > $@.new
+	mv $@.new $@
+
+# Nothing of the block may lie in the notch, and the GDS gives each layer's clearance to it.
+$(HANDOFF_DIR)/notch.txt: $(HANDOFF_DIR)/$(DESIGN).gds scripts/handoff_notch.py
+	$(call run_check,$(HANDOFF_WORK)/logs/notch.log,$(CHECK_PYTHON) scripts/handoff_notch.py $<)
+	cp $(HANDOFF_WORK)/logs/notch.log $@
+
+# EQUIVALENCE
+# The routed netlist is proved equal to the RTL by the project's own target, which never starts
+# a synthesis from here. Only a proof is recorded.
+$(HANDOFF_DIR)/equivalence.txt: $(HANDOFF_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< -o $(SYNTH_NETLIST) \
+		> $(HANDOFF_WORK)/logs/equivalence.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/logs/equivalence.log; echo "handoff: $< is not proved equal to the RTL"; exit 1; }
+	{ echo "$(DESIGN).v sha256 $$(sha256sum < $< | cut -d' ' -f1)"; \
+	  echo "proved equal to the RTL of commit $$(git log -1 --format=%h -- rtl) with $$(git status --porcelain -- rtl | wc -l) files of rtl/ changed in the working tree, by make equivalence, exit 0"; } > $@.new
+	mv $@.new $@
+	@cat $@
+
+# FIGURES AND NOTES
+$(HANDOFF_DIR)/figures.rst: $(HANDOFF_BLOCKS) $(HANDOFF_FIGURES) $(HANDOFF_SDC_RUNS) $(HANDOFF_SIGNOFF)/report.json \
+		scripts/handoff_report.tcl
+	HANDOFF_STEP=figures HANDOFF_OUT=$@ HANDOFF_BLOCK_PATTERN=$(HANDOFF_WORK)/checks/block_%MODE%_%CORNER%.txt \
+		HANDOFF_VIEWS_PATTERN=$(HANDOFF_WORK)/checks/%MODE%_%CORNER%.txt \
+		HANDOFF_SDC_PATTERN=$(HANDOFF_WORK)/sdc/%MODE%_%CORNER%.%SIDE% $(handoff_report)
+
 $(HANDOFF_DIR)/integration.rst: doc/integration.rst
 	cp $< $@
-
-# CHECK
-# Each Liberty view is read back in the timer and held to the abstract's pins. Its clock to output
-# must fall from the slow view to the typical one and from the typical to the fast one, so the
-# views are checked in that order.
-HANDOFF_FIGURES := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/checks/%.txt)
-handoff_slower = $(or $(filter %.txt,$^),none)
-
-handoff-check: $(HANDOFF_FIGURES)
-
-$(HANDOFF_FIGURES): $(HANDOFF_WORK)/checks/%.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef scripts/check_views.tcl
-	$(call run_check,$(HANDOFF_WORK)/checks/$*.log, \
-		VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_LIB=$< VIEWS_FIGURES=$@ VIEWS_SLOWER=$(handoff_slower) \
-		VIEWS_WORK=$(HANDOFF_WORK)/checks $(STA_RUN) scripts/check_views.tcl)
-
-$(word 2,$(HANDOFF_FIGURES)): $(word 1,$(HANDOFF_FIGURES))
-$(word 3,$(HANDOFF_FIGURES)): $(word 2,$(HANDOFF_FIGURES))
-
-# The slow view under the fast view's name must fail, as a view written with several corners
-# loaded would.
-handoff-check-bad: $(word 2,$(HANDOFF_FIGURES))
-	@mkdir -p $(HANDOFF_WORK)/bad
-	sed 's/^library ($(DESIGN)_$(word 1,$(HANDOFF_CORNERS)))/library ($(DESIGN)_$(word 3,$(HANDOFF_CORNERS)))/' \
-		$(word 1,$(HANDOFF_LIBS)) > $(HANDOFF_WORK)/bad/$(notdir $(word 3,$(HANDOFF_LIBS)))
-	VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_LIB=$(HANDOFF_WORK)/bad/$(notdir $(word 3,$(HANDOFF_LIBS))) \
-		VIEWS_FIGURES=$(HANDOFF_WORK)/bad/figures.txt VIEWS_SLOWER=$(word 2,$(HANDOFF_FIGURES)) \
-		VIEWS_WORK=$(HANDOFF_WORK)/bad $(STA_RUN) scripts/check_views.tcl > $(HANDOFF_WORK)/bad/check.log 2>&1; \
-	status=$$?; grep '^FAIL  ' $(HANDOFF_WORK)/bad/check.log || tail -n 20 $(HANDOFF_WORK)/bad/check.log; \
-	test $$status -ne 0 && grep -q '^FAIL  core_clk clock to output' $(HANDOFF_WORK)/bad/check.log
-	@echo "handoff: the check refuses the slow view as the fast one"

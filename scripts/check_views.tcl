@@ -11,198 +11,471 @@ proc setting {name {default ""}} {
     }
     return $default
 }
+proc read_text {path} {
+    if {[catch {open $path} channel]} {
+        fail "can't read $path"
+    }
+    set text [read $channel]
+    close $channel
+    return $text
+}
 
-set lef_path [setting VIEWS_LEF]
-set lib_path [setting VIEWS_LIB]
+set step [setting VIEWS_STEP]
+set mode [setting VIEWS_MODE]
+set corner [setting VIEWS_CORNER]
+set sdc [setting VIEWS_SDC]
 set figures_path [setting VIEWS_FIGURES]
-set slower_path [setting VIEWS_SLOWER none]
-set work [setting VIEWS_WORK]
 set design baize_sgw
-set clock_ports {core_clk hclk}
-set load 0.020
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set corners {
+    slow_1p08V_125C {sram slow_1p08V_125C role slow}
+    typ_1p20V_25C {sram typ_1p20V_25C role typical}
+    fast_1p32V_m40C {sram fast_1p32V_m55C role fast}
+}
+if {![dict exists $corners $corner]} {
+    fail "unknown corner $corner"
+}
+set role [dict get $corners $corner role]
+
+# The view and the block are timed alike: clocks at the ports with their trees propagated, no
+# uncertainty, no driver, the SDC's load, and port delays of 0 against each port's own clock.
+# A view's setup, hold and clock to output then read as the block's slacks and arrivals.
+# The views carry the derates in scaled copies of Liberty and extraction, which slows the slews
+# as well and leaves them pessimistic by about 1% of a path. A figure may therefore be more
+# pessimistic than the block's by 2% of its size or 0.060 ns, whichever is more, and more
+# optimistic by no more than 0.010 ns.
+set pessimistic_share 0.02
+set pessimistic_ns 0.060
+set optimistic_ns 0.010
 # A faster corner's clock to output must be at least this share below the slower one's. Views
 # written with several corners loaded all carry the slow corner's.
 set least_gain 0.05
+set samples_per_interface 6
+set interfaces {ingress ing_* egress egr_* ahb ahb_* scan scan_*}
 
-foreach path [list $lef_path $lib_path] {
-    if {![file readable $path]} {
-        fail "can't read $path"
+# CONDITIONS
+# The mode's clocks, case analysis and loads are taken from its hand-off SDC, each port's clock
+# from its port delays, and the corner's derates from the branch of its role.
+set conditions {}
+set port_clocks [dict create]
+foreach line [split [read_text $sdc] \n] {
+    if {[regexp {^(create_clock|set_case_analysis|set_load) } $line]} {
+        lappend conditions $line
+    }
+    if {[regexp {^\s*set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} $line -> clock port]} {
+        dict set port_clocks $port $clock
     }
 }
-set corner [regsub "^${design}_" [file rootname [file tail $lib_path]] ""]
+if {[llength [lsearch -all $conditions create_clock*]] == 0 || [dict size $port_clocks] == 0} {
+    fail "$sdc has no clocks or no port delays"
+}
+set reader [interp create -safe]
+interp eval $reader [list set ::SIGNOFF_ROLE $role]
+interp eval $reader {
+    set derates {}
+    proc unknown {args} {}
+    proc set_timing_derate {args} {
+        global derates
+        lappend derates $args
+    }
+}
+interp eval $reader [read_text $sdc]
+set derates [interp eval $reader {set derates}]
+interp delete $reader
+if {$step eq "block" && [llength $derates] == 0} {
+    fail "$sdc sets no derate for $role"
+}
 
-# ABSTRACT
-set channel [open $lef_path]
-set lef_lines [split [read $channel] \n]
-close $channel
-set lef_pins [dict create]
-set supply_layers {}
-set in_macro 0
-set pin ""
-foreach line $lef_lines {
-    if {[string trimright $line] eq "MACRO $design"} {
-        set in_macro 1
-    } elseif {!$in_macro} {
-        continue
-    } elseif {[string trimright $line] eq "END $design"} {
-        break
-    } elseif {[regexp {^  PIN (\S+)} $line -> pin]} {
-        set direction ""
-        set use ""
-        set layers {}
-    } elseif {$pin ne "" && [string trimright $line] eq "  END $pin"} {
-        if {$direction eq "" || $use eq ""} {
-            fail "$lef_path: pin $pin has no direction or use"
-        }
-        if {$use in {POWER GROUND}} {
-            lappend supply_layers {*}$layers
+# SAMPLE
+# Evenly spread over each interface's inputs and outputs, sorted by name, so that both steps
+# take the same ports.
+set samples {}
+foreach {interface pattern} $interfaces {
+    set names [lsort -dictionary [lsearch -all -inline [dict keys $port_clocks] $pattern]]
+    if {[llength $names] == 0} {
+        fail "$sdc has no port delays on $pattern"
+    }
+    set count [expr {min($samples_per_interface, [llength $names])}]
+    for {set index 0} {$index < $count} {incr index} {
+        set position [expr {$count == 1 ? 0 : round($index * ([llength $names] - 1.0) / ($count - 1))}]
+        lappend samples [lindex $names $position]
+    }
+}
+set samples [lsort -unique $samples]
+
+proc apply_conditions {} {
+    global conditions port_clocks samples
+    foreach line $conditions {
+        eval $line
+    }
+    set_propagated_clock [all_clocks]
+    foreach port $samples {
+        set object [get_ports $port]
+        set clock [get_clocks [dict get $port_clocks $port]]
+        if {[get_property $object direction] eq "input"} {
+            set_input_delay 0 -clock $clock $object
         } else {
-            dict set lef_pins $pin [string tolower $direction]
+            set_output_delay 0 -clock $clock $object
         }
+    }
+}
+
+# The worst of each kind at each sampled port: setup and hold slack from an input, latest and
+# earliest arrival at an output.
+proc port_figures {} {
+    global samples
+    set figures [dict create]
+    foreach port $samples {
+        set object [get_ports $port]
+        if {[get_property $object direction] eq "input"} {
+            set kinds {setup max -from slack hold min -from slack}
+        } else {
+            set kinds {late max -to arrival early min -to arrival}
+        }
+        foreach {kind delay side property} $kinds {
+            set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends] == 0} {
+                dict set figures $port $kind none
+                continue
+            }
+            dict set figures $port $kind [format %.4f [get_property [lindex $ends 0] $property]]
+        }
+    }
+    return $figures
+}
+
+switch -- $step {
+    block {
+        # BLOCK
+        # The routed netlist with sign-off's extraction and the kit's Liberty of the corner.
+        set netlist [setting VIEWS_NETLIST]
+        set spef [setting VIEWS_SPEF]
+        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+        read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $corners $corner sram].lib
+        if {[catch {read_verilog $netlist} message]} {
+            fail "can't read $netlist: $message"
+        }
+        if {![link_design $design]} {
+            fail "can't link $design from $netlist"
+        }
+        if {[catch {read_spef $spef} message]} {
+            fail "can't read $spef: $message"
+        }
+        apply_conditions
+        foreach derate $derates {
+            set_timing_derate {*}$derate
+        }
+        set figures [port_figures]
+
+        # CLOCK TREE
+        # Register latency is midway between early and late arrival, as sign-off takes it, over
+        # the registers of each clock's rising edge. Macros and clock gates are left out. The SRAMs
+        # are ahead of the registers by the mean register latency less their own.
+        set clocks [dict create]
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set latencies {}
+            set macro_latencies {}
+            foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+                set cell [get_cells -of_objects $pin]
+                set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+                if {[get_property $cell ref_name] eq $sram} {
+                    lappend macro_latencies $latency
+                    continue
+                }
+                set gate 0
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    if {[get_property $output is_clock]} {
+                        set gate 1
+                    }
+                }
+                if {!$gate} {
+                    lappend latencies $latency
+                }
+            }
+            if {[llength $latencies] == 0} {
+                fail "no register of $clock has a clock arrival"
+            }
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            set entry [list registers [llength $latencies] mean [format %.4f $mean] \
+                shortest [format %.4f [tcl::mathfunc::min {*}$latencies]] \
+                longest [format %.4f [tcl::mathfunc::max {*}$latencies]] macros [llength $macro_latencies]]
+            if {[llength $macro_latencies] > 0} {
+                lappend entry ahead_least [format %.4f [expr {$mean - [tcl::mathfunc::max {*}$macro_latencies]}]] \
+                    ahead_most [format %.4f [expr {$mean - [tcl::mathfunc::min {*}$macro_latencies]}]]
+            }
+            dict set clocks $clock $entry
+            puts "clock tree: $clock at $corner, $entry"
+        }
+
+        set channel [open $figures_path w]
+        puts $channel [list $mode $corner $figures $clocks]
+        close $channel
+        puts "pass  block figures of $mode at $corner for [dict size $figures] ports written to $figures_path"
+    }
+
+    view {
+        set lef_path [setting VIEWS_LEF]
+        set lib_path [setting VIEWS_LIB]
+        set block_path [setting VIEWS_BLOCK]
+        set slower_path [setting VIEWS_SLOWER none]
+        set work [setting VIEWS_WORK]
+        foreach path [list $lef_path $lib_path $block_path] {
+            if {![file readable $path]} {
+                fail "can't read $path"
+            }
+        }
+        set library ${design}_${mode}_$corner
+
+        # ABSTRACT
+        set lef_pins [dict create]
+        set supply_layers {}
+        set in_macro 0
         set pin ""
-    } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-        if {$layer eq "TopMetal2"} {
-            fail "$lef_path draws on TopMetal2, which is the chip's"
+        foreach line [split [read_text $lef_path] \n] {
+            if {[string trimright $line] eq "MACRO $design"} {
+                set in_macro 1
+            } elseif {!$in_macro} {
+                continue
+            } elseif {[string trimright $line] eq "END $design"} {
+                break
+            } elseif {[regexp {^  PIN (\S+)} $line -> pin]} {
+                set direction ""
+                set use ""
+                set layers {}
+            } elseif {$pin ne "" && [string trimright $line] eq "  END $pin"} {
+                if {$direction eq "" || $use eq ""} {
+                    fail "$lef_path: pin $pin has no direction or use"
+                }
+                if {$use in {POWER GROUND}} {
+                    lappend supply_layers {*}$layers
+                } else {
+                    dict set lef_pins $pin [string tolower $direction]
+                }
+                set pin ""
+            } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+                if {$layer eq "TopMetal2"} {
+                    fail "$lef_path draws on TopMetal2, which is the chip's"
+                }
+                lappend layers $layer
+            } else {
+                regexp {^\s+DIRECTION (\w+) ;} $line -> direction
+                regexp {^\s+USE (\w+) ;} $line -> use
+            }
         }
-        lappend layers $layer
-    } else {
-        regexp {^\s+DIRECTION (\w+) ;} $line -> direction
-        regexp {^\s+USE (\w+) ;} $line -> use
-    }
-}
-if {!$in_macro} {
-    fail "no MACRO $design in $lef_path"
-}
-if {[dict size $lef_pins] == 0} {
-    fail "$lef_path has no signal pins"
-}
-set supply_layers [lsort -unique $supply_layers]
-if {$supply_layers ne "TopMetal1"} {
-    fail "$lef_path: supply pins on [join $supply_layers ", "], not on TopMetal1 alone"
-}
-
-# WRAPPER
-# The view is read back as one instance under a top of its own, whose ports follow the
-# abstract's pins, bus by bus.
-set buses [dict create]
-dict for {name direction} $lef_pins {
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-        dict lappend buses $bus $bit
-        dict set directions $bus $direction
-    } else {
-        dict set buses $name {}
-        dict set directions $name $direction
-    }
-}
-set declarations {}
-set connections {}
-dict for {name bits} $buses {
-    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-    lappend declarations "  [dict get $directions $name] $range$name;"
-    lappend connections "    .$name\($name\)"
-}
-file mkdir $work
-set wrapper [file join $work ${design}_views_top.v]
-set channel [open $wrapper w]
-puts $channel "module views_top ([join [dict keys $buses] {, }]);"
-puts $channel [join $declarations \n]
-puts $channel "  $design u_block (\n[join $connections ",\n"]\n  );"
-puts $channel "endmodule"
-close $channel
-
-# LIBERTY
-if {[catch {read_liberty $lib_path} message]} {
-    fail "can't read $lib_path: $message"
-}
-if {[get_libs -quiet ${design}_$corner] eq ""} {
-    fail "$lib_path holds no library ${design}_$corner"
-}
-read_verilog $wrapper
-if {[catch {link_design -no_black_boxes views_top} message]} {
-    fail "can't link $design from $lib_path: $message"
-}
-set block [get_cells u_block]
-if {[get_property $block ref_name] ne $design || [get_lib_cells -quiet ${design}_$corner/$design] eq ""} {
-    fail "u_block is not the cell $design of $lib_path"
-}
-
-# PINS
-set view_pins [dict create]
-foreach pin [get_pins -of_objects $block] {
-    dict set view_pins [get_property $pin lib_pin_name] [get_property $pin direction]
-}
-set missing {}
-set turned {}
-dict for {name direction} $lef_pins {
-    if {![dict exists $view_pins $name]} {
-        lappend missing $name
-    } elseif {[dict get $view_pins $name] ne $direction} {
-        lappend turned $name
-    }
-}
-set extra {}
-foreach name [dict keys $view_pins] {
-    if {![dict exists $lef_pins $name]} {
-        lappend extra $name
-    }
-}
-if {[llength $missing] > 0} {
-    fail "$lib_path lacks [llength $missing] of the abstract's pins, first [lindex $missing 0]"
-}
-if {[llength $extra] > 0} {
-    fail "$lib_path has [llength $extra] pins that the abstract lacks, first [lindex $extra 0]"
-}
-if {[llength $turned] > 0} {
-    fail "$lib_path turns [llength $turned] pins the other way, first [lindex $turned 0]"
-}
-puts "pins: [dict size $view_pins] in the view and the abstract, [dict size $buses] ports"
-
-# CLOCK TO OUTPUT
-# The worst arrival at any output from each clock's rising edge, with the SDC's load. With ideal
-# clocks the timer would leave out the view's clock tree delay.
-create_clock -name core_clk -period 7.692 [get_ports core_clk]
-create_clock -name hclk -period 10.0 [get_ports hclk]
-set_propagated_clock [all_clocks]
-set_load $load [all_outputs]
-set figures [dict create]
-foreach clock $clock_ports {
-    set worst ""
-    foreach path [find_timing_paths -from [get_clocks $clock] -to [all_outputs] -unconstrained \
-            -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-        set arrival [sta::time_sta_ui [$path data_arrival_time]]
-        if {$worst eq "" || $arrival > $worst} {
-            set worst $arrival
-            set worst_port [get_full_name [$path pin]]
+        if {!$in_macro} {
+            fail "no MACRO $design in $lef_path"
         }
-    }
-    if {$worst eq ""} {
-        fail "$lib_path has no path from $clock to an output"
-    }
-    dict set figures $clock $worst
-    puts [format "clock to output: %s %.3f ns at %s (%s)" $clock $worst $corner $worst_port]
-}
-if {$slower_path ne "none"} {
-    set channel [open $slower_path]
-    lassign [read $channel] slower_corner slower_figures
-    close $channel
-    dict for {clock worst} $figures {
-        if {![dict exists $slower_figures $clock]} {
-            fail "$slower_path has no figure for $clock"
+        if {[dict size $lef_pins] == 0} {
+            fail "$lef_path has no signal pins"
         }
-        set slower [dict get $slower_figures $clock]
-        if {$worst > (1.0 - $least_gain) * $slower} {
-            fail [format "%s clock to output at %s is %.3f ns, not %.0f%% below %.3f ns at %s" \
-                $clock $corner $worst [expr {100 * $least_gain}] $slower $slower_corner]
+        set supply_layers [lsort -unique $supply_layers]
+        if {$supply_layers ne "TopMetal1"} {
+            fail "$lef_path: supply pins on [join $supply_layers ", "], not on TopMetal1 alone"
         }
-    }
-}
 
-# The figures are kept only for a view that passed, so a failed check runs again.
-set channel [open $figures_path w]
-puts $channel [list $corner $figures]
-close $channel
-if {$slower_path ne "none"} {
-    puts "pass  $lib_path reads back with the abstract's pins and is faster than $slower_corner"
-} else {
-    puts "pass  $lib_path reads back with the abstract's pins"
+        # WRAPPER
+        # The view is read back as one instance under a top of its own, whose ports follow the
+        # abstract's pins, bus by bus.
+        set buses [dict create]
+        dict for {name direction} $lef_pins {
+            if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+                dict lappend buses $bus $bit
+                dict set directions $bus $direction
+            } else {
+                dict set buses $name {}
+                dict set directions $name $direction
+            }
+        }
+        set declarations {}
+        set connections {}
+        dict for {name bits} $buses {
+            set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+            lappend declarations "  [dict get $directions $name] $range$name;"
+            lappend connections "    .$name\($name\)"
+        }
+        file mkdir $work
+        set wrapper [file join $work ${library}_top.v]
+        set channel [open $wrapper w]
+        puts $channel "module views_top ([join [dict keys $buses] {, }]);"
+        puts $channel [join $declarations \n]
+        puts $channel "  $design u_block (\n[join $connections ",\n"]\n  );"
+        puts $channel "endmodule"
+        close $channel
+
+        # LIBERTY
+        if {[catch {read_liberty $lib_path} message]} {
+            fail "can't read $lib_path: $message"
+        }
+        if {[get_libs -quiet $library] eq ""} {
+            fail "$lib_path holds no library $library"
+        }
+        if {[catch {read_verilog $wrapper} message]} {
+            fail "can't read $wrapper: $message"
+        }
+        if {[catch {link_design -no_black_boxes views_top} message] || $message ne "1"} {
+            fail "can't link $design from $lib_path: $message"
+        }
+        set block [get_cells u_block]
+        if {[get_property $block ref_name] ne $design || [get_lib_cells -quiet $library/$design] eq ""} {
+            fail "u_block is not the cell $design of $lib_path"
+        }
+
+        # PINS
+        set view_pins [dict create]
+        foreach pin [get_pins -of_objects $block] {
+            dict set view_pins [get_property [get_property $pin liberty_port] name] [get_property $pin direction]
+        }
+        set missing {}
+        set turned {}
+        dict for {name direction} $lef_pins {
+            if {![dict exists $view_pins $name]} {
+                lappend missing $name
+            } elseif {[dict get $view_pins $name] ne $direction} {
+                lappend turned $name
+            }
+        }
+        set extra [lmap name [dict keys $view_pins] {
+            if {[dict exists $lef_pins $name]} continue
+            set name
+        }]
+        if {[llength $missing] > 0} {
+            fail "$lib_path lacks [llength $missing] of the abstract's pins, first [lindex $missing 0]"
+        }
+        if {[llength $extra] > 0} {
+            fail "$lib_path has [llength $extra] pins that the abstract lacks, first [lindex $extra 0]"
+        }
+        if {[llength $turned] > 0} {
+            fail "$lib_path turns [llength $turned] pins the other way, first [lindex $turned 0]"
+        }
+        puts "pins: [dict size $view_pins] in the view and the abstract, [dict size $buses] ports"
+
+        # TRANSITION LIMITS
+        # Every input carries the grade's limit, the clock limit on clock pins.
+        set sdc_text [read_text $sdc]
+        if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $sdc_text -> data_limit]
+                || ![regexp {\nset_max_transition -clock_path ([0-9.]+) } $sdc_text -> clock_limit]} {
+            fail "$sdc sets no transition limits"
+        }
+        set limits [dict create]
+        set clock_pins {}
+        set current ""
+        foreach line [split [read_text $lib_path] \n] {
+            if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> current]} {
+                continue
+            }
+            if {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+                lappend clock_pins $current
+            }
+            if {$current ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> value]} {
+                dict set limits $current $value
+            }
+        }
+        set loose {}
+        dict for {name direction} $lef_pins {
+            if {$direction ne "input"} {
+                continue
+            }
+            set wanted [expr {$name in $clock_pins ? $clock_limit : $data_limit}]
+            if {![dict exists $limits $name] || [dict get $limits $name] > $wanted + 1e-6} {
+                lappend loose "$name [expr {[dict exists $limits $name] ? [dict get $limits $name] : "none"}] (at most $wanted)"
+            }
+        }
+        if {[llength $clock_pins] == 0} {
+            fail "$lib_path marks no pin as a clock"
+        }
+        if {[llength $loose] > 0} {
+            fail "$lib_path gives [llength $loose] inputs a transition limit over the grade's, first [lindex $loose 0]"
+        }
+        puts [format "limits: every input at most %g ns, the clock pins %s at most %g ns" $data_limit [join $clock_pins {, }] $clock_limit]
+
+        # AGAINST THE BLOCK
+        apply_conditions
+        set figures [port_figures]
+        lassign [read_text $block_path] block_mode block_corner block_figures
+        if {$block_mode ne $mode || $block_corner ne $corner} {
+            fail "$block_path holds $block_mode at $block_corner, not $mode at $corner"
+        }
+        set failed {}
+        set compared 0
+        set worst_pessimistic 0.0
+        set worst_optimistic 0.0
+        dict for {port kinds} $block_figures {
+            dict for {kind was} $kinds {
+                set now [expr {[dict exists $figures $port $kind] ? [dict get $figures $port $kind] : "missing"}]
+                if {$was eq "none" || $now eq "none" || $now eq "missing"} {
+                    if {$was ne $now} {
+                        lappend failed "$port $kind: view $now, block $was"
+                    }
+                    continue
+                }
+                incr compared
+
+                # Less slack, a later late arrival or an earlier early one is pessimistic.
+                set gap [expr {$now - $was}]
+                set pessimism [expr {$kind in {setup hold early} ? -$gap : $gap}]
+                set worst_pessimistic [expr {max($worst_pessimistic, $pessimism)}]
+                set worst_optimistic [expr {max($worst_optimistic, -$pessimism)}]
+                puts [format "port: %-16s %-6s view %8.4f block %8.4f" $port $kind $now $was]
+                set allowed [expr {max($pessimistic_ns, $pessimistic_share * abs($was))}]
+                if {$pessimism > $allowed || -$pessimism > $optimistic_ns} {
+                    lappend failed [format "%s %s: view %.4f, block %.4f" $port $kind $now $was]
+                }
+            }
+        }
+        if {$compared == 0} {
+            fail "no figure of $lib_path could be compared with $block_path"
+        }
+        if {[llength $failed] > 0} {
+            foreach line $failed {
+                puts "differs: $line"
+            }
+            fail "$lib_path differs from the block at $corner in [llength $failed] of its port figures, beyond [expr {100 * $pessimistic_share}]% or $pessimistic_ns ns pessimistic or $optimistic_ns ns optimistic"
+        }
+        puts [format "views: %s against the block at %s, %d figures, at most %.4f ns pessimistic and %.4f ns optimistic" \
+            $library $corner $compared $worst_pessimistic $worst_optimistic]
+
+        # CLOCK TO OUTPUT
+        # The worst arrival at any output from each clock's rising edge, with the SDC's load.
+        set arrivals [dict create]
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set worst ""
+            foreach end [find_timing_paths -from [get_clocks $clock] -to [all_outputs] -unconstrained \
+                    -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+                set arrival [get_property $end arrival]
+                if {$worst eq "" || $arrival > $worst} {
+                    set worst $arrival
+                    set worst_port [get_full_name [get_property $end endpoint]]
+                }
+            }
+            if {$worst eq ""} {
+                fail "$lib_path has no path from $clock to an output"
+            }
+            dict set arrivals $clock $worst
+            puts [format "clock to output: %s %.3f ns at %s (%s)" $clock $worst $corner $worst_port]
+        }
+        if {$slower_path ne "none"} {
+            lassign [read_text $slower_path] slower_corner slower_arrivals
+            dict for {clock worst} $arrivals {
+                if {![dict exists $slower_arrivals $clock]} {
+                    fail "$slower_path has no figure for $clock"
+                }
+                set slower [dict get $slower_arrivals $clock]
+                if {$worst > (1.0 - $least_gain) * $slower} {
+                    fail [format "%s clock to output at %s is %.3f ns, not %.0f%% below %.3f ns at %s" \
+                        $clock $corner $worst [expr {100 * $least_gain}] $slower $slower_corner]
+                }
+            }
+        }
+
+        # The figures are kept only for a view that passed, so a failed check runs again.
+        set channel [open $figures_path w]
+        puts $channel [list $corner $arrivals $worst_pessimistic $worst_optimistic $compared]
+        close $channel
+        puts "pass  $lib_path reads back with the abstract's pins and the block's port timing[expr {$slower_path ne "none" ? ", and is faster than $slower_corner" : ""}]"
+    }
+
+    default {
+        fail "unknown step $step"
+    }
 }
