@@ -3,61 +3,552 @@ Baize-SGW integration
 
 Baize-SGW is delivered to the chip as one hard block, ``baize_sgw``, on IHP
 SG13G2. It is a flat layout with its 13 SRAMs inside, drawn on Metal1 to
-TopMetal1. Its outline is an L whose northeast quarter is left free for the
-hardware security module. This note gives what the chip needs to place, feed,
-route and time the block.
+TopMetal1, and fed from TopMetal1 straps that are its supply pins. Its outline
+is an L whose northeast quarter is left free for the hardware security module.
+The block runs ``core_clk`` at 130 MHz and ``hclk`` at 100 MHz in operation,
+and both at 25 MHz in scan shift. This note gives what the chip needs to place,
+feed, route and time it.
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed
-layout in ``build/baize_sgw/final/`` and never runs the layout flow itself.
-``HANDOFF_FROM`` names another folder of a routed layout, and
-``HANDOFF_SIGNOFF`` a sign-off run whose extraction should be taken (see
-Parasitics).
+The figures marked handoff-01 come from the hand-off run of that name, on a
+copy of the routed layout taken before its ECO (DEF sha256 ``96aff61f``), with
+sign-off's extraction and timing report of that copy. ``make handoff`` prints
+the same tables into ``figures.rst`` of the set, from which they are refreshed
+for a release.
 
-Views
------
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff/`` from the routed layout
+in ``build/baize_sgw/final/`` and from the sign-off run in
+``build/signoff/baize_sgw/``. ``HANDOFF_FROM`` and ``HANDOFF_SIGNOFF`` name
+other folders. It never runs the layout flow or sign-off. Each file is rebuilt
+on its own by ``make`` with its path in the set, for example
+``make build/handoff/baize_sgw.lef``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
+     - Made from
    * - ``baize_sgw.gds``
      - final layout, SRAMs merged in
+     - copied, and held to the sha256 that sign-off's report gives for the GDS
+       it judged
    * - ``baize_sgw.def``, ``baize_sgw.v``
      - routed layout and its netlist
+     - copied, the DEF held to sign-off's sha256 like the GDS
+   * - ``equivalence.txt``
+     - the netlist's sha256 and its proof against the RTL
+     - ``make equivalence`` on the copied netlist, under a minute in handoff-01
    * - ``baize_sgw.lef``
-     - abstract: signal pins, supply pins on TopMetal1, obstructions on
-       Metal1 to TopMetal1 over the L
-   * - ``baize_sgw_slow_1p08V_125C.lib``, ``baize_sgw_typ_1p20V_25C.lib``,
-       ``baize_sgw_fast_1p32V_m40C.lib``
-     - timing views, one for each corner
-   * - ``baize_sgw_slow_1p08V_125C.spef``, ``baize_sgw_typ_1p20V_25C.spef``,
-       ``baize_sgw_fast_1p32V_m40C.spef``
-     - parasitics of the routed layout, one for each corner
+     - abstract: outline, pins, supply pins, obstructions
+     - the router's abstract writer, with our own obstructions (see Outline)
+   * - ``baize_sgw_func_<corner>.lib``, ``baize_sgw_shift_<corner>.lib``
+     - timing views, one for each mode at each corner
+     - one session for each view, with only that corner's Liberty loaded
+   * - ``baize_sgw_<corner>.spef``
+     - parasitics, one file for each corner
+     - sign-off's extraction, taken only when its report names this DEF
    * - ``parasitics.txt``
-     - where the SPEF files came from
+     - the DEF's sha256 and those of the three SPEF files
+     -
    * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's constraints for operation and scan shift
-   * - ``constraints/views.sdc``
-     - the functional constraints that the timing views were written from
-   * - ``build/grade/grade.sdc``, ``build/grade/clock_trunk_ndr.tcl``,
-       ``build/grade/grade.log``
-     - the grade: derates, transition limits, the clock trunk rule and the
-       grade script's report
+     - the block's constraints for operation and scan shift, standing alone
+     - written from the layout's timing sessions (see Constraints)
+   * - ``grade/grade.tcl``, ``grade/grade.sdc``,
+       ``grade/clock_trunk_ndr.tcl``, ``grade/grade.log``
+     - the grade script, its outputs as the layout used them, and its report
+     - run again, and its outputs must equal those of the layout
    * - ``grade_report.rst``
      - clock trunk nets of the routed layout by layer and width
+     - ``make grade-report`` on the copied DEF
+   * - ``pins.csv``
+     - every pin with its edge, layer, centre and size
+     - ``scripts/handoff_pins.py`` on the copied DEF
+   * - ``notch.txt``
+     - the block's clearance to the notch on every drawn layer
+     - ``scripts/handoff_notch.py`` on the copied GDS
+   * - ``figures.rst``
+     - the figures of this note for the set's layout
+     - ``scripts/handoff_report.tcl``
    * - ``integration.rst``
      - this note
+     -
    * - ``SHA256SUMS``
      - checksums of all the above
+     -
 
-Corners
+``make handoff`` passes only when every check below passes.
+
+* The GDS and DEF are the ones that sign-off judged, by checksum.
+* Each standalone SDC times the layout as the repository's SDC does.
+* Each timing view reads back with the abstract's pins and the grade's
+  transition limits, agrees with the block's own timing at its corner and mode,
+  and is faster than the next slower corner.
+* Nothing of the block lies in the notch.
+* The netlist is proved equal to the RTL, and the grade report passes.
+* Each of these checks refuses a bad input: the slow view under the fast
+  view's name, a view with its delays scaled by 0.9, the repository's own SDC,
+  an SDC with one budget moved by 0.1 ns, a report that judged another GDS, and
+  a small layout with a wire in its notch.
+
+Outline
 -------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Part
+     - x (um)
+     - y (um)
+   * - bounding box
+     - 0 to 3544.32
+     - 0 to 2366.28
+   * - south strip
+     - 0 to 3544.32
+     - 0 to 1183.14
+   * - west leg
+     - 0 to 1772.16
+     - 1183.14 to 2366.28
+   * - notch, for the hardware security module
+     - 1772.16 to 3544.32
+     - 1183.14 to 2366.28
+
+The abstract's size is the bounding box. It obstructs Metal1 to TopMetal1 over
+the L and gives the L on the OVERLAP layer, so a placer that reads the OVERLAP
+layer may put the module into the notch. It draws nothing in the notch and
+nothing on TopMetal2.
+
+The notch is the chip's on every layer. The block draws nothing there, and its
+nearest shapes stand back from the notch's two inner edges as follows
+(handoff-01, ``notch.txt``). Each clearance is at least the layer's minimum
+spacing, so the chip may draw up to the notch's edges. Shapes of the chip that
+are wide enough for a wider spacing rule must keep the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nearest block shape to the notch (um)
+   * - Metal1
+     - 7.68
+   * - Metal2, Metal3
+     - 3.74, 3.70
+   * - Metal4, Metal5
+     - 1.34, 1.30
+   * - TopMetal1
+     - 1.64
+   * - TopMetal2
+     - none in the block
+   * - Via1 to Via4, TopVia1
+     - 1.35 (Via4) and more
+
+TopMetal2 over the whole block belongs to the chip, for its grid and its
+signals. Nothing of the chip may be drawn on Metal1 to TopMetal1 over the L.
+
+Pins
+----
+
+All signal pins are 0.2 um wide and 0.72 um deep at the outline, and none
+stands on the notch's edges. The abstract gives each pin its antenna figures
+from the routed layout, so the chip's antenna repair sees the gates and wires
+behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
+(handoff-01, from ``python3 scripts/handoff_pins.py --summary`` on the DEF).
+
+.. Generated by scripts/handoff_pins.py --summary from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``ing_data``
+     - 63:0
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1586.34 to 1996.26
+   * - ``ing_ready``
+     - 1
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1631.70
+   * - ``ing_valid``
+     - 1
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1687.98
+   * - ``ing_first``
+     - 1
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1908.06
+   * - ``ing_last``
+     - 1
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1912.26
+   * - ``scan_in``
+     - 15:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 50.40 to 64.80
+   * - ``ahb_htrans``
+     - 1:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 65.76 to 581.28
+   * - ``ahb_hprot``
+     - 3:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 66.72 to 69.60
+   * - ``ahb_hburst``
+     - 2:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 70.56 to 72.48
+   * - ``core_clk``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 108.96
+   * - ``scan_en``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 262.56
+   * - ``test_mode``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 545.76
+   * - ``scan_out``
+     - 15:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 546.72 to 561.12
+   * - ``hclk``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 562.08
+   * - ``core_rst_n``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 563.04
+   * - ``ahb_hwrite``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 564.00
+   * - ``ahb_hwdata``
+     - 31:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 564.96 to 597.60
+   * - ``ahb_hsel``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 582.24
+   * - ``ahb_hready``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 583.20
+   * - ``ahb_hsize``
+     - 2:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 598.56 to 600.48
+   * - ``ahb_hresp``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 601.44
+   * - ``ahb_hresetn``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 602.40
+   * - ``ahb_hreadyout``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 603.36
+   * - ``ahb_hrdata``
+     - 31:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 604.32 to 634.08
+   * - ``ahb_haddr``
+     - 15:0
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 635.04 to 649.44
+   * - ``egr_data``
+     - 63:0
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 65.76 to 199.20
+   * - ``egr_valid``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 182.88
+   * - ``egr_last``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 183.84
+   * - ``egr_ready``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 185.76
+   * - ``egr_first``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 198.24
+
+
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
+and have no arcs in the views.
+
+Supply
+------
+
+The block is fed only through its supply pins, the TopMetal1 straps ``VDD``
+and ``VSS``. They run north to south, at 75.6 um for each net over the logic
+and closer over the SRAM columns, and the straps east of x = 1772.16 um end
+at the notch. The chip's grid joins them from TopMetal2 by TopVia2 wherever its
+straps cross them. Inside the block the grid uses Metal1 rails, Metal5 straps
+over the SRAM rows and the TopMetal1 straps.
+
+.. Generated by scripts/handoff_pins.py --summary from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres, x (um)
+     - Length (um)
+   * - ``VDD``
+     - TopMetal1
+     - 77
+     - 4
+     - 36.28 to 3463.48
+     - 1170.38 to 2344.04
+   * - ``VSS``
+     - TopMetal1
+     - 78
+     - 4
+     - 23.68 to 3501.28
+     - 197.82 to 2344.86
+
+The specification allows 2% of static drop on each rail from the chip's supply
+to the cells. The block's own drop and the chip grid's add, so the chip's grid
+may take what the block leaves. Sign-off measures the block's drop with the
+power of the workload run (104.9 mW at the typical corner) and every TopMetal1
+pin held at the supply. The sign-off run of handoff-01 checked timing only, so
+the figures below are those of the whole sign-off signoff-01, on an earlier
+routed layout. ``figures.rst`` gives them for the set's own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop (signoff-01)
+     - Left to the chip's grid
+   * - ``VDD``
+     - 0.249% (2.99 mV)
+     - 1.75%
+   * - ``VSS``
+     - 0.287% (3.44 mV)
+     - 1.71%
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Operation
+     - Scan shift
+     - Notes
+   * - ``core_clk``
+     - 7.692 ns (130 MHz)
+     - 40 ns
+     - datapath and all SRAMs
+   * - ``hclk``
+     - 10.0 ns (100 MHz)
+     - 40 ns
+     - AHB slave, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - held at 1
+     - synchronized inside on ``core_clk`` in assertion and release
+   * - ``ahb_hresetn``
+     - active low, released on an ``hclk`` edge
+     - held at 1
+     - clears the ``hclk`` flops at once
+
+Every path between the two clocks inside the block passes a synchronizer or a
+handshake, and each port is timed against one clock only.
+
+Both clocks must run while either reset is low. The resets need no order.
+Either may be asserted alone while the other side runs, and at power-up both
+are asserted and released in any order. The minimum lengths are the
+specification's (Baize-SGW interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held low for at least
+     - After release
+   * - ``core_rst_n``
+     - 16 ``core_clk`` and 8 ``hclk`` cycles
+     - AHB accesses that need the core end with ERROR until
+       AHB_STATUS.core_in_reset reads 0, at most 3 ``core_clk`` and 3 ``hclk``
+       cycles after the port rises
+   * - ``ahb_hresetn``
+     - 4 ``hclk`` and 4 ``core_clk`` cycles
+     - the first transfer after release is served as usual
+
+``core_rst_n`` reaches only the first flop of its synchronizer. The block
+bounds that path by one ``core_clk`` period and drops its hold check, so the
+views give it a setup arc against ``core_clk`` and no hold arc. The chip may
+treat it as asynchronous. ``ahb_hresetn`` is timed as an AHB input.
+
+Clock tree
+~~~~~~~~~~
+
+The chip balances its own tree against the block's insertion delay at each
+clock port. Sign-off's figure is the mean latency of the registers with the
+SDC's ``sg13g2_buf_4`` driving the port. The spread and the SRAMs' advance are
+taken with a sharp edge at the port, as the views' tables start from. The SRAM
+clocks are set ahead of the registers on purpose, because the macro's clock to
+output leaves no room otherwise, so the shortest branch of ``core_clk`` ends at
+an SRAM.
+
+.. list-table:: Clock insertion delay in ns (handoff-01)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean
+     - ``core_clk`` registers
+     - SRAMs ahead of the mean
+     - ``hclk`` mean
+     - ``hclk`` registers
+   * - slow
+     - 2.215
+     - 2.047 to 2.305
+     - 0.829 to 0.945
+     - 0.820
+     - 0.741 to 0.760
+   * - typical
+     - 1.389
+     - 1.267 to 1.461
+     - 0.506 to 0.598
+     - 0.544
+     - 0.497 to 0.521
+   * - fast
+     - 0.945
+     - 0.852 to 1.010
+     - 0.331 to 0.406
+     - 0.394
+     - 0.366 to 0.395
+
+The views hold this latency as clock tree path arcs. The chip must time the
+block with propagated clocks, because with ideal clocks the timer leaves these
+arcs out.
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's budgets are external delays taken against the mean clock
+arrival at the block's port registers. An input budget is the time the chip
+may take to deliver data after that arrival, and an output budget is the time
+the chip needs before the next edge there. The minimum external delay is 0 on
+every port. The stream and AHB ports are registered at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ing_*``
+     - ``core_clk``
+     - 3.1 ns
+     - 3.1 ns
+   * - ``egr_*``
+     - ``core_clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``ahb_*``, ``ahb_hresetn`` included
+     - ``hclk``
+     - 5.5 ns
+     - 5.5 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 1.923 ns, 10 ns in shift
+     - 1.923 ns, 10 ns in shift
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 2.5 ns, 10 ns in shift
+     - 2.5 ns, 10 ns in shift
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` constrain the block
+alone and need no other file. Every command of the repository's SDC is written
+out as the timer read it on the routed layout with the clock trees built, so
+the clocks are propagated and each port delay names its reference register.
+Two things depend on the corner and are given in one branch for each:
+
+* the grade's cell derates, and
+* the register nearest the mean clock arrival, from which the budgets count.
+
+A session that times one corner sets ``::SIGNOFF_ROLE`` to ``slow``,
+``typical`` or ``fast`` before it reads the file, as sign-off does. A session
+without it takes the slow corner's late and the fast corner's early derate
+together, and the registers nearest the mean over all three corners.
+
+Each file is timed in a session that has only the set and the kit, at each
+corner and without a role, and compared with a session on the repository's
+SDC: the worst setup and hold slack of each pair of clocks, of the ports of
+each clock, of the recovery and removal checks and of every port. In
+handoff-01 all 2,132 figures of ``func.sdc`` and 2,112 of ``shift.sdc`` agreed
+to within 0.0005 ns, the check's tolerance, and in fact exactly.
+
+Timing views
+~~~~~~~~~~~~
+
+There is one view for each mode at each corner, and each is written in a
+session with only that corner's Liberty loaded. With several corners loaded,
+every view would carry the slow corner's clock to output and hide hold misses
+at the top. The views are written from the standalone SDC without its
+``set_driving_cell`` lines, because a driver would otherwise be counted into
+every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
      - Cells
      - SRAM
      - Capacitance
@@ -82,220 +573,58 @@ Corners
      - 0.92, 1.05
      - 0.95, 1.05
 
-Each timing view is written in a session of its own with only its corner's
-Liberty loaded. With several corners loaded, every view would carry the slow
-corner's clock to output and hide hold misses at the top. The views are written
-from ``constraints/views.sdc``, which is ``func.sdc`` without its
-``set_driving_cell`` lines, because a driver would otherwise be counted into
-every arc.
+The views carry the grade. Its derates are put into copies of the Liberty, on
+cell delays, and of the extraction, on resistance, because the timing model
+writer takes derates into its checks but not into its delays. Its transition
+limits are written on every input, 0.45 ns on ``core_clk`` and ``hclk`` and
+0.9 ns elsewhere. The chip must not derate the block's arcs again, so its
+instance gets cell derates of 1.0 (``set_timing_derate -cell_delay`` on the
+instance, early and late).
 
-The timing model writer takes ``set_timing_derate`` into the views' setup and
-hold checks but not into their delays. We therefore put the grade's derates for
-the corner into copies of the Liberty, on the cell delay tables, and into copies
-of the extraction, on resistance, which scales each wire's delay. The early
-copies time min paths and the late ones max paths, and the SDC's own derates are
-set back to 1. The resistance also slows the slews at the loads a little. At
-the slow corner the views' clock to output came out up to 1.4% later on max
-paths and up to 0.5% earlier on min paths than in a session that applies the
-derates itself, and the setup and hold checks up to 0.055 ns higher. All of
-these are on the safe side. The chip must not derate the block's arcs again,
-so its instance gets cell derates of 1.0 (``set_timing_derate -cell_delay`` on
-the instance, early and late).
+Each view is read back under a top of its own and held to the abstract's pins
+and to the block's own timing at its mode and corner. Both are timed alike at
+six ports of each interface (ingress, egress, AHB and scan): clocks at their
+ports, no uncertainty or driver, a 20 fF load and port delays of 0. A view's
+setup and hold slack at an input, and its latest and earliest arrival at an
+output, may be more pessimistic than the block's by 2% of the figure or
+0.060 ns, whichever is more, and more optimistic by no more than 0.010 ns.
+Each view's clock to output must also be at least 5% below that of the next
+slower corner.
 
-The clock tree latency of the block is in the views as clock tree path arcs.
-The chip must time the block with propagated clocks, because with ideal clocks
-the timer leaves that latency out. At the slow corner the clock to
-``egr_valid`` then reads 0.78 ns in place of 3.34 ns.
-
-Each view is read back in OpenSTA under a top of its own and held to the
-abstract's pins, and its clock to output must be at least 5% below that of the
-next slower corner. The worst clock to output at a load of 20 fF, from
-sign-off's extraction, is as follows.
-
-.. list-table::
+.. list-table:: View against the block, both modes alike (handoff-01)
    :header-rows: 1
 
-   * - View
-     - core_clk
-     - hclk
-     - core_clk tree (shortest, longest)
-     - hclk tree (shortest, longest)
+   * - Corner
+     - Figures compared
+     - Most pessimistic
+     - Most optimistic
+     - Worst clock to output, ``core_clk`` and ``hclk`` (func)
    * - slow
-     - 5.87 ns
-     - 2.77 ns
-     - 1.11, 2.56 ns
-     - 0.65, 0.86 ns
+     - 46
+     - 0.047 ns
+     - 0
+     - 4.722 ns (``scan_out[3]``), 2.320 ns
    * - typical
-     - 3.48 ns
-     - 1.64 ns
-     - 0.71, 1.58 ns
-     - 0.44, 0.58 ns
+     - 46
+     - 0.014 ns
+     - 0
+     - 2.889 ns, 1.412 ns
    * - fast
-     - 2.30 ns
-     - 1.08 ns
-     - 0.47, 1.11 ns
-     - 0.32, 0.45 ns
+     - 46
+     - 0.014 ns
+     - 0
+     - 1.985 ns, 0.961 ns
 
-The worst core_clk output is ``scan_out[4]``, and the worst hclk output is
-``ahb_hrdata[22]``. The tree figures are at a sharp clock edge. The shortest
-core_clk branch reaches the SRAM clock pins, which are set ahead of the
-registers. The chip's tree must allow for these latencies.
-
-Parasitics
-~~~~~~~~~~
-
-Sign-off's extraction is taken when it holds all three corners and is newer
-than the routed layout. Otherwise the layout is extracted with the kit's
-nominal rules (``IHP_rcx_patterns.rules``, as the platform carries them), and
-each corner's file scales the capacitance unit by 1.12, 1.0 or 0.88, as
-sign-off does. ``parasitics.txt``
-says which was used. On this layout the views from both sources differ by at
-most 1.2% in clock to output.
-
-Outline and supply
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - x (um)
-     - y (um)
-   * - bounding box
-     - 0 to 3544.32
-     - 0 to 2366.28
-   * - south strip
-     - 0 to 3544.32
-     - 0 to 1183.14
-   * - west leg
-     - 0 to 1772.16
-     - 1183.14 to 2366.28
-   * - notch, for the hardware security module
-     - 1772.16 to 3544.32
-     - 1183.14 to 2366.28
-
-The abstract obstructs Metal1 to TopMetal1 over the L and gives the L on the
-OVERLAP layer. It draws nothing in the notch and nothing on TopMetal2. The GDS
-has no TopMetal2 shape either, so TopMetal2 over the whole block belongs to
-the chip.
-
-The block is fed only through its supply pins, the TopMetal1 straps ``VDD``
-(77) and ``VSS`` (78). They are 4 um wide and run north to south, at a pitch
-of 75.6 um for each net over the logic and closer over the SRAM columns.
-Straps east of x = 1772.16 um end at the notch. The chip's grid joins them
-from TopMetal2 by TopVia2 wherever its straps cross them. The block's grid was
-sized as if each strap were fed only at its two ends, and sign-off fed each net
-over all its TopMetal1 pins.
-
-Pins
-----
-
-All signal pins are 0.72 um deep at the outline. The abstract gives each pin
-its antenna figures from the routed layout, so the chip's antenna repair sees
-the gates and wires behind it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Count
-     - Edge and window
-     - Layer
-   * - ``ahb_*``, ``core_clk``, ``hclk``, ``core_rst_n``, ``ahb_hresetn``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 135
-     - north edge of the west leg, x 50.3 to 649.5 um
-     - Metal2
-   * - ``ing_*``
-     - 68
-     - west edge of the west leg, y 1586.2 to 1996.4 um
-     - Metal3
-   * - ``egr_*``
-     - 68
-     - south edge, x 65.7 to 199.3 um
-     - Metal2
-
-``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
-and have no arcs in the views.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Operation
-     - Scan shift
-     - Notes
-   * - ``core_clk``
-     - 7.692 ns (130 MHz)
-     - 40 ns
-     - datapath and all SRAMs
-   * - ``hclk``
-     - 10.0 ns (100 MHz)
-     - 40 ns
-     - AHB slave, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     - asynchronous, active low
-     - held at 1
-     - synchronized inside on ``core_clk``
-   * - ``ahb_hresetn``
-     - active low, released on an ``hclk`` edge
-     - held at 1
-     - clears the ``hclk`` flops directly
-
-``core_clk`` and ``hclk`` are asynchronous. Each port is timed against one of
-them only, as the port budgets below give, and every path between them inside
-the block passes a synchronizer or a handshake.
-
-``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and at
-least 8 ``hclk`` cycles. It reaches only the first flop of its synchronizer. The
-block bounds that path by one ``core_clk`` period and drops its hold check, so
-the view gives it a setup arc against ``core_clk`` and no hold arc. The chip may
-treat it as asynchronous. ``ahb_hresetn`` must be held low for at least 4
-``hclk`` cycles and at least 4 ``core_clk`` cycles. It is timed as an AHB input
-and has setup and hold arcs against ``hclk``.
-
-Port budgets
-------------
-
-The specification's budgets are external delays taken against the mean clock
-arrival at the block's port registers. An input budget is the time the chip
-may take to deliver data after that arrival, and an output budget is the time
-the chip needs before the next edge there. The minimum external delay is 0 on
-every port. The stream and AHB ports are registered at the boundary.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``ing_*``
-     - core_clk
-     - 3.1 ns
-     - 3.1 ns
-   * - ``egr_*``
-     - core_clk
-     - 3.5 ns
-     - 3.5 ns
-   * - ``ahb_*``, ``ahb_hresetn`` included
-     - hclk
-     - 5.5 ns
-     - 5.5 ns
-
-Sign-off of this layout met them at every corner and mode, with a worst setup
-slack of 0.48 ns and a worst hold slack of 0.067 ns. It read a mean register
-latency of 2.22 ns and a port skew of 0.094 ns.
+The pessimism comes from the scaled resistance, which also slows the slews at
+the loads and so the cells after them.
 
 Scan and modes
 --------------
 
-The block has 16 scan chains. Chains 0 to 14 run on ``core_clk`` and chain 15
-runs on ``hclk``, from ``scan_in[n]`` to ``scan_out[n]``. The SRAMs are not
-scanned.
+The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
+to 14 run on ``core_clk`` and hold 1,147 or 1,148 flops each. Chain 15 runs on
+``hclk`` and holds the 267 ``hclk`` flops. The SRAMs are not scanned, and their
+contents are undefined after a scan test.
 
 .. list-table::
    :header-rows: 1
@@ -304,54 +633,35 @@ scanned.
      - ``scan_en``
      - ``test_mode``
      - Clocks
-     - Scan port budgets
+     - Views and SDC
    * - func
      - 0
      - 0
      - 7.692 and 10.0 ns
-     - 1.923 ns on chains 0 to 14, 2.5 ns on chain 15
+     - ``*_func_*.lib``, ``constraints/func.sdc``
    * - shift
      - 1
      - 1
      - 40 ns from the tester
-     - 10 ns on each side of every chain
+     - ``*_shift_*.lib``, ``constraints/shift.sdc``
 
 In ``test_mode`` the reset synchronizers are bypassed and the tester drives the
 resets directly. ``scan_en`` holds every clock gate open, so all flops shift.
 ``scan_en`` and ``test_mode`` are static in each mode and have no arcs in the
-views. The chip must hold them by case analysis. The views are written in func
-mode. The scan ports have setup, hold and clock to output arcs there, which
-also serve at the shift period.
-
-Constraints
------------
-
-``func.sdc`` and ``shift.sdc`` constrain the block alone, for a flat run of it.
-They name the block's own ports and need the following.
-
-* ``build/grade/grade.sdc`` one folder up from their own, as laid out in
-  ``build/handoff/``.
-* ``/opt/signoff/sdc.tcl``, the sign-off tool's helper, for ``at_mean_arrival``.
-  It gives ``-clock CLOCK``, and once the tree is built a ``-reference_pin``
-  at the register nearest the mean arrival.
-* ``::SIGNOFF_ROLE`` set to ``slow``, ``typical`` or ``fast``, which picks the
-  corner's cell derates. Without it the grade sets the slow corner's late and
-  the fast corner's early derate together.
-* ``::clock_tree_built`` set to 1 on the routed layout, which propagates the
-  clocks and counts the port budgets from the mean arrival.
+views. The chip must hold them by case analysis, as each SDC does.
 
 What the chip must keep
 -----------------------
 
-* The notch holds the hardware security module and nothing of the block. No
-  pins stand on its edges (x = 1772.16 um above y = 1183.14 um, and
-  y = 1183.14 um east of x = 1772.16 um). A placer that reads only the bounding
-  box must be allowed to put the module inside it.
-* TopMetal2 over the block is the chip's, for its grid and its signals.
-  Nothing of the chip may be drawn on Metal1 to TopMetal1 over the L.
-* ``VDD`` and ``VSS`` are joined from TopMetal2 onto the TopMetal1 straps.
+* The notch holds the hardware security module and nothing of the block.
+* TopMetal2 over the block is the chip's. Nothing of the chip may be drawn on
+  Metal1 to TopMetal1 over the L.
+* ``VDD`` and ``VSS`` are joined from TopMetal2 onto the TopMetal1 straps, and
+  the chip's grid drops at most what the block leaves of the 2%.
 * The block's instance is timed with propagated clocks and with no further
-  derate on its arcs.
+  derate on its arcs, in the view of its mode.
+* Both clocks run while either reset is low, and each reset is held for its
+  minimum length.
 
 Open points
 -----------
@@ -360,5 +670,11 @@ Open points
   the block these are only the bounds and hold exceptions between the two
   clocks, and no port path crosses between them, so no port arc is affected.
 * The net derates are a scale on resistance, not on wire delay.
-* The views hold func mode only. Shift timing at the top rests on the func
-  arcs and on the block's own shift sign-off (25 ns of setup slack).
+* The SDC's reference registers are those that the router's timing session
+  picks. The open timer, which sign-off uses, picks neighbouring registers at
+  the same mean, and port slacks there differ by up to 0.010 ns (func mode,
+  slow corner, handoff-01).
+* The two timers read an output delay's reference register differently. The
+  router's timer takes its early arrival for setup with reconvergence credit,
+  the open timer its late arrival, and output slacks differ by up to 0.29 ns at
+  the slow corner. Sign-off's figures are the open timer's.
