@@ -39,8 +39,8 @@ final_after := eco
 
 synth_files := $(NETLIST) flow/flow.sdc constraints/func.sdc build/grade/grade.sdc
 floorplan_files := flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
-place_files := flow/global_placed.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/placed.tcl
-cts_files := flow/pre_cts.tcl flow/post_cts.tcl build/grade/clock_trunk_ndr.tcl tools/pnr.mk
+place_files := flow/global_placed.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/placed.tcl
+cts_files := flow/pre_cts.tcl flow/post_cts.tcl build/grade/clock_trunk_ndr.tcl tools/pnr.mk tools/pnr/trunk_layers.tcl
 route_files := flow/pre_global_route.tcl flow/pre_detail_route.tcl
 eco_files := flow/eco.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
 final_files :=
@@ -129,7 +129,7 @@ final: $(RESULTS)/6_final.odb
 .PHONY: check-floorplan early pictures
 check-floorplan: $(RESULTS)/3_place.odb
 	PLACED_DEF=$(RESULTS)/3_place.def SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
-		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+		$(CHECK_RUN) scripts/check_floorplan.tcl
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(RESULTS)/3_place.def --out $(WORK_HOME)/signoff-early

@@ -28,8 +28,10 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 5 5
 export COLUMN_CHANNEL = 88
-export IMAGE_CHANNEL = 112
+export IMAGE_CHANNEL = 136
 export MOUTH_DEPTH = 30
+export MOUTH_SPAN = 15
+export GAP_DENSITY = 0.6
 export ROW_MIN_WIDTH = 20
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -49,6 +51,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placed.tcl
 export SCAN_CHAINS = 16
+export PORT_BUFFER = sg13g2_buf_2
 export SCAN_OUT_BUFFER = sg13g2_buf_2
 export ASYNC_INPUTS = core_rst_n
 export RESET_TREE_FANOUT = 8
@@ -94,7 +97,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ECO
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.0
-export ECO_PORT_BUFFER = sg13g2_buf_2
 
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds

@@ -1,20 +1,53 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# DESIGN
+# The session is loaded by hand rather than by the flow's loader, which would make a timing corner
+# for each Liberty set under the flow's own constraints, with the derates of no single corner.
+foreach corner {slow fast} {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty $file
+    }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+    source $::env(TRUNK_ROUTING_TCL)
+}
 
-# PARASITICS
-# The repair reads the sign-off extraction of this same routed layout. The session's own extraction
-# read 0.35 ns of hold misses where sign-off found 0.03 ns, so it is no stand-in.
-set_propagated_clock [all_clocks]
+# SCENES
+# The layout is timed as sign-off times it. Each mode has its own constraints at each corner, with
+# that corner's own derates from the grade, and the slow and fast corners read the sign-off
+# extraction of this same routed layout. The flow's own extraction read 0.35 ns of hold misses
+# where sign-off found 0.03 ns, so it is no stand-in.
 foreach corner {slow fast} {
     set files [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
     if {[llength $files] != 1} {
         utl::error FLW 971 "No single $corner SPEF in $::env(ECO_PARASITICS)."
     }
-    read_spef -corner $corner [lindex $files 0]
+    read_spef -name $corner [lindex $files 0]
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set ::clock_tree_built 1
+set scenes {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set scene ${mode}_$corner
+        set_mode $scene
+        set ::SIGNOFF_ROLE $corner
+        source $::env(PROJECT_DIR)/constraints/$mode.sdc
+        define_scene $scene -mode $scene -liberty $::env([string toupper $corner]_LIB_FILES) -spef $corner
+        lappend scenes $scene
+    }
+}
+unset ::SIGNOFF_ROLE
+
+proc report_scenes {when} {
+    upvar scenes scenes
+    foreach scene $scenes {
+        utl::info FLW 974 [format "%s, %-11s setup %7.3f ns, hold %7.3f ns" $when $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+report_scenes before
 
 # REPAIR
 # Cells that stand are locked, so that only the new and resized ones move when they are legalized.
@@ -49,12 +82,23 @@ foreach bterm [$block getBTerms] {
     if {$bare} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-        insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
             -location [list [expr {[$box xMin] / double([$block getDefUnits])}] [expr {[$box yMin] / double([$block getDefUnits])}]] \
             -buffer_name port_buffer_$name -net_name port_net_$name
         utl::info FLW 973 "Port [$bterm getName] buffered again."
     }
 }
+
+# Nets that the repair touched are timed on the global router's estimate, the rest on sign-off's
+# extraction.
+report_scenes after
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+utl::info FLW 975 "ECO: $added cells added to the routed layout."
 
 set changed {}
 set locked {}
@@ -96,4 +140,4 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_4_eco.sdc

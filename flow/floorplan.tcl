@@ -142,7 +142,7 @@ set column_y [expr {$column_top - $column_h}]
 set x [on_sites [expr {250 * $scale_x}]]
 dict set places ingress_buffer_0 [list $x $column_y R90]
 dict set places ingress_buffer_1 [list [expr {$x + $column_w + $channel}] $column_y R270]
-dict set places route_table [list [on_sites [expr {800 * $scale_x}]] $column_y R90]
+dict set places route_table [list [on_sites [expr {825 * $scale_x}]] $column_y R90]
 dict set places image_bank_2 [list [expr {$inner_x - $column_w}] $column_y R270]
 dict set places image_bank_3 [list [expr {$inner_x - 2 * $column_w - $::env(IMAGE_CHANNEL)}] $column_y R90]
 
@@ -221,14 +221,16 @@ dict for {role inst} $sram {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Wires leave the column channels through their ends, and the west leg's wires reach the strip
-# through every gap between its columns. Placement keeps out of these mouths, so global routing
-# does not overflow there. Repair buffers may still go in.
+# through every gap between its columns. Placement keeps out of these mouths, and out of the
+# columns' corners beside them, so global routing does not overflow there. Repair buffers may
+# still go in.
 set mouth $::env(MOUTH_DEPTH)
+set span $::env(MOUTH_SPAN)
 set mouths {}
 foreach {west east} {ingress_buffer_0 ingress_buffer_1 ingress_buffer_1 route_table route_table image_bank_3
                      image_bank_3 image_bank_2 egress_buffer_0 egress_buffer_1} {
-    set x0 [expr {[lindex [dict get $places $west] 0] + $column_w + $halo_x}]
-    set x1 [expr {[lindex [dict get $places $east] 0] - $halo_x}]
+    set x0 [expr {[lindex [dict get $places $west] 0] + $column_w + $halo_x - $span}]
+    set x1 [expr {[lindex [dict get $places $east] 0] - $halo_x + $span}]
     set y0 [lindex [dict get $places $west] 1]
     lappend mouths [list $x0 [expr {$y0 - $mouth}] $x1 $y0]
     lappend mouths [list $x0 [expr {$y0 + $column_h}] $x1 [expr {$y0 + $column_h + $mouth}]]
@@ -237,6 +239,15 @@ foreach box $mouths {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
     $blockage setSoft
 }
+
+# The gap between ingress buffer 1 and the routing table faces no pins. It carries the wires
+# between the north strip and the rest of the block, and filled with logic it ran out of vertical
+# tracks, so placement fills it only partly.
+set x0 [expr {[lindex [dict get $places ingress_buffer_1] 0] + $column_w + $halo_x}]
+set x1 [expr {[lindex [dict get $places route_table] 0] - $halo_x}]
+set y0 [lindex [dict get $places route_table] 1]
+set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 [expr {$y0 + $column_h}]] {expr {round($value * $dbu)}}]]
+$blockage setMaxDensity $::env(GAP_DENSITY)
 
 # PINS
 set ingress {}

@@ -188,6 +188,11 @@ foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 utl::info FLW 965 "[llength $trunks] clock trunk nets on $clock_trunk_layers at the clock_trunk rule."
+# The flow clears the routing layer settings before this stage, so they are given here.
+set_routing_layers -signal Metal2-Metal5 -clock [join $clock_trunk_layers -]
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+    source $::env(TRUNK_ROUTING_TCL)
+}
 
 # REPAIR
 # Hold at the SRAM inputs is repaired to a wider margin than elsewhere, because the macro's hold

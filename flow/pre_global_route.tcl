@@ -7,3 +7,6 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+    source $::env(TRUNK_ROUTING_TCL)
+}

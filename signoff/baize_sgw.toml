@@ -125,7 +125,7 @@ reason = "written before the acknowledge rises and held until the request falls,
 workload = "test=workload"
 
 # DECKS
-# The kit's extra rules run on one core a deck and take over an hour at this size; a release
-# runs them.
+# The kit's extra rules run on one core a deck and take over an hour at this size. A release of
+# over 10,000 cells leaves them out as well, so they are run once by hand on the release GDS.
 [decks]
 extra_rules = false
