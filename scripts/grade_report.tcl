@@ -22,8 +22,9 @@ set layout_def [setting GRADE_DEF]
 set report_path [setting GRADE_REPORT]
 set clock_ports [setting CLOCK_PORTS "core_clk hclk"]
 set trunk_layers {Metal4 Metal5}
-# A piece no longer than a cell row is pin access when it touches a pin of its net or the router
-# marked it as a taper of the net's rule. Longer pieces are judged like any other.
+# A piece no longer than a cell row is pin access when it lies within a cell row of a pin of its
+# net, as the landings of a via stack from a Metal1 pin do, or the router marked it as a taper of
+# the net's rule. Longer pieces are judged like any other.
 set pin_access_um 4.0
 set bin_edges {4 8 16 32}
 
@@ -133,6 +134,11 @@ proc boxes_touch {a b} {
     lassign $b bx0 by0 bx1 by1
     expr {$ax1 >= $bx0 && $ax0 <= $bx1 && $ay1 >= $by0 && $ay0 <= $by1}
 }
+proc box_within {inner outer} {
+    lassign $inner ax0 ay0 ax1 ay1
+    lassign $outer bx0 by0 bx1 by1
+    expr {$ax0 >= $bx0 && $ax1 <= $bx1 && $ay0 >= $by0 && $ay1 <= $by1}
+}
 proc piece_touches {piece segment} {
     foreach member $piece {
         if {[dict get $member layer] eq [dict get $segment layer] \
@@ -172,6 +178,12 @@ dict for {name entry} $trunks {
         set box [$bterm getBBox]
         lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+
+    set reach [expr {round($pin_access_um * $dbu)}]
+    set near_boxes [lmap box $pin_boxes {
+        lassign $box bx0 by0 bx1 by1
+        list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]
+    }]
 
     set net_rule [$net getNonDefaultRule]
     set off_rule {}
@@ -215,7 +227,7 @@ dict for {name entry} $trunks {
         set length 0
         set widths {}
         set all_taper 1
-        set at_pin 0
+        set near_pins $near_boxes
         set x0 Inf
         set y0 Inf
         set x1 -Inf
@@ -224,17 +236,20 @@ dict for {name entry} $trunks {
             set length [expr {$length + [dict get $segment length]}]
             lappend widths [dict get $segment width]
             set all_taper [expr {$all_taper && [dict get $segment taper]}]
-            foreach box $pin_boxes {
-                if {[boxes_touch [dict get $segment box] $box]} {
-                    set at_pin 1
+            set still {}
+            foreach box $near_pins {
+                if {[box_within [dict get $segment box] $box]} {
+                    lappend still $box
                 }
             }
+            set near_pins $still
             lassign [dict get $segment box] sx0 sy0 sx1 sy1
             set x0 [expr {min($x0, $sx0)}]
             set y0 [expr {min($y0, $sy0)}]
             set x1 [expr {max($x1, $sx1)}]
             set y1 [expr {max($y1, $sy1)}]
         }
+        set at_pin [expr {[llength $near_pins] > 0}]
         set access [expr {($at_pin || $all_taper) && $length <= $pin_access_um * $dbu}]
         if {$layer ni $trunk_layers} {
             set bin 0
@@ -373,8 +388,9 @@ puts $out "This report was written by scripts/grade_report.tcl from $layout_def.
 puts $out "A trunk is a clock net that drives buffers, inverters or clock gates. The grade routes trunks"
 puts $out "on $trunk_text at twice the minimum width of the technology LEF, which gives"
 puts $out "[join [lmap {layer width} $minimum {format "%s um on %s" [um [expr {2 * $width}]] $layer}] " and "]."
-puts $out "Vias are left out, and so is pin access, which is a piece of at most $pin_access_um um that touches"
-puts $out "a pin of its net or that the router marked as a taper of the net's rule. Every other piece off"
+puts $out "Vias are left out, and so is pin access, which is a piece of at most $pin_access_um um that lies"
+puts $out "within $pin_access_um um of a pin of its net or that the router marked as a taper of the net's rule."
+puts $out "Every other piece off"
 puts $out "$trunk_text, or narrower than the rule on them, is an exception. Segments that touch on"
 puts $out "one layer count as one piece. Leaf nets, which drive register and macro clock pins alone,"
 puts $out "are not bound."
