@@ -390,10 +390,9 @@ puts $out "on $trunk_text at twice the minimum width of the technology LEF, whic
 puts $out "[join [lmap {layer width} $minimum {format "%s um on %s" [um [expr {2 * $width}]] $layer}] " and "]."
 puts $out "Vias are left out, and so is pin access, which is a piece of at most $pin_access_um um that lies"
 puts $out "within $pin_access_um um of a pin of its net or that the router marked as a taper of the net's rule."
-puts $out "Every other piece off"
-puts $out "$trunk_text, or narrower than the rule on them, is an exception. Segments that touch on"
-puts $out "one layer count as one piece. Leaf nets, which drive register and macro clock pins alone,"
-puts $out "are not bound."
+puts $out "Every other piece off $trunk_text, or narrower than the rule on them, is an exception."
+puts $out "Segments that touch on one layer count as one piece. Leaf nets, which drive register and"
+puts $out "macro clock pins alone, are not bound."
 puts $out ""
 heading $out "Clocks"
 table $out {Clock {Trunk nets} {Leaf nets} {Trunk wire (um)} {Off the trunk layers (um)}} $clock_rows
