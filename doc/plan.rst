@@ -103,9 +103,13 @@ Units
        with a ``test_mode`` bypass through a kit mux
 
 LANES is the sizing parameter and may be set from 2 to 4. Trial synthesis at
-each value gave the counts below (cell area without the SRAMs). LANES = 4
-comes nearest the 105,000 cells that the block was planned at, so it stays at
-4. Two lanes take 39% of the cells off. The lane timing rework added a few
+each value gave the counts below (cell area without the SRAMs). The 105,000
+cells of the first estimate were a guess made before any RTL. LANES = 4, the
+top of the allowed range, comes nearest it, so it stays at 4, and the planned
+size is what synthesis gives at that value, 86,095 cells. Nothing was added to
+reach the estimate and nothing was cut to stay under it. The locked limits
+hold 210,000 cells, twice the estimate, as a ceiling that catches a runaway
+synthesis. Two lanes take 39% of the cells off. The lane timing rework added a few
 hundred registers and cells.
 
 .. list-table::
@@ -480,9 +484,24 @@ core_clk sit about 2.2 ns after the port at the slow corner.
 
 A clock net that drives buffers, inverters or clock gates is a trunk. Trunks
 take the grade's non-default rule, twice the minimum width (0.40 um on Metal4
-and Metal5), which the grade script writes from the technology LEF, and keep
-to those layers in global routing. The routed design has 974 trunk nets. The
-grade report lists each trunk net by layer and width.
+and Metal5), which the grade script writes from the technology LEF. Each
+trunk net is held to Metal4 and Metal5 by a layer range of its own in both
+routers and in every repair after the tree. The open flow's clock layer range
+alone is not enough, because global routing applies it only to nets that
+reach no register or macro clock pin, and a clock gate's clock pin counts as
+one. The routed design has 903 trunk nets. The grade report lists each trunk
+net by layer and width.
+
+Every clock pin is on Metal1 inside a cell row 3.78 um high, and reaches the
+trunk layers through a stack of Via1, Via2 and Via3 with a Metal2 and a
+Metal3 landing of the minimum width (0.20 um) between them. Where the stack
+stands on the pin, each landing is under 1 um. Where a track above the pin
+is taken, the router moves a landing along the row to the next free via site,
+by less than the row's height. The grade report therefore counts a piece off
+the trunk layers, or narrower than the rule, as pin access when it is at most
+4 um long (the row height rounded up) and lies within 4 um of a pin of its
+net, or when the router marked it as a taper of the rule. Every longer piece
+is an exception.
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
@@ -729,9 +748,10 @@ on Metal5, and a row cannot be crossed north to south.
 
 No two columns stack in the west leg. Columns stand in pin-to-pin pairs, R90
 west of R270, around one common channel that holds both macros' capture
-flops. The channel is 88 um wide, and 112 um for the image pair, because both
-banks' read data, write data and addresses leave that channel through its
-south end. The floorplan stage gives the places for a 3.50 by 2.33 mm box and
+flops. The channel is 88 um wide, and 136 um for the image pair, because both
+banks' read data, write data and addresses, about 400 wires, leave that
+channel through its south end, where the reserve leaves about 3.2 vertical
+tracks a micron on Metal2 and Metal4. The floorplan stage gives the places for a 3.50 by 2.33 mm box and
 scales them with the outline. The table gives them as placed.
 
 .. list-table::
@@ -744,12 +764,12 @@ scales them with the outline. The table gives them as placed.
      - west leg, x 0.25 to 0.44 and 0.53 to 0.72, y 1.28 to 2.06
      - the 88 um channel between them
    * - ``u_route_table`` R90
-     - west leg, x 0.81 to 1.00, y 1.28 to 2.06
+     - west leg, x 0.84 to 1.03, y 1.28 to 2.06
      - east
    * - ``u_image_bank_3`` R90, ``u_image_bank_2`` R270
-     - west leg against the notch, x 1.27 to 1.46 and 1.57 to 1.76, y 1.28
+     - west leg against the notch, x 1.24 to 1.43 and 1.57 to 1.76, y 1.28
        to 2.06
-     - the 112 um channel between them
+     - the 136 um channel between them
    * - ``u_image_bank_0`` R0, ``u_image_bank_1`` R0
      - under the notch's south edge, x 1.72 to 2.51 and 2.52 to 3.30, y 0.98
        to 1.17
@@ -774,7 +794,15 @@ the placer pulled these flops towards the logic and the read paths failed.
 
 Soft blockages 30 um deep keep placement out of both ends of each column
 channel and out of the ends of each gap between the west leg's columns, where
-the leg's wires enter the strip. Repair buffers may still go there.
+the leg's wires enter the strip. They reach 15 um past the columns' edges on
+each side, so no logic crowds the columns' corners. Repair buffers may still
+go there.
+
+The gap between ingress buffer 1 and the routing table faces no pins. It
+carries most of the wires between the north strip and the rest of the block,
+so a partial blockage fills it with logic to at most 60%, and the routing
+table stands 25 um further east than first planned to widen it to about
+110 um.
 
 No other logic is fenced. Fences that held each lane above its descriptor
 bank put up to 1.5 mm of wire between a lane and the crossbar, and were
@@ -970,17 +998,18 @@ insertion.
        scan flop swap, power grid
    * - placement
      - timing- and routability-driven global placement at a density of 0.68,
-       then chain stitching, shared tie cells and the reset tree, then repair
-       and detailed placement
+       then chain stitching, shared tie cells, the reset tree and the port
+       buffers, then repair and detailed placement
    * - clock tree
-     - register trees, SRAM branches, trunk rule, then setup repair and hold
-       repair to 0.03 ns (0.1 ns at the SRAM inputs)
+     - register trees, SRAM branches, trunk rule and trunk layers, then setup
+       repair and hold repair to 0.03 ns (0.1 ns at the SRAM inputs)
    * - routing
-     - fill cells placed before the wires, a reserve of 0.3 of the tracks on
-       Metal2 and Metal3 and 0.15 above, antenna repair, detailed routing
+     - a reserve of 0.3 of the tracks on Metal2 and Metal3 and 0.15 above,
+       repair, a full global route of the repaired netlist, antenna repair,
+       fill cells placed before the wires, detailed routing
    * - ECO
-     - repair on sign-off's extraction of the same routed layout, a buffer put
-       back at each port that meets logic, changed nets routed again
+     - repair on sign-off's extraction of the same routed layout, one scene for
+       each mode and corner, changed nets routed again
    * - final
      - reports and the GDS merge with the SRAM's layout
 
@@ -990,15 +1019,25 @@ cell at its centre, 2,406 cells for 19,240 pins. These cells and their nets
 are kept from later repairs, which would otherwise give each flop its own tie
 cell again.
 
+Timing-driven placement and setup repair take out port buffers that buy no
+slack, and sign-off's electrical check fails a port that meets logic with no
+buffer. After global placement each such port gets its buffer back, and every
+port buffer is kept out of the repairs' reach.
+
 The ECO reads sign-off's extraction because the flow's own extraction read
 0.35 ns of hold misses where sign-off found 0.03 ns. It refuses an extraction
-of any other layout. Setup repair can take out a port's buffer as one that
-does not pay, and sign-off's electrical check fails a port that meets logic
-with no buffer, so the ECO puts those buffers back.
+of any other layout. It times the layout as sign-off does, in one scene for
+each mode at the slow and the fast corner, each with its mode's constraints
+and that corner's own derates, and repairs only what misses there. On the
+final layout it has nothing to repair.
 
-Global routing ends up to 4 tracks over the reserve on single gcell edges at
-the ends of the columns, each with free tracks left. Detailed routing closes
-without violations.
+The repairs after global routing are routed incrementally, which left a few
+gcell edges over the reserve, so the repaired netlist is routed globally once
+more before detailed routing. That route still ends one track over the
+reserve on one gcell edge, at the west corner of image bank 0, with free
+tracks left, and another placement seed ends 15 tracks over on as many edges
+at the inside corner under image bank 0. The west leg's traffic fills its
+gaps close to the reserve. Detailed routing closes without violations.
 
 Sign-off
 --------
