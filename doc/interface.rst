@@ -292,6 +292,12 @@ A frame with ``tx_count = 0`` builds no destination frame.
 Each bank belongs to one lane: bank b is served by lane ``b mod LANES``. The
 frames of one routing entry are served by one lane, in arrival order.
 
+A lane reads a receive descriptor at most in every second core_clk cycle and
+a transmit descriptor in every cycle. An AHB access to a descriptor takes a
+cycle in which the bank's lane does not read, so it waits at most one
+core_clk cycle while the lane walks a receive list, and it may wait for a
+whole transmit list.
+
 Receive descriptor
 ~~~~~~~~~~~~~~~~~~
 
@@ -413,6 +419,14 @@ Signal image
 The image holds 2048 words of 64 bits in four banks. Word w lies in bank
 ``w[1:0]``, row ``w[10:2]``. Every access, from a lane or from AHB, is applied
 whole, in one order per word, as below.
+
+Each bank starts at most one access per cycle, and it refuses a start whose
+read would meet an earlier update's write. The lanes and AHB are served round
+robin on each bank, so a waiting request sees at most one grant to each other
+requester. A request from a lane or from AHB therefore waits at
+most 10 core_clk cycles for its bank at LANES = 4 (9 at LANES = 3, 5 at
+LANES = 2), also when every lane and AHB want the same bank. An AHB access to
+the image takes at most that much longer than on an idle bank.
 
 Register map
 ------------
@@ -579,7 +593,8 @@ the engine, on the second rising edge after the port changes. It must be held lo
 ``core_clk`` cycles and at least 8 ``hclk`` cycles. ``ahb_hresetn`` acts on
 the ``hclk`` side at once and must be held low for at least 4 ``hclk`` cycles
 and at least 4 ``core_clk`` cycles. Either reset may be applied alone, while
-the other side runs.
+the other side runs. With ``test_mode`` at 1 the synchronizer is bypassed, and
+``core_rst_n`` acts on the core at once, in assertion and in release.
 
 .. list-table::
    :header-rows: 1
