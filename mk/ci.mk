@@ -8,7 +8,8 @@ CI_DIR := build/ci
 
 ci: ci-function ci-flow
 
-ci-function:
+# The proofs of mk/proofs.mk run first and answer the mutants that no simulation can catch.
+ci-function: proofs
 	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-flow: final
