@@ -911,12 +911,14 @@ def banks_case():
     new_inserts = [InsertDesc(8 * index, 8, 0, 8 * ((index + 3) % 8), words[(index + 1) % 4], rng.getrandbits(64))
                    for index in range(8)]
 
-    # for each image bank, an entry on every lane whose updates all go to that bank
+    # For each image bank, an entry on every lane whose updates all go to that bank. The transmit lists
+    # are short, so a frame's whole transmit list can wait in the descriptor queue behind its updates.
     flood = []
     for target in range(4):
-        flood.append([Plan(case, lane, 24, 5, 16, 16, home_banks=(target,), rx_misfit=0.0, tx_misfit=0.0).place()
-                      for lane in range(4)])
+        flood.append([Plan(case, lane, 24, rng.randint(2, 4), 16, 16, home_banks=(target,), rx_misfit=0.0,
+                           tx_misfit=0.0).place() for lane in range(4)])
         case.params[3 + target] = next(word for word in case.constant_words if word % 4 == target)
+    case.params[7] = 24 + 3      # most image accesses of a flood frame: its updates and inserts
     case.write_route_table()
     case.write_image_words()
 
@@ -963,6 +965,20 @@ def banks_case():
                 case.send(case.frame(case.entry_key(entry), 16))
     case.check_counters()
     case.check_image()
+
+    # phase 9: every lane walks receive lists of 63 descriptors for empty frames, which no signal fits,
+    # so no update holds the walk back. The entries are loaded with the phase.
+    case.phase = 9
+    walkers = []
+    for lane in range(4):
+        rx = [case.rx_desc(None, 0, [case.constant_words[lane]], [], fit=False) for _ in range(63)]
+        walkers.append(case.add_entry(lane, rx, None, []))
+        case.write(ROUTE_BASE + 8 * walkers[-1].slot, walkers[-1].pack())
+        case.params[8 + lane] = list_address(walkers[-1].base, 31)
+    for _ in range(6):
+        for entry in walkers:
+            case.send(case.frame(case.entry_key(entry), 0))
+    case.check_counters()
     return case
 
 

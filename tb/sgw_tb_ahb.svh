@@ -232,6 +232,12 @@
     value = {xf_rdata[1], xf_rdata[0]};
   endtask
 
+  // The low half makes the access, so its hclk cycles from address phase to completion are returned.
+  task automatic timed_word_read(input logic [15:0] addr, output logic [63:0] value, output int cycles);
+    word_read(addr, value);
+    cycles = int'(xf_ended[0] - xf_taken[0]);
+  endtask
+
   task automatic expect_word(input logic [15:0] addr, input logic [63:0] want, input string what);
     logic [63:0] value;
     word_read(addr, value);

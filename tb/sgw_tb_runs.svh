@@ -342,11 +342,12 @@
     repeat (20) @(negedge core_clk);
   endtask
 
-  // value of a table word as the set-up left it
-  function automatic logic [63:0] setup_word(input logic [15:0] addr);
+  // value of a table word as the set-up left it, or as the given phase's set-up left it
+  function automatic logic [63:0] setup_word(input logic [15:0] addr, input logic [7:0] phase = 8'h00);
     logic [63:0] value = 64'h0;
     for (int i = 0; i < setup_count; i++)
-      if (setup_mem[i][79:64] == addr && (setup_mem[i][87:80] == 8'h00 || setup_mem[i][87:80] == PHASE_SPARE))
+      if (setup_mem[i][79:64] == addr && (setup_mem[i][87:80] == 8'h00 || setup_mem[i][87:80] == PHASE_SPARE
+                                          || setup_mem[i][87:80] == phase))
         value = setup_mem[i][63:0];
     return value;
   endfunction
@@ -510,6 +511,25 @@
     run_phase(5);
     check_counters(2);
     check_image(2);
+
+    // TEST MODE
+    // With test_mode at 1 the synchronizer is bypassed, so core_rst_n clears the core at once and
+    // ing_ready falls before the next core_clk edge.
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #1.0;
+    if (ing_ready !== 1'b1) fail("ing_ready low before the core reset in test mode");
+    core_reset_assert();
+    #1.0;
+    if (ing_ready !== 1'b0) fail("ing_ready still high 1 ns into a core reset in test mode");
+    repeat (16) @(posedge core_clk);
+    #0.5;
+    core_reset_release(6);
+    repeat (4) @(posedge core_clk);
+    test_mode = 1'b0;
+    wait_core_ready();
+    expect_read(REG_CTRL, 32'h0, OKAY, "CTRL after a core reset in test mode");
+    expect_counters_zero("counter after a core reset in test mode");
     finish_quietly();
   endtask
 
@@ -636,6 +656,62 @@
     sweep_traffic();
   endtask
 
+  // LATE AHB RESET
+  // ahb_hresetn may fall up to 5.5 ns after an hclk edge. Here it falls just after the core_clk
+  // edge that first samples a high-half write's request, which the core then takes two edges later,
+  // and the bus shows another word from the reset on. The write must land whole on its own word or
+  // not at all.
+  int late_landed = 0;
+
+  task automatic sweep_late_ahb_reset(input int target);
+    logic [15:0] addr = 16'(setup_spare(target));
+    logic [15:0] other = 16'(setup_spare(1));
+    logic [63:0] old = sweep_value[target];
+    logic [63:0] fresh = {random32(), random32()};
+    logic [63:0] value;
+    real period = 2.0 * core_half_ns;
+    realtime request_edge, core_edge;
+    if (addr < DESC_BASE) fresh[63] = 1'b0;
+    expect_write(addr, fresh[31:0], OKAY, "low half before a late AHB reset");
+
+    // The request rises on the second hclk edge after the address phase.
+    for (int i = 0; i < 40; i++) begin
+      @(negedge hclk);
+      request_edge = $realtime + 5.0 * hclk_half_ns;
+      core_edge = last_core_rise + period * $ceil((request_edge - last_core_rise) / period);
+      if (core_edge - request_edge > 4.65 && core_edge - request_edge < 5.45) break;
+      if (i == 39) fail("clock phase for a late AHB reset not found");
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_haddr = addr + 16'd4;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hburst = SINGLE;
+    @(negedge hclk);
+    ahb_hwdata = fresh[63:32];
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_haddr = other;
+    ahb_hwrite = 1'b0;
+    #(core_edge + 0.05 - $realtime);
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.2;
+    ahb_hresetn = 1'b1;
+
+    half_write(addr, 1, fresh[63:32], ERROR, "high write after a late AHB reset");
+    word_read(other, value);
+    if (value !== sweep_value[1])
+      fail($sformatf("word %04h reads %016h after a late AHB reset of a write to %04h", other, value, addr));
+    word_read(addr, value);
+    if (value !== old && value !== fresh)
+      fail($sformatf("word %04h reads %016h after a late AHB reset, expected %016h or the new %016h", addr, value,
+                     old, fresh));
+    if (value === fresh) late_landed++;
+    sweep_value[target] = value;
+  endtask
+
   task automatic run_sweep();
     int span_hclk, span_core, iteration = 0;
     int targets [3] = '{0, 2, 3};
@@ -678,6 +754,9 @@
             iteration++;
           end
     $display("sweep: %0d resets", iteration);
+    for (int t = 0; t < 12; t++) sweep_late_ahb_reset(targets[t % 3]);
+    if (late_landed == 0) fail("no late AHB reset met a write that the core had taken");
+    $display("sweep: %0d late AHB resets, %0d writes landed", 12, late_landed);
     for (int i = 0; i < 6; i++)
       expect_read(REG_FRAMES_IN + 16'(4 * i), i < 2 ? sweep_frames : 0, OKAY, "counter at the end of the sweep");
     check_image(0);
@@ -685,11 +764,22 @@
   endtask
 
   // BANK CONFLICTS, AND AN ENTRY MOVED TO ANOTHER LANE
+  // GRANT_WAIT is the interface's longest wait of an image request for its grant at LANES = 4.
+  // FRAME_LATENCY covers the rest of a frame's way through a lane and egress: its descriptor reads,
+  // source load, insert tail and copy, and the beats of other lanes' frames ahead of it at egress.
+  localparam int GRANT_WAIT = 10;
+  localparam int FRAME_LATENCY = 64;
+
   task automatic run_banks();
     logic [31:0] status;
     logic [63:0] value;
     logic [63:0] final_value;
     int watched;
+    int image_idle = 0;
+    int image_worst = 0;
+    int grant_hclk;
+    int desc_idle = 0;
+    int walk_reads = 0;
     bit seen_busy = 1'b0;
     bit resp;
     watchdog_ns = 3_000_000;
@@ -742,17 +832,70 @@
     check_counters(1);
     check_image(1);
 
-    // Every lane floods one image bank, a bank at a time, while AHB reads a constant word of it.
-    // Round robin serves AHB within a few grants, so each read must end within the wait limit.
+    // GRANT BOUND
+    // Every lane floods one image bank, a bank at a time, while AHB reads a constant word of it. A
+    // request waits at most GRANT_WAIT core_clk cycles for its grant, so each read may take that much
+    // longer than on an idle bank, and each frame of a lane leaves within its accesses' waits and
+    // grants after the one before it. The idle reads start a few hclk cycles apart, so they meet the
+    // two clocks at different phases.
+    for (int i = 0; i < 12; i++) begin
+      int cycles;
+      repeat (i) @(negedge hclk);
+      timed_word_read(IMAGE_BASE + 16'(8 * param(3 + i % 4)), value, cycles);
+      if (cycles > image_idle) image_idle = cycles;
+    end
+    grant_hclk = int'($ceil(GRANT_WAIT * core_half_ns / hclk_half_ns));
     egr_mode = EGR_READY;
     for (int bank = 0; bank < 4; bank++) begin
       logic [15:0] addr = IMAGE_BASE + 16'(8 * param(3 + bank));
+      gap_limit = longint'(param(7)) * (GRANT_WAIT + 1) + FRAME_LATENCY;
+      gap_start = core_cycles;
       ing_start(phase_start[5 + bank], phase_end[5 + bank]);
-      while (ing_next < ing_stop || egress_pending(5 + bank))
-        expect_word(addr, setup_word(addr), "constant word read while every lane updates its bank");
+      while (ing_next < ing_stop || egress_pending(5 + bank)) begin
+        int cycles;
+        timed_word_read(addr, value, cycles);
+        if (value !== setup_word(addr))
+          fail($sformatf("constant word %04h reads %016h while every lane updates its bank", addr, value));
+        if (cycles > image_worst) image_worst = cycles;
+        if (cycles > image_idle + grant_hclk)
+          fail($sformatf("AHB read of image bank %0d takes %0d hclk cycles while every lane updates it, over %0d",
+                         bank, cycles, image_idle + grant_hclk));
+      end
+      gap_limit = 0;
       wait_idle();
     end
+    $display("banks: image reads of %0d hclk cycles idle and at most %0d in the flood, frames at most %0d core_clk cycles apart",
+             image_idle, image_worst, gap_worst);
     check_counters(2);
     check_image(2);
+
+    // RECEIVE PACING
+    // Every lane walks receive lists that update nothing, so only the pacing spaces its descriptor
+    // reads. AHB takes a descriptor bank in a cycle that its lane leaves free, so each read of a
+    // descriptor may take one core_clk cycle longer than on an idle bank.
+    write_setup(8'h09);
+    for (int i = 0; i < 12; i++) begin
+      int cycles;
+      repeat (i) @(negedge hclk);
+      timed_word_read(16'(param(8 + i % 4)), value, cycles);
+      if (cycles > desc_idle) desc_idle = cycles;
+    end
+    ing_start(phase_start[9], phase_end[9]);
+    status = 32'h0;
+    for (int i = 0; i < 400 && (ing_next < ing_stop || status[3:0] != 4'hF); i++) begin
+      logic [15:0] addr = 16'(param(8 + i % 4));
+      int cycles;
+      timed_word_read(addr, value, cycles);
+      if (value !== setup_word(addr, 8'h09)) fail($sformatf("descriptor %04h reads %016h during a walk", addr, value));
+      if (cycles > desc_idle + 1)
+        fail($sformatf("AHB read of descriptor bank %0d takes %0d hclk cycles while its lane walks, over %0d",
+                       i % 4, cycles, desc_idle + 1));
+      reg_read(REG_LANE_STATUS, status, resp);
+      if (status[3:0] != 4'hF) walk_reads++;
+    end
+    if (walk_reads < 16) fail($sformatf("only %0d descriptor reads during the walks", walk_reads));
+    wait_idle();
+    $display("banks: descriptor reads of %0d hclk cycles idle, %0d of them during the walks", desc_idle, walk_reads);
+    check_counters(3);
     finish_quietly();
   endtask

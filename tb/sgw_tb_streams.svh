@@ -78,6 +78,13 @@
   int     phase_floor = 0;
   int     entry_head [MAX_ENTRIES];
 
+  // While gap_limit is set, every frame must leave within gap_limit core_clk cycles of its entry's
+  // previous frame, or of gap_start for the entry's first frame after it.
+  longint gap_limit = 0;
+  longint gap_start = 0;
+  longint gap_worst = 0;
+  longint entry_done_cycle [MAX_ENTRIES];
+
   task automatic egress_rewind();
     for (int e = 0; e < MAX_ENTRIES; e++) entry_head[e] = e < entry_count ? entry_first[e] : -1;
   endtask
@@ -129,6 +136,14 @@
       egr_in_frame = 1'b0;
       egr_total++;
       egr_last_cycle = core_cycles + 1;
+      if (gap_limit > 0) begin
+        longint since = entry_done_cycle[egr_entry] > gap_start ? entry_done_cycle[egr_entry] : gap_start;
+        if (egr_last_cycle - since > gap_worst) gap_worst = egr_last_cycle - since;
+        if (egr_last_cycle - since > gap_limit)
+          fail($sformatf("frame of entry %0d leaves %0d core_clk cycles after the one before it, over %0d",
+                         egr_entry, egr_last_cycle - since, gap_limit));
+      end
+      entry_done_cycle[egr_entry] = egr_last_cycle;
     end
     egr_progress_cycle = core_cycles;
   endtask
