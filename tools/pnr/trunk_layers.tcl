@@ -2,8 +2,8 @@
 # Global routing keeps a clock net to the clock layers only when it reaches no register or macro
 # clock pin, so nets into clock gates, and short nets between neighbouring buffers, were routed on
 # Metal2 and Metal3. set_net_routing binds every net of the trunk rule to the rule's own layers
-# in both routers and in repair, ways into pins aside. It is not kept in the database, so each
-# session of the flow that routes or repairs sets it again.
+# in both routers and in repair, ways into pins aside. Each session of the flow that routes or
+# repairs sets it again, rather than trust the database to keep it.
 set rule_file [open $::env(CLOCK_TRUNK_RULE)]
 regexp -line {^set clock_trunk_layers \{(.*)\}$} [read $rule_file] -> trunk_layers
 close $rule_file
