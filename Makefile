@@ -141,7 +141,7 @@ pictures: flow/layout_image.tcl flow/congestion_image.tcl
 	test -f $(FINAL_DIR)/$(DESIGN).def || { echo "pictures: no routed layout in $(FINAL_DIR)"; exit 1; }
 	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE=$(CURDIR)/$(PICTURES)layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl
-	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def CONGESTION_REPORT=$(REPORTS)/congestion.rpt \
+	LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def CONGESTION_REPORT=$(REPORTS)/congestion_final.rpt \
 		IMAGE=$(CURDIR)/$(PICTURES)congestion.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads 4 -exit flow/congestion_image.tcl
 
