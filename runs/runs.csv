@@ -38,3 +38,21 @@ route-05-signoff-1159,2026-12-25,d3a8f8e,final,0.482,0.000,0.015,4,0,105948,3956
 route-05-eco,2026-12-25,d3a8f8e,eco,0.481,0.000,0.067,4,0,106510,3960242,ECO on the sign-off extraction: 11 port buffers back and 551 hold buffers; sign-off slack and electrical and clocks pass
 signoff-01,2026-12-25,e48fd80,signoff,0.481,0.000,0.067,4,0,106497,2008911,whole sign-off of the route-05 layout after the ECO: every check passed but record (no row yet)
 signoff-02,2026-12-25,6b0f340,signoff,0.481,0.000,0.067,4,,106497,2008911,whole sign-off of the frozen RTL (same DEF as signoff-01) with the lane's mutants drawn: every finished check passed; stopped in the kit's extra DRC rules
+route-07-a,2026-12-25,11e1e7f+trial,route,,,,2,,,,image channel 136 um and mouths 15 um past the channel edges; first global route 0 and 2 after the repairs
+route-07-b,2026-12-25,11e1e7f+trial,route,,,,4,,,,a and the pinless gap filled to at most 50%
+route-07-c,2026-12-25,11e1e7f+trial,route,,,,10,0,,,a and the trunk nets held to Metal4 and Metal5; no trunk piece over 4 um off those layers
+route-07-d,2026-12-25,11e1e7f+trial,final,,,,5,0,,,c with the routing table 25 um east and a full global route after the repairs; same DEF at 4 and 8 threads
+route-07-f,2026-12-25,11e1e7f+trial,final,0.32,0.000,,1,0,,,d and the pinless gap filled to at most 60%; kept
+route-07-g,2026-12-25,11e1e7f+trial,final,,,,4,0,,,f with the routing table in its old place
+route-07-h,2026-12-25,11e1e7f+trial,final,0.11,0.000,,4,0,,,f and every SRAM's west edge on the 7.2 um gcell grid
+route-07-i,2026-12-25,11e1e7f+trial,final,,,,9,0,,,h with placement seed 2
+route-07-j,2026-12-25,11e1e7f+trial,final,,,,18,0,,,f with placement seed 2
+route-07-final,2026-12-25,3e5b019,final,0.25,0.000,,1,0,,,committed flow; one track over at image bank 0's west corner
+route-07-seed2,2026-12-25,3e5b019,route,,,,15,0,,,committed flow with placement seed 2; 15 edges at the inside corner under image bank 0
+route-06-final,2026-12-25,3e5b019,final,,,,1,0,,,grade report: 903 trunk nets; 0.49 mm off Metal4 and Metal5 in 1317 pieces of pin access; 0 exceptions (14 under the touching rule)
+route-08-eco,2026-12-25,3e5b019,eco,0.265,0.000,0.020,1,0,,,ECO in four scenes equals sign-off's slacks (eco-timing) and adds 0 cells; electrical passes before the ECO with every port buffered
+mut-03-default,2026-12-25,8a33a3b,mutants,,,,,,,,default draw: all 26 of 30 (2 equivalent) and control 19 of 20 (2 equivalent); 98 caught; 2 9 12 94 proved by make proofs; 28 order only; coverage 99.82% lines and 99.20% branches; lane_ops_pct 94.1
+mut-03-seed2,2026-12-25,8a33a3b,mutants,,,,,,,,seed 2: all 29 of 30 (2 equivalent) and control 19 of 20; 5 and 92 caught; 20 proved; 104 timing only
+mut-03-seed3,2026-12-25,8a33a3b,mutants,,,,,,,,seed 3: all 29 of 30 and control 19 of 20 (1 set aside); 14 caught; 18 proved; 107 timing only
+handoff-01,2026-12-25,bd7769a,handoff,0.482,0.000,0.015,,,,,hand-off set of a copy of the pre-ECO layout (DEF 96aff61f): standalone SDC equal to the repository's at every corner; 6 views within tolerance of the block; every bad input refused; GDS rule, IR figures and grade report fail on this copy
+signoff-03,2026-12-25,cee69f0,signoff,0.265,0.000,0.020,1,0,,,whole run with --record on the final layout: 28 checks passed through ir, DRC main rules 0 markers; the run was killed for memory in LVS beside the extra-rule DRC, so nothing was recorded
