@@ -61,10 +61,10 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        fits. R90 also turns the pins east, not west.
      - serious
      - Columns stand in pin-to-pin pairs, R90 west of R270, around one channel
-       of 88 um (112 um for the image pair), with no stacking in the leg. The
+       of 88 um (136 um for the image pair), with no stacking in the leg. The
        macro table was redone.
-     - floorplan check, all 21 items passed on the current placement
-       (route-05-signoff)
+     - floorplan check on the placement of the release, and sign-off's macros
+       and placement checks on its routed layout (release-1.0)
    * - R5
      - Over an R90 or R270 column the SRAM's Metal4 supply bars run east to
        west, parallel to the Metal5 straps, and seven SRAMs get no supply
@@ -74,8 +74,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        the core pitch, with stacked vias to the bars. Rows keep their Metal5
        straps.
      - the placement stage's grid check, which finds every shape of VDD and
-       VSS connected (pnr-01-grid, pnr-06-placed), and sign-off's grid and
-       macro checks on the routed layout (signoff-01, signoff-02).
+       VSS connected (pnr-01-grid, pnr-06-placed), and sign-off's grid, macros
+       and ir checks on the routed layout of the release (release-1.0).
    * - R6
      - The byte window takes its selects straight from the descriptor flop.
        One start bit drives 2,304 mux selects through a buffer tree.
@@ -134,9 +134,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - moderate
      - Chains 0 to 14 are balanced within 5%, and chain 15 is short by
        design.
-     - floorplan check on the current placement (1,147 or 1,148 core_clk
-       flops a chain, 267 on hclk), and the scan shift simulation through all
-       16 chains of the routed layout (signoff-01).
+     - floorplan check on the placement of the release (1,147 or 1,148
+       core_clk flops a chain, 267 on hclk), and the scan shift simulation
+       through all 16 chains of its routed layout (release-1.0).
    * - R13
      - The tree was to be built to 0.45 ns, but sign-off allows 150 ps at
        clock pins at the typical corner, about 0.23 ns at the slow corner.
@@ -144,9 +144,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - The tree is built to 0.2 ns at the slow corner, about 0.13 ns at the
        typical one. The 0.45 ns grade limit is still checked on every clock
        net.
-     - sign-off's clocks group on the routed layout, 124 ps at typical
-       (route-05-signoff, signoff-01), and the clock slew check at every tree
-       pin, 0.291 ns worst at the slow corner (signoff-01).
+     - sign-off's clocks group on the routed layout of the release, and the
+       clock slew check at every tree pin, 0.329 ns worst at the slow corner
+       (release-1.0).
    * - S1
      - ``core_rst_n`` falls in mid-cycle during a table write. The
        asynchronous clear changes the inputs of the SRAM enable and address
@@ -158,7 +158,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        synchronous reset, and the minimum reset length covers both.
      - sweep, with the core reset in every cycle of writes to the routing
        table, a descriptor bank and an image bank, and the reset X
-       simulation of the RTL (rtl-12-merged)
+       simulation of the RTL (rtl-12-merged); both again in sign-off's bench
+       check and the own checks of the release (release-1.0)
    * - S2
      - A core reset cuts a frame on both streams. The sender goes on with the
        rest of the ingress frame and the receiver takes a payload beat for a
@@ -170,7 +171,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        ``ing_first``, and the egress consumer discards an unfinished frame
        when ``egr_first`` arrives.
      - resets, with the sender holding a payload beat and egress in
-       mid-frame, and random, with cut frames and beats outside a frame
+       mid-frame, and random, with cut frames and beats outside a frame, in
+       sign-off's bench check of the release (release-1.0)
    * - S3
      - Half accesses to two words interleave: the low half of word A, the low
        half of word B, then the high half of A. The staging register commits
@@ -180,7 +182,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - The staging register and the read holder keep the word address and a
        valid bit. A high half that does not match ends with ERROR and commits
        nothing. Either reset empties both.
-     - ahb, the staging register and holder rules
+     - ahb, the staging register and holder rules, in sign-off's bench check
+       of the release (release-1.0)
    * - S4
      - A lane's read waits in bank 0's request queue while its next read, to
        an idle bank 1, goes straight through. The two words return in one
@@ -190,7 +193,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        bank can start it in the next cycle, and otherwise the lane stalls.
        Reads return in order at a fixed latency of four cycles.
      - banks, with two lanes in the same two image banks, and the insert's
-       response timing assertion in every testbench run
+       response timing assertion in every testbench run, in sign-off's bench
+       check of the release (release-1.0)
    * - S5
      - Software clears an entry and sees the old lane idle while a frame of
        that entry still waits in the dispatcher queue. After the move, a newer
@@ -198,7 +202,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - moderate
      - The idle bit covers the lookup pipeline, the dispatcher queue and
        broadcast, the lane and its outstanding image accesses.
-     - banks, with frames queued for lane 0 while their entry is invalidated
+     - banks, with frames queued for lane 0 while their entry is invalidated,
+       in sign-off's bench check of the release (release-1.0)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the
@@ -252,18 +257,26 @@ reviewed plan. The plan describes each as it now stands.
      - all nine testbench runs, which check ``RX_RANGE`` and ``TX_RANGE``
        against the model (rtl-02-range-egress, rtl-12-merged)
    * - The egress pair stands a channel above the descriptor row, the image
-       pair's channel is 112 um, the channel ends carry 30 um mouths and the
-       capture flops are fenced at the SRAM pins.
-     - Global routing overflowed at the southwest corner and the image
-       channel, and the SRAM read paths failed with free capture flops.
-     - floorplan check and global routing, 4 tracks over the reserve with
-       free tracks on every edge (route-05-signoff)
-   * - The SRAM clock arrives 0.66 to 0.83 ns ahead of the register leaves
+       pair's channel is 136 um, the channel ends carry 30 um mouths that
+       reach 15 um past the columns, the gap before the routing table is
+       filled to at most 60%, and the capture flops are fenced at the SRAM
+       pins.
+     - Global routing overflowed at the southwest corner, the image channel
+       and the pinless gap, and the SRAM read paths failed with free capture
+       flops.
+     - floorplan check, and global routing of the release, 1 track over the
+       reserve on one edge with free tracks (route-07-overflow, release-1.0)
+   * - Clock trunks keep to Metal4 and Metal5 by a layer range of their own.
+     - The clock layer range of global routing leaves out nets into clock
+       gates, and the detailed router took Metal2 and Metal3 for short trunks.
+     - grade report of the release, no exception (route-06-trunk-layers,
+       release-1.0)
+   * - The SRAM clock arrives 0.54 to 1.10 ns ahead of the register leaves
        (aim 0.8 ns), hung per SRAM from an earlier tree net.
      - The read paths missed by 0.24 ns with ideal clocks, and ``A_DIN``
        missed hold by 0.68 ns.
-     - sign-off's slack group after the ECO, setup +0.481 ns and hold
-       +0.067 ns (route-05-signoff)
+     - sign-off's slack group on the release, setup +0.265 ns and hold
+       +0.020 ns (release-1.0)
 
 Sign-off's DRC, LVS, antenna, power and IR checks and the project's own checks
-passed on the routed layout in signoff-01, with a static IR drop of 0.29%.
+passed on the routed layout of the release (release-1.0).

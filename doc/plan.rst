@@ -6,9 +6,9 @@ frames from the CAN FD, LIN and Ethernet controllers, writes the signals they
 carry into a signal image, and builds destination frames from that image. The
 block is one flat level, ``baize_sgw``, on IHP SG13G2. It runs at 130 MHz at
 the slow corner (1.08 V, 125 C) under the Grade 1 aging derates. Synthesis
-gives 86,095 cells. The routed block holds 106,510 cells besides fill, with
-13 instances of the kit SRAM ``RM_IHPSG13_1P_512x64_c2_bm_bist``, in 3.96 mm2
-of design area.
+gives 86,095 cells (86,082 in sign-off's count). The routed block holds 106,449
+cells besides fill, with 13 instances of the kit SRAM
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, in 3.96 mm2 of design area.
 
 What is seen at the ports and in the registers and tables is specified in the
 Baize-SGW interface. This plan gives the structure behind it, the pipeline and
@@ -563,7 +563,9 @@ Each SRAM's buffer goes on the tree net whose arrival plus the buffer's delay
 comes nearest the aim, among the nets within 1 mm of the pin that have the
 clock's own polarity, lie outside the clock gates and have a load to spare.
 The pick is made on a guessed buffer delay and then again on the measured
-one. The SRAMs arrive 0.66 to 0.83 ns ahead, the least at descriptor bank 1.
+one. On the release's tree the SRAMs arrive 0.54 to 1.10 ns ahead by the
+placement's estimate, the least at egress buffer 0 and the most at image
+bank 3, whose nearest tree nets all arrive early or carry a full load.
 An SRAM falls short of the aim where no tree net with a load to spare arrives
 early enough within reach. A small tree of the SRAMs' own, hung from the root,
 arrived within 30 ps at every SRAM but only 0.47 to 0.58 ns ahead, because the
@@ -977,8 +979,8 @@ net toggling 0.15 per cycle (156 mW) and the block fed over its TopMetal1 pins,
 read a worst drop of 12.6 mV on VDD and 13.9 mV on VSS (1.17% and 1.28%). That
 is an estimate too, made before the clock tree on an activity that no workload
 gave. Sign-off's IR check on the routed database, with the power of the
-workload run (104.9 mW at the typical corner), read 3.4 mV (0.29%) in
-signoff-01, fed at the block's TopMetal1 pins.
+workload run (105.9 mW at the typical corner), read 2.96 mV (0.25%) on VDD
+and 2.51 mV (0.21%) on VSS in release-1.0, fed at the block's TopMetal1 pins.
 
 Layout flow
 -----------
@@ -1047,8 +1049,8 @@ the kit's slow, typical and fast corners, against the locked limits. There is
 one level, so sign-off times the whole block flat on the routed database and no
 flat-timing script is needed.
 
-Sign-off's slack, electrical and clocks groups pass on the routed layout after
-the ECO.
+The whole sign-off passes on the routed layout of the release, built from a
+clean checkout (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -1056,16 +1058,17 @@ the ECO.
    * - Figure
      - Result
    * - setup slack, slow corner
-     - +0.481 ns
+     - +0.265 ns
    * - hold slack, fast and slow corners
-     - +0.067 ns, +0.233 ns
+     - +0.020 ns, +0.203 ns
    * - clock latency of core_clk, slow corner
-     - 2.215 ns
+     - 2.433 ns
    * - clock pin slew, typical corner
-     - 124 ps
+     - 130 ps
+   * - static IR drop
+     - 0.25%
 
-The rest of sign-off (DRC, LVS, antenna, power and IR drop) passed on this
-layout in signoff-01. The project's own checks cover what the sign-off command
+The project's own checks cover what the sign-off command
 does not measure.
 
 * floorplan check on the placed layout: the L and its 3:2 box, the notch,
@@ -1078,5 +1081,7 @@ does not measure.
 * a four-state reset simulation of the RTL and the synthesized netlist, in
   which no control output is unknown after reset
 * clock-tree slew against 0.45 ns at each corner and mode
+* utilization over the L, the outline and the empty notch on the routed
+  layout
 * the trunk grade report and the derates that the grade adds
 * TopMetal2 spacing

@@ -56,3 +56,8 @@ mut-03-seed2,2026-12-25,8a33a3b,mutants,,,,,,,,seed 2: all 29 of 30 (2 equivalen
 mut-03-seed3,2026-12-25,8a33a3b,mutants,,,,,,,,seed 3: all 29 of 30 and control 19 of 20 (1 set aside); 14 caught; 18 proved; 107 timing only
 handoff-01,2026-12-25,bd7769a,handoff,0.482,0.000,0.015,,,,,hand-off set of a copy of the pre-ECO layout (DEF 96aff61f): standalone SDC equal to the repository's at every corner; 6 views within tolerance of the block; every bad input refused; GDS rule, IR figures and grade report fail on this copy
 signoff-03,2026-12-25,cee69f0,signoff,0.265,0.000,0.020,1,0,,,whole run with --record on the final layout: 28 checks passed through ir, DRC main rules 0 markers; the run was killed for memory in LVS beside the extra-rule DRC, so nothing was recorded
+record-04,2026-12-25,cee69f0,signoff,0.265,0.000,0.020,1,0,106449,2009321,size placement bench slack exceptions power routing goals with --record on the final layout; 14 figures written to runs/signoff.csv
+drc-extra,2026-12-25,3e5b019,drc,,,,,0,,,the kit's main and extra DRC rules (862 rules) on the final GDS in 4094 s: 0 markers
+release-1.0,2026-12-25,1a65f11,signoff,0.265,0.000,0.020,1,0,106449,2009321,make signoff from a clean checkout: SIGNOFF PASS with every own check passing in 1789 s; then --release SIGNOFF PASS in 1222 s
+handoff-02-release,2026-12-25,1a65f11,handoff,0.265,0.000,0.020,,,,,make handoff on the release layout: 26 files; GDS equal to sign-off's; grade report with no exception; SDC exact; six views within tolerance; every bad input refused
+ci-dry,2026-12-25,1a65f11,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: exit 0 in 628 s

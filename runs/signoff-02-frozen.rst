@@ -30,5 +30,7 @@ still running, and the run was stopped before ``drc``, ``goals`` and ``record`` 
 ``extra_rules = false`` is set again, and ``drc`` was run alone on the same GDS::
 
     PASS  drc          3 of 3 items passed
-            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells Setup, hold, power and the other figures are those of signoff-01,
-since the layout is the same.
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Setup, hold, power and the other figures are those of signoff-01, since the layout is the
+same.

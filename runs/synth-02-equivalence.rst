@@ -1,5 +1,5 @@
 synth-02-equivalence: proof of the synthesized netlist against the RTL
-=====================================================================
+======================================================================
 
 The synthesized netlist of RTL commit d5261af (85,771 cells) is proved equal to a
 reference written from ``rtl/files.f``, with ``scan_out`` taken off both and

@@ -1,5 +1,5 @@
 synth-03-reset-bypass: the core reset reaches the core flops around its synchronizer
-===================================================================================
+====================================================================================
 
 The crossing check was run from a scratch copy of the project on the synthesized
 netlist of RTL commit 4798d75, read into an unplaced DEF, with the func SDC. Every
