@@ -94,9 +94,26 @@ the repaired netlist before detailed routing.
      - 14
      - 16, 18, 14
      - 15
+   * - k1
+     - committed, placement density 0.58 for 0.68, seed 2
+     - 0
+     - 1, 0, 0
+     - 1
+   * - k2
+     - committed, placement density 0.52, seed 2
+     - 1
+     - 3, 1, 1
+     - 1
+   * - k3
+     - committed, placement density 0.58, seed 1
+     - 5
+     - 5, 4, 4
+     - 6
 
 Run d ran again at 4 threads for 8 and gave the same DEF, so a second placement needs a
-new seed. Runs a to j were trials in their own folders on the frozen netlist.
+new seed. Runs a to j were trials in their own folders on the frozen netlist. Runs k1 to k3,
+after the release, spread the cells with a lower placement density: seed 2 fell from 15
+edges to 1, but seed 1 rose from 1 to 6, so the density was left at 0.68.
 
 Result
 ------

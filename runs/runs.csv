@@ -61,3 +61,6 @@ drc-extra,2026-12-25,3e5b019,drc,,,,,0,,,the kit's main and extra DRC rules (862
 release-1.0,2026-12-25,1a65f11,signoff,0.265,0.000,0.020,1,0,106449,2009321,make signoff from a clean checkout: SIGNOFF PASS with every own check passing in 1789 s; then --release SIGNOFF PASS in 1222 s
 handoff-02-release,2026-12-25,1a65f11,handoff,0.265,0.000,0.020,,,,,make handoff on the release layout: 26 files; GDS equal to sign-off's; grade report with no exception; SDC exact; six views within tolerance; every bad input refused
 ci-dry,2026-12-25,1a65f11,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: exit 0 in 628 s
+route-07-k1,2026-12-25,7e5e985+trial,route,,,,1,,,,placement density 0.58 and seed 2: 1 edge at the final global route
+route-07-k2,2026-12-25,7e5e985+trial,route,,,,1,,,,placement density 0.52 and seed 2: 1 edge
+route-07-k3,2026-12-25,7e5e985+trial,route,,,,6,,,,placement density 0.58 and seed 1: 6 edges; density left at 0.68
