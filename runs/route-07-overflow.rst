@@ -113,7 +113,9 @@ the repaired netlist before detailed routing.
 Run d ran again at 4 threads for 8 and gave the same DEF, so a second placement needs a
 new seed. Runs a to j were trials in their own folders on the frozen netlist. Runs k1 to k3,
 after the release, spread the cells with a lower placement density: seed 2 fell from 15
-edges to 1, but seed 1 rose from 1 to 6, so the density was left at 0.68.
+edges to 1, but seed 1 rose from 1 to 6, so the density was left at 0.68. Runs m1 and m2
+gave the full global route 100 iterations for 30: the router stopped of its own accord at
+iteration 19 with 1 edge (seed 1) and at 26 with 15 (seed 2), as before.
 
 Result
 ------

@@ -64,3 +64,5 @@ ci-dry,2026-12-25,1a65f11,ci,,,,,,,,.ci/run on a clean clone with an empty HOME:
 route-07-k1,2026-12-25,7e5e985+trial,route,,,,1,,,,placement density 0.58 and seed 2: 1 edge at the final global route
 route-07-k2,2026-12-25,7e5e985+trial,route,,,,1,,,,placement density 0.52 and seed 2: 1 edge
 route-07-k3,2026-12-25,7e5e985+trial,route,,,,6,,,,placement density 0.58 and seed 1: 6 edges; density left at 0.68
+route-07-m1,2026-12-25,92d4e0b+trial,route,,,,1,,,,full global route allowed 100 iterations: stopped at 19 with 1 edge (seed 1)
+route-07-m2,2026-12-25,92d4e0b+trial,route,,,,15,,,,full global route allowed 100 iterations: stopped at 26 with 15 edges (seed 2)
