@@ -5,6 +5,7 @@
     "rtl/sgw_reset_sync.v",
     "rtl/sgw_clock_gate.v",
     "rtl/sgw_sram_512x64.v",
+    "rtl/sgw_metal_revision.v",
     "rtl/sgw_ingress.v",
     "rtl/sgw_route.v",
     "rtl/sgw_dispatch.v",

@@ -453,7 +453,7 @@ not name read 0.
    * - 0x0000
      - ID
      - RO
-     - 0x5347_0100
+     - 0x5347_0200
      - identification, served without the core
    * - 0x0004
      - AHB_STATUS
@@ -523,6 +523,49 @@ the lookup pipeline. Once the idle bit is read as 1, an AHB read of an image
 word sees every update of that lane's finished frames. Idle bits of lanes at
 and above LANES always read 1. Ingress idle is set when the receiver holds no
 partial frame and every frame received so far has been looked up.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID is a constant of each release and is read without the core, so it also
+answers while core_clk is stopped or in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:16
+     - design_code
+     - 0x5347 in every release
+   * - 15:8
+     - base_revision
+     - set by the base layers, so it changes only with a new mask set
+   * - 7:0
+     - metal_revision
+     - set by tie cells in the base layers and the metal above them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - base_revision
+     - metal_revision
+     - ID reads
+   * - 1.0
+     - 0x01
+     - 0x00
+     - 0x5347_0100
+   * - 1.1
+     - 0x02
+     - 0x00
+     - 0x5347_0200
+
+Each metal_revision bit has one tie-high and one tie-low cell in the base
+layers. The bit's loads connect to one of them and the other's output is
+left open, so a change of the metal layers alone can set any value of the
+field. In release 1.0 the whole ID was a constant of the read logic.
 
 Table words
 ~~~~~~~~~~~

@@ -597,6 +597,18 @@ module baize_sgw #(
         .core_rdata        (request_rdata)
     );
 
+    // METAL REVISION
+    // The instance name starts with the prefix of the cells that a metal-only
+    // change may rewire, so the layout flow finds them by name.
+    wire [7:0] metal_revision;
+
+    sgw_metal_revision #(
+        .WIDTH (8),
+        .VALUE (8'h00)
+    ) eco_revision (
+        .value (metal_revision)
+    );
+
     // AHB SLAVE
     // The burst and protection inputs are ignored, as the specification allows.
     sgw_ahb u_ahb (
@@ -620,7 +632,8 @@ module baize_sgw #(
         .core_done     (cdc_done),
         .core_error    (cdc_error),
         .core_rdata    (cdc_rdata),
-        .core_in_reset (core_in_reset)
+        .core_in_reset (core_in_reset),
+        .metal_revision (metal_revision)
     );
 
 endmodule

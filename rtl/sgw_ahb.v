@@ -24,10 +24,14 @@ module sgw_ahb (
     input  wire         core_done,
     input  wire         core_error,
     input  wire [63:0]  core_rdata,
-    input  wire         core_in_reset
+    input  wire         core_in_reset,
+
+    // IDENTIFICATION
+    input  wire [7:0]   metal_revision
 );
 
-    localparam [31:0] IDENTIFICATION = 32'h5347_0100;
+    localparam [15:0] DESIGN_CODE = 16'h5347;
+    localparam [7:0]  BASE_REVISION = 8'h02;
 
     localparam [2:0] READY  = 3'd0;
     localparam [2:0] DECODE = 3'd1;
@@ -172,7 +176,7 @@ module sgw_ahb (
 
     always @(posedge hclk) begin
         if (decoded & ~refused & (is_id | is_status)) begin
-            rdata_q <= is_id ? IDENTIFICATION : {31'd0, core_in_reset};
+            rdata_q <= is_id ? {DESIGN_CODE, BASE_REVISION, metal_revision} : {31'd0, core_in_reset};
         end
         if (decoded & ~refused & holder_read) begin
             rdata_q <= holder_data;
