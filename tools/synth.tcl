@@ -48,6 +48,15 @@ if {[llength $gates] == 0} {
 }
 set_dont_touch $gates
 
+# Both ties of every metal revision bit are kept with their nets, so that the field reads from
+# them and a metal-only change can move a bit from one tie to the other.
+set revision [get_cells -hierarchical eco_revision*]
+if {[llength $revision] == 0} {
+    error "no metal revision cell in the design"
+}
+set_dont_touch $revision
+set_dont_touch [get_nets -of_objects $revision]
+
 # CONSTRAINTS
 # An SDC may only open files below its own folder, so the helper's and the grade's folders are named.
 read_sdc -read_dir /opt/signoff -read_dir [file normalize build/grade] constraints/func.sdc
