@@ -477,7 +477,7 @@ Sign-off allows at most 150 ps of slew at clock pins at the typical corner.
 Each clock's register tree is built by the tree builder with leaves of at most
 8 sinks, the kit's fanout limit, a skew bound of 0.15 ns and 0.2 ns of slew at
 the clock pins at the slow corner, which is about 0.13 ns at the typical one.
-No distance between buffers is given. Every bound we tried, from 100 to 600 um,
+No distance between buffers is given. Every bound tried, from 100 to 600 um,
 made the tree deeper, up to 32 levels and 4.6 ns, where the builder's own
 spacing gives 11 to 14 levels and about 2.1 ns. The register leaves of
 core_clk sit about 2.2 ns after the port at the slow corner.

@@ -2,9 +2,9 @@ drc-extra: the kit's full rule deck on the release layout
 =========================================================
 
 Sign-off's ``--release`` leaves the kit's extra DRC rules out at this size, and
-``decks.extra_rules`` is false in the project's configuration. We ran sign-off's ``drc``
-check once with them, from a copy of the configuration with ``extra_rules = true`` in
-the build folder, in its own output folder, beside the other runs::
+``decks.extra_rules`` is false in the project's configuration. Sign-off's ``drc`` check
+ran once with them, from a copy of the configuration with ``extra_rules = true`` in the
+build folder, into its own output folder beside the other runs::
 
     signoff run build/drc-full/baize_sgw.toml -j 4 --only drc --out build/signoff/drc-full
 

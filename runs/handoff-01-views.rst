@@ -1,7 +1,7 @@
 handoff-01: the hand-off set built from a copy of the routed layout and read back
 ==================================================================================
 
-We built the hand-off set with ``make handoff`` at ``bd7769a`` from a copy of a
+``make handoff`` at ``bd7769a`` built the hand-off set from a copy of a
 routed layout taken before its ECO (DEF sha256 ``96aff61f``), with sign-off's
 extraction and report of that copy, a run of the slack, electrical and clocks
 groups. The set and its work went into build folders of the hand-off's own, and
@@ -34,7 +34,7 @@ exactly at all three corners and without a role, in both modes::
     pass  constraints/func.sdc at slow_1p08V_125C: 560 worst slacks of clock groups and ports agree
           with the original within 0.0005 ns (largest gap 0.0000 ns)
 
-We also ran two of these sessions once by hand with the repository and the
+Two of these sessions also ran once by hand, with the repository and the
 sign-off tool's folder hidden by an empty mount over each, and they passed
 alike. In the open timer at the slow corner, func mode, the standalone SDC's
 port slacks came within 0.0096 ns of the repository's, because that timer's

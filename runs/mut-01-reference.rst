@@ -11,10 +11,10 @@ with a wrong egress beat, so the stage stopped before it drew a mutant::
 Cause
 -----
 
-We wrote the stage's flattened netlist again with its names kept (its Yosys script up to
-``write_verilog``), built it with the stage's Verilator options, and dumped it beside the
-hierarchical RTL from 88 us on. It fails the same way. The first register that differs
-is lane 0's ``queue_entry`` at 94,784 ns. The word that arrives while ``write_pointer``
+The stage's Yosys script, run up to ``write_verilog``, wrote the flattened netlist again
+with its names kept. Built with the stage's Verilator options and dumped beside the
+hierarchical RTL from 88 us on, that netlist fails the same way. The first register that
+differs is lane 0's ``queue_entry`` at 94,784 ns. The word that arrives while ``write_pointer``
 is 1 is stored as ``2_4e9917d8dc41`` in place of ``0_c164c00fbcea``. The queue is read
 only while decode is stalled, so a bad slot shows rarely, and here it became a wrong
 insert in a destination frame.

@@ -126,7 +126,7 @@ rest of each case stayed as it was. The runs at 3edb09c report::
     seed 3   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
              control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
 
-We also ran each targeted mutant in the stage's own flattened bench, built with the
+Each targeted mutant also ran in the stage's own flattened bench, built with the
 final testbench, on the three random runs. Numbers 3, 7 and 17 of the default draw,
 1, 21 and 23 of the second and 0 of the third each fail at least two of them.
 

@@ -167,7 +167,7 @@ The stage's reports at 11e1e7f and at 8a33a3b, which holds the new tests::
        head entry, applied by hand in a copy of the RTL, fails the flood's
        short transmit lists.
 
-We also applied round-robin faults by hand to bank 2 in a copy of the RTL.
+A further trial put round-robin faults by hand into bank 2 of a copy of the RTL.
 The bit of ``above`` of lane 1, 2 or 3 stuck at 0 fails the frame spacing, for
 example 872 cycles against 361. The bits of lanes 0, 1 and 3 stuck at 1 or
 inverted, and AHB's bit stuck at 0 or inverted, fail the AHB bound or the wait

@@ -1,7 +1,7 @@
 pnr-01-grid: outline and power grid on a scratch netlist
 ========================================================
 
-Before the RTL was synthesized we developed the floorplan on a scratch netlist with the
+Before the RTL was synthesized, the floorplan was developed on a scratch netlist with the
 13 SRAMs, the top ports and register-heavy filler logic of about the planned cell area
 (1.79 mm2 with scan flops). It gave an L of 3.509 x 2.336 mm at 62.1%.
 

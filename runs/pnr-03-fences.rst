@@ -1,7 +1,7 @@
 pnr-03-fences: capture and lane fences
 ======================================
 
-To compare placements we froze one synthesized netlist and placed it four ways. All
+The placements below start from one frozen synthesized netlist, placed four ways. All
 figures are slow-corner setup at ideal clocks, before the clock tree.
 
 .. list-table::

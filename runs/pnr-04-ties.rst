@@ -7,7 +7,7 @@ reset, and 1,888 tie-low cells, about 0.136 mm2. The outline sized on the synthe
 at 62.1% therefore starts at 64.1% once the floorplan stage ends, and the first floorplan
 check failed on that figure.
 
-We tried sizing with one tie cell for each tied pin.
+A trial sized the outline with one tie cell for each tied pin as well.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 pnr-05-mouths: global routing at the channel mouths
 ===================================================
 
-We ran global routing on the placement of pnr-03 (capture fences) to find where the
+Global routing ran on the placement of pnr-03 (capture fences) to find where the
 floorplan itself crowds wires. Overflow here is against the capacity after the flow's
 layer adjustment of 0.3; every overflowing edge still had free tracks.
 

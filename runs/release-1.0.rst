@@ -13,7 +13,12 @@ The layout before the ECO is byte for byte the one that record-04 judged (DEF sh
     [INFO FLW-0974] before, func_fast   setup   2.831 ns, hold   0.020 ns
     [INFO FLW-0975] ECO: 0 cells added to the routed layout.
 
-The final DEF is ``3714a885`` and the GDS ``033cd4b2``, the same as the main build's.
+The final DEF is ``3714a885``, the same as the main build's. The GDS is ``033cd4b2``
+and differs from the main build's (``44c5d52d``), because a GDS carries the time it was
+written in its library and structure headers. A rebuild from the release commit therefore
+gives another GDS checksum while the DEF stays the same (a rebuild of ``f63406d`` gave
+``a3bdb523``). Release 1.1 will stream the GDS with fixed dates, so that a rebuild gives
+the same checksum.
 
 Sign-off
 --------
@@ -82,5 +87,5 @@ Not in this run
 ---------------
 
 * The kit's extra DRC rules, which sign-off leaves out at this size; they ran once on the
-  same GDS (drc-extra).
+  main build's GDS of the same layout (drc-extra).
 * Global routing ends one track over the reserve on one gcell edge (route-07-overflow).

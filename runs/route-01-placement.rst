@@ -1,8 +1,8 @@
 route-01-placement: timed placement, shared tie cells and the reset tree
 =========================================================================
 
-We placed the synthesized netlist of 10:02 (85,653 cells, 16,968 flops) three ways against
-the flow of pnr-06, all figures at the slow corner with ideal clocks.
+The synthesized netlist of 10:02 (85,653 cells, 16,968 flops) was placed three ways against
+the flow of pnr-06. All figures are at the slow corner with ideal clocks.
 
 Timing-driven placement is now on. The chains are stitched by our own script after global
 placement, so the scan insertion of the flow, which is why such flows run untimed, is not in

@@ -9,7 +9,7 @@ Tree depth
 ----------
 
 With a distance between buffers the tree builder made a trunk of single buffers from the port
-and then joined distant branches in twos, down to 32 levels. Every bound we gave made the tree
+and then joined distant branches in twos, down to 32 levels. Every bound tried made the tree
 deeper than none.
 
 .. list-table::
@@ -48,7 +48,7 @@ registers do not share.
 Early SRAM clock
 ----------------
 
-We measured the SRAM paths on the placement, ideal clocks, slow corner, to set the lead.
+The SRAM paths were timed on the placement (ideal clocks, slow corner) to set the lead.
 
 .. list-table::
    :header-rows: 1

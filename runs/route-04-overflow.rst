@@ -2,7 +2,7 @@ route-04-overflow: global routing against the reserve
 =====================================================
 
 The layouts of route-03 routed clean in detail, but global routing ended over its adjusted
-capacity. We judged each change at global routing on the netlist of 10:52, after the tree and
+capacity. Each change was judged at global routing on the netlist of 10:52, after the tree and
 after the repairs that follow the first route. Overflow is counted in tracks over the reserve;
 every overflowing edge still had free tracks.
 
@@ -59,9 +59,9 @@ its south end, about 300 wires across 88 um, against about 240 tracks that the r
 on Metal2 and Metal4. At 112 um its mouth no longer overflowed. Below the image banks 0 and 1
 the crossbar sits in a band about 0.1 mm high along their pin edge, and all the bank traffic
 crosses the line of their west end there on Metal3 and Metal5. Neither a lower placement
-density nor a placement that saw the routing reserve spread that band. We had also suspected
-the rail vias under the column straps, which run through the strip at a third of the core
-pitch, but taking them out changed nothing, and the grid keeps them.
+density nor a placement that saw the routing reserve spread that band. The rail vias under
+the column straps, which run through the strip at a third of the core pitch, were also
+suspected, but a trial without them changed nothing, and the grid keeps them.
 
 The reserve is now 0.3 on Metal2 and Metal3 and 0.15 above, with a mouth at the south end of
 every gap between the west leg's columns and the image channel 112 um wide. Detailed routing

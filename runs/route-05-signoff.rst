@@ -41,11 +41,11 @@ sign-off run that it repairs.
 The register leaves sit at 2.246 ns at the slow corner. The SRAM branches came out 0.66 to
 0.83 ns ahead (aim 0.8), the least at descriptor bank 1. On the netlist of 11:20 the routing
 table and descriptor bank 3 had stayed at 0.54 and 0.58 ns, because near them no tree net with
-a load to spare arrived early enough within 1 mm. We tried a small tree of the SRAMs' own, built
-by the tree builder and hung from the root. It arrived within 30 ps at every SRAM but only 0.47
-to 0.58 ns ahead, because the far SRAMs lie 4.5 mm from the clock port. Picking the branch by a
-fitted delay and padding early pins with buffers did no better at the south edge (0.50 to
-0.56 ns), so the flow keeps the simple pick.
+a load to spare arrived early enough within 1 mm. A trial with a small tree of the SRAMs' own,
+built by the tree builder and hung from the root, arrived within 30 ps at every SRAM but only
+0.47 to 0.58 ns ahead, because the far SRAMs lie 4.5 mm from the clock port. Picking the
+branch by a fitted delay and padding early pins with buffers did no better at the south edge
+(0.50 to 0.56 ns), so the flow keeps the simple pick.
 
 Sign-off timing (``--only slack,electrical,clocks``) of the routed layout failed one item::
 

@@ -2,8 +2,8 @@ route-07-overflow: global routing overflow in the west leg
 ==========================================================
 
 Global routing of the frozen layout ended 4 tracks over the reserve on four gcell edges,
-each with free tracks left, and detailed routing closed clean. We read the congestion
-report and a picture of each spot. Two kinds of edge overflowed:
+each with free tracks left, and detailed routing closed clean. The congestion report and
+a picture of each spot show two kinds of overflowing edge:
 
 * Edges at the bottom corners of the west leg's columns (x 1.57 mm, y 1.27 mm at image
   bank 2; x 0.25 mm at ingress buffer 0; later x 1.72 mm, y 0.97 mm at image bank 0). A
@@ -22,7 +22,7 @@ report and a picture of each spot. Two kinds of edge overflowed:
 Attempts
 --------
 
-We judged each at global routing, and counted the edges over the reserve at the first
+Each was judged at global routing by the edges over the reserve at the first
 route, after each repair's incremental route, and (from d on) at a full global route of
 the repaired netlist before detailed routing.
 

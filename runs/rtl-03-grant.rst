@@ -43,7 +43,7 @@ The design's WNS is ``u_dispatch.read_addr`` (-1.03). Lane flops now show up onl
 recovery. ``lanes[3].u_lane.window_valid/RESET_B`` is at -0.12, reached from
 ``u_core_reset_sync`` through 45 buffers and 7 ns of reset wire.
 
-We then ran two more global placement seeds (``GLOBAL_PLACEMENT_ARGS="-random_seed 2"``
+Two more global placement seeds then ran (``GLOBAL_PLACEMENT_ARGS="-random_seed 2"``
 and ``3``). Both failed on lane paths::
 
     seed 2   lanes[3].u_lane.u_pipe_gate.u_gate/GATE   -0.68   reset as data into the enable

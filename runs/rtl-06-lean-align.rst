@@ -2,8 +2,8 @@ rtl-06-lean-align: fewer window registers (not kept)
 ====================================================
 
 rtl-01 gave each lane's window stage a 64-bit length mask and a 72-bit one-hot sign
-select. Because the align stage had more than 1 ns of slack at all three seeds, we tried
-a leaner stage on top of 1848953:
+select. Because the align stage had more than 1 ns of slack at all three seeds, a leaner
+stage was tried on top of 1848953:
 
 * The length mask became the 6-bit length and a compare in the align stage.
 * The sign select became a 9-bit one-hot byte and an 8-bit one-hot bit, so the sign

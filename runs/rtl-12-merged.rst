@@ -3,8 +3,9 @@ rtl-12-merged: the reworked lane on the current placement flow
 
 Rounds rtl-01 to rtl-11 ran on the flow of bce5362, whose global placement follows wire
 length alone. Since then the flow places timing-driven and builds the reset tree in the
-placement stage. We placed d7d7e0d, which still has the lane of bce5362, and 4fc406c,
-which merges the reworked lane into d7d7e0d, each at three global placement seeds.
+placement stage. The placement stage ran on d7d7e0d, which still has the lane of bce5362,
+and on 4fc406c, which merges the reworked lane into d7d7e0d, each at three global placement
+seeds.
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,8 @@ are logic cells (buffers and ties left out), with 16,925 flops, 292 clock gates 
 at the slow corner with the technology LEF, every RTL register kept under its own name
 and polarity, and the grade's 11% late cell derate. One build takes about 10 s.
 
-We then built LANES = 2, 3 and 4 side by side from the RTL of commit 4798d75
-(``make synth-trials``). Cell area leaves out the 1.95 mm2 of the SRAMs.
+``make synth-trials`` then built LANES = 2, 3 and 4 side by side from the RTL of
+commit 4798d75. Cell area leaves out the 1.95 mm2 of the SRAMs.
 
 .. list-table::
    :header-rows: 1

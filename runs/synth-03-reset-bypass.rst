@@ -15,7 +15,7 @@ cannot pulse while its select and an arm change together, and says so in its log
 ``test_mode`` cannot block it. OpenSTA shows the same path: ``core_rst_n`` through two
 ``sg13g2_a21o_1`` to the 930 pins of the reset net.
 
-In a copy of the RTL we replaced the assignment with an instance of the kit's
+A trial in a copy of the RTL replaced the assignment with an instance of the kit's
 ``sg13g2_mux2_1`` (``A0`` the second stage, ``A1`` the raw reset, ``S`` test_mode). The
 warning went away, the mux stayed in the netlist, and the crossing check
 passed with 10 of 10 items.
