@@ -114,3 +114,48 @@ utilization-bad:
 	@grep -q '^FAIL  nothing in the notch .*notch_wire wire' \
 		$(CHECKS_DIR)/utilization/notch_wire-$(basename $(notdir $(UTILIZATION_NETLIST))).log
 	@echo "utilization: fails on a netlist off the outline's count and on a wire in the notch"
+
+# SPARE QUERY
+# The spare groups nearest to a point (AT="x y" in um) or to an instance (NEAR=name), with their
+# free cells. It is a query for a metal fix, so it stays out of own-checks.
+SPARES_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+SPARES_DIR := build/spare-query
+SPARES_CASE := tests/cases/spare_query/spare_case.def
+NEAREST ?= 3
+
+.PHONY: spares-near spares-near-case spares-near-bad
+spares-near:
+	$(call run_check,$(SPARES_DIR)/$(basename $(notdir $(SPARES_DEF))).log, \
+		SPARE_DEF=$(SPARES_DEF) SPARE_AT='$(AT)' SPARE_NEAR='$(value NEAR)' SPARE_COUNT='$(NEAREST)' \
+		$(CHECK_RUN) scripts/spare_query.tcl)
+
+# The case has the used spare NAND2 of group 002, the flop of group 003 taken off its tie and the
+# flop of group 000 whose scan path passes a hold buffer, which is still free.
+spares-near-case:
+	@$(MAKE) --no-print-directory spares-near SPARES_DEF=$(SPARES_CASE) AT="100 30" NEAR= NEAREST=3
+	@test "$$(sed -n 's/^group \([0-9]*\): centre .*/\1/p' $(SPARES_DIR)/spare_case.log | xargs)" = "003 000 002"
+	@grep -q '^group 003: centre (119.52, 34.02) um, 23.54 um away$$' $(SPARES_DIR)/spare_case.log
+	@grep -q '^group 002: sg13g2_nand2_1 *1 of 2 free, in use: eco_spare_002_nand2_0$$' $(SPARES_DIR)/spare_case.log
+	@grep -q '^group 003: sg13g2_sdfrbp_1 *0 of 1 free, in use: eco_spare_003_flop_0$$' $(SPARES_DIR)/spare_case.log
+	@grep -q '^group 000: sg13g2_sdfrbp_1 *1 of 1 free$$' $(SPARES_DIR)/spare_case.log
+	@grep -q '^group 002: sg13g2_tielo *4 of 8 fanout free' $(SPARES_DIR)/spare_case.log
+	@$(MAKE) --no-print-directory spares-near SPARES_DEF=$(SPARES_CASE) AT= NEAR='eco_revision.g_bit[0].u_high' NEAREST=1
+	@grep -q '^group 002: centre (49.44, 98.28) um, 51.63 um away$$' $(SPARES_DIR)/spare_case.log
+	@echo "spare query: the case lists its groups by distance and finds the cells that the fixes took"
+
+$(SPARES_DIR)/no_groups.def: $(SPARES_CASE)
+	@mkdir -p $(dir $@)
+	sed 's/eco_spare_/spare_/g' $< > $@
+
+# An unknown instance, a point in the case's notch, a malformed point and the case without its
+# groups must each fail.
+spares-near-bad: $(SPARES_DIR)/no_groups.def
+	@! $(MAKE) --no-print-directory spares-near SPARES_DEF=$(SPARES_CASE) AT= NEAR=u_missing
+	@grep -q '^FAIL  no instance u_missing in ' $(SPARES_DIR)/spare_case.log
+	@! $(MAKE) --no-print-directory spares-near SPARES_DEF=$(SPARES_CASE) AT="180 90" NEAR=
+	@grep -q '^FAIL  (180.00, 90.00) um is outside the die outline' $(SPARES_DIR)/spare_case.log
+	@! $(MAKE) --no-print-directory spares-near SPARES_DEF=$(SPARES_CASE) AT="12 abc" NEAR=
+	@grep -q "^FAIL  the point must be two numbers in um (x y), not '12 abc'" $(SPARES_DIR)/spare_case.log
+	@! $(MAKE) --no-print-directory spares-near SPARES_DEF=$< AT="100 30" NEAR=
+	@grep -q '^FAIL  no spare group in ' $(SPARES_DIR)/no_groups.log
+	@echo "spare query: fails on an unknown instance, a point in the notch, a malformed point and a layout without groups"
