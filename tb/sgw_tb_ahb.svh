@@ -16,7 +16,11 @@
   localparam logic [15:0] ROUTE_BASE      = 16'h1000;
   localparam logic [15:0] DESC_BASE       = 16'h4000;
   localparam logic [15:0] IMAGE_BASE      = 16'h8000;
-  localparam logic [31:0] ID_VALUE        = 32'h5347_0100;
+
+  // ID fields of release 1.1
+  localparam logic [15:0] ID_DESIGN_CODE    = 16'h5347;
+  localparam logic [7:0]  ID_BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  ID_METAL_REVISION = 8'h00;
 
   localparam int XMAX = 48;
   localparam int AHB_WAIT_LIMIT = 400;
@@ -198,6 +202,27 @@
       fail($sformatf("%s: read %04h gave %s", what, addr, resp ? "ERROR" : "OKAY"));
     if (want == OKAY && value !== data)
       fail($sformatf("%s: read %04h gave %08h, expected %08h", what, addr, value, data));
+  endtask
+
+  // ID, field by field
+  task automatic check_id(input logic [31:0] value, input string what);
+    if (value[31:16] !== ID_DESIGN_CODE)
+      fail($sformatf("%s: design_code reads %04h, expected %04h (ID %08h)", what, value[31:16],
+                     ID_DESIGN_CODE, value));
+    if (value[15:8] !== ID_BASE_REVISION)
+      fail($sformatf("%s: base_revision reads %02h, expected %02h (ID %08h)", what, value[15:8],
+                     ID_BASE_REVISION, value));
+    if (value[7:0] !== ID_METAL_REVISION)
+      fail($sformatf("%s: metal_revision reads %02h, expected %02h (ID %08h)", what, value[7:0],
+                     ID_METAL_REVISION, value));
+  endtask
+
+  task automatic expect_id(input string what);
+    logic [31:0] value;
+    bit resp;
+    reg_read(REG_ID, value, resp);
+    if (resp !== OKAY) fail($sformatf("%s: read %04h gave ERROR", what, REG_ID));
+    check_id(value, what);
   endtask
 
   // TABLE WORDS, low half then high half as a two-beat INCR burst

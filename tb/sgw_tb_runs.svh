@@ -76,7 +76,7 @@
 
     // registers out of reset
     read_lanes(lanes);
-    expect_read(REG_ID, ID_VALUE, OKAY, "ID");
+    expect_id("ID");
     expect_read(REG_AHB_STATUS, 32'h0, OKAY, "AHB_STATUS");
     expect_read(REG_CTRL, 32'h0, OKAY, "CTRL after reset");
     expect_read(REG_LANE_STATUS, 32'h0001_000F | (lanes << 8), OKAY, "LANE_STATUS idle");
@@ -179,7 +179,7 @@
     reg_read(word_d, value[31:0], resp);
     if (resp != OKAY) fail("low read D gave ERROR");
     expect_read(REG_CTRL, 32'h0, OKAY, "CTRL between halves");
-    expect_read(REG_ID, ID_VALUE, OKAY, "ID between halves");
+    expect_id("ID between halves");
     half_write(word_b, 1, a1[63:32], OKAY, "high B");
     expect_word(word_b, a1, "B written around reads");
 
@@ -204,9 +204,9 @@
     if (xf_resp[0] || xf_resp[1] || xf_resp[2] || xf_resp[3] || xf_resp[4] || !xf_resp[5] || !xf_resp[6] ||
         !xf_resp[7] || xf_resp[8] || xf_resp[9] || xf_resp[10])
       fail("responses of the pipelined mix");
-    if ({xf_rdata[3], xf_rdata[2]} !== value || xf_rdata[4] !== ID_VALUE || xf_rdata[8] !== 32'h0 ||
-        {xf_rdata[10], xf_rdata[9]} !== b0)
+    if ({xf_rdata[3], xf_rdata[2]} !== value || xf_rdata[8] !== 32'h0 || {xf_rdata[10], xf_rdata[9]} !== b0)
       fail("read data of the pipelined mix");
+    check_id(xf_rdata[4], "ID in the pipelined mix");
 
     // a core reset between the halves
     half_write(word_a, 0, b1[31:0], OKAY, "low A before core reset");
@@ -214,7 +214,7 @@
       core_reset_pulse(80, 0);
       begin
         wait_core_in_reset();
-        expect_read(REG_ID, ID_VALUE, OKAY, "ID in core reset");
+        expect_id("ID in core reset");
         expect_read(REG_AHB_STATUS, 32'h1, OKAY, "AHB_STATUS in core reset");
         expect_read(REG_CTRL, 32'h0, ERROR, "CTRL in core reset");
         expect_read(REG_FRAMES_IN, 32'h0, ERROR, "FRAMES_IN in core reset");
@@ -227,6 +227,7 @@
     expect_word(word_a, {a1[63:32], a1[31:0] ^ 32'h5A5A_0001}, "A after core reset");
     half_read(word_b, 0, b0[31:0], OKAY, "low read B before core reset");
     core_reset_pulse(16, 0);
+    expect_id("ID right after core reset");
     wait_core_ready();
     half_read(word_b, 1, 32'h0, ERROR, "high read B after core reset");
     expect_read(REG_CTRL, 32'h0, OKAY, "CTRL after core reset");
@@ -240,6 +241,8 @@
     ahb_reset_pulse(4);
     half_read(word_b, 1, 32'h0, ERROR, "high read B after AHB reset");
     expect_word(word_b, b0, "B after AHB reset");
+    ahb_reset_pulse(4);
+    expect_id("ID in the first cycle after AHB reset");
 
     // ingress waits while CTRL.enable is clear, and is not idle while it holds part of a frame
     ing_start(phase_start[1], phase_start[1] + 2);
@@ -383,7 +386,7 @@
       core_reset_pulse(60, 2);
       begin
         wait_core_in_reset();
-        expect_read(REG_ID, ID_VALUE, OKAY, "ID in core reset");
+        expect_id("ID in core reset");
         expect_read(REG_LANE_STATUS, 32'h0, ERROR, "LANE_STATUS in core reset");
         expect_write(REG_CTRL, 32'h1, ERROR, "CTRL write in core reset");
         ing_allowed = 1'b0;
@@ -448,6 +451,7 @@
     ing_hold = 1'b1;
     ing_start(phase_start[4], phase_end[4]);
     core_reset_pulse(16, 4, 1'b1);
+    expect_id("ID right after core reset");
     egr_mode = EGR_DROPS;
     core_reset_checks(3, 8'h04);
     if (ing_next != phase_start[4] || !ing_valid) fail("header offered after core reset has moved");
@@ -473,9 +477,9 @@
         xf_push(1'b0, REG_AHB_STATUS);
         xf_push(1'b0, REG_ID);
         ahb_run();
-        if (xf_resp[0] != ERROR || xf_resp[1] != OKAY || xf_rdata[1] != 32'h1 || xf_resp[2] != OKAY ||
-            xf_rdata[2] != ID_VALUE)
+        if (xf_resp[0] != ERROR || xf_resp[1] != OKAY || xf_rdata[1] != 32'h1 || xf_resp[2] !== OKAY)
           fail("first accesses after AHB reset with the core in reset");
+        check_id(xf_rdata[2], "ID after AHB reset with the core in reset");
       end
       begin
         repeat (17) @(posedge core_clk);
@@ -499,7 +503,8 @@
     xf_push(1'b1, REG_CTRL, 32'h1);
     ing_allowed = 1'b1;
     ahb_run();
-    if (xf_resp[0] != OKAY || xf_rdata[0] != ID_VALUE) fail("ID read in the first cycle after both resets");
+    if (xf_resp[0] !== OKAY) fail("ID read in the first cycle after both resets gave ERROR");
+    check_id(xf_rdata[0], "ID in the first cycle after both resets");
     resp = xf_resp[1];
     wait_core_ready();
     expect_read(REG_CTRL, resp == OKAY ? 32'h1 : 32'h0, OKAY, "CTRL after a write racing the core reset");
