@@ -38,12 +38,12 @@ eco_after := route
 final_after := eco
 
 synth_files := $(NETLIST) flow/flow.sdc constraints/func.sdc build/grade/grade.sdc
-floorplan_files := flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
-place_files := flow/global_placed.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/placed.tcl
+floorplan_files := flow/revision_cells.tcl flow/floorplan.tcl flow/spares.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
+place_files := flow/global_placed.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/port_trees.tcl flow/placed.tcl
 cts_files := flow/pre_cts.tcl flow/post_cts.tcl build/grade/clock_trunk_ndr.tcl tools/pnr.mk tools/pnr/trunk_layers.tcl
 route_files := flow/pre_global_route.tcl flow/pre_detail_route.tcl
 eco_files := flow/eco.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
-final_files :=
+final_files := scripts/gds_dates.py
 
 .PHONY: FORCE
 FORCE:
@@ -109,6 +109,7 @@ endif
 $(RESULTS)/6_final.odb: $(INPUTS)/final.sum $(RESULTS)/5_4_eco.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds

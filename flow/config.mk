@@ -19,11 +19,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # FLOORPLAN
-# The outline is the L of flow/floorplan.tcl, sized to CORE_UTILIZATION with the flops counted as
-# scan flops. The flow's own first outline, a box of the same utilization, is replaced there.
+# The outline is the L of flow/floorplan.tcl, held at the die of release 1.0, which was sized to
+# CORE_UTILIZATION with the flops counted as scan flops. The flow's own first outline, a box of
+# the same utilization, is replaced there.
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 10
+export OUTLINE_WIDTH = 3544.32
+export OUTLINE_HEIGHT = 2366.28
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 5 5
@@ -34,10 +37,21 @@ export MOUTH_SPAN = 15
 export GAP_DENSITY = 0.6
 export ROW_MIN_WIDTH = 20
 
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/revision_cells.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Spare groups go in once the rows are final, before any placement. The mix, the pitches and the
+# reach that they give are derived in the plan.
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_CELLS = flop:sg13g2_sdfrbp_1:1 nand2:sg13g2_nand2_1:1 nor2:sg13g2_nor2_1:1 \
+	mux2:sg13g2_mux2_1:1 inv:sg13g2_inv_2:2 buf:sg13g2_buf_4:1
+export SPARE_HIGH_INPUTS = sg13g2_nand2_1/A sg13g2_nand2_1/B sg13g2_inv_2/A sg13g2_buf_4/A
+export SPARE_ROWS = 2
+export SPARE_PITCH = 160
+export SPARE_ZONE_PITCH = 115
 
 # Tie cells are shared out by place once the cells have places, a group of loads to each.
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -100,3 +114,7 @@ export ECO_HOLD_MARGIN = 0.0
 
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# CHECKS
+# The flow gate holds every register to this distance from a spare group, derived in the plan.
+export SPARE_REACH = 240

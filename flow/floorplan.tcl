@@ -47,21 +47,13 @@ if {[llength $macros] != 13} {
 }
 
 # L OUTLINE
-# The bounding box is W by H = aspect W, and the notch takes its northeast quarter. With the
-# margin m kept all round, the core of the L is (W - 2 mx)(H - 2 my) - W H / 4.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+# The die is held at the outline of the first release, which the chip's floorplan holds, rather
+# than sized again from this netlist. The bounding box is W by H, the notch takes its northeast
+# quarter, and the margin m is kept all round, so the core of the L is (W - 2 mx)(H - 2 my) - W H / 4.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set qa [expr {0.75 * $aspect}]
-set qb [expr {-2.0 * ($margin_y + $aspect * $margin_x)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set width [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-
-# Whole pairs of sites and rows put the notch corner on the placement grid.
-set width [expr {round($width / (2 * $site_width)) * 2 * $site_width}]
-set height [expr {round($aspect * $width / (2 * $row_height)) * 2 * $row_height}]
+set width $::env(OUTLINE_WIDTH)
+set height $::env(OUTLINE_HEIGHT)
 set half_w [expr {$width / 2}]
 set half_h [expr {$height / 2}]
 set core_l [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $half_w * $half_h}]

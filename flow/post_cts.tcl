@@ -3,6 +3,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# SPARE REGISTERS
+foreach inst [$block getInsts] {
+    if {[string match eco_spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the mean arrival at the register leaves.
 set ::clock_tree_built 1

@@ -7,9 +7,10 @@ set ports [dict create 1 L_HI 0 L_LO]
 # LOADS BY VALUE
 # Synthesis leaves one tie cell of each value for the whole block, and placement has buffered them
 # for fanout. Behind an odd count of inverters a load takes the other value.
+# The metal revision field and the spare groups have ties of their own, which stay as they are.
 set ties {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] in [dict values $masters]} {
+    if {[$inst getMaster] in [dict values $masters] && ![string match eco_* [$inst getName]]} {
         lappend ties $inst
     }
 }
