@@ -104,8 +104,13 @@ $(CHECKS_DIR)/utilization/%.v: tests/cases/utilization/%.sed FORCE
 $(CHECKS_DIR)/utilization/%.def: tests/cases/utilization/%.tcl FORCE
 	GOOD_DEF=$(FINAL_DIR)/$(DESIGN).def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-# The netlist without image bank 3 must fail on the count, and the layout with a wire in the
-# notch on the notch.
+$(CHECKS_DIR)/utilization/%.def: tests/cases/utilization/%.sed FORCE
+	@mkdir -p $(dir $@)
+	sed -f $< $(FINAL_DIR)/$(DESIGN).def > $@
+	@! cmp -s $(FINAL_DIR)/$(DESIGN).def $@ || { echo "FAIL  $< changes nothing in $(FINAL_DIR)/$(DESIGN).def"; exit 1; }
+
+# The netlist without image bank 3 must fail on the count, the layout with a wire in the notch on
+# the notch, and the layout with a die one pair of sites wider on the die.
 utilization-bad:
 	@! $(MAKE) --no-print-directory utilization UTILIZATION_NETLIST=$(CHECKS_DIR)/utilization/no_image_bank_3.v
 	@grep -q '^FAIL  utilization over the L at the floorplan' \
@@ -113,7 +118,10 @@ utilization-bad:
 	@! $(MAKE) --no-print-directory utilization UTILIZATION_DEF=$(CHECKS_DIR)/utilization/notch_wire.def
 	@grep -q '^FAIL  nothing in the notch .*notch_wire wire' \
 		$(CHECKS_DIR)/utilization/notch_wire-$(basename $(notdir $(UTILIZATION_NETLIST))).log
-	@echo "utilization: fails on a netlist off the outline's count and on a wire in the notch"
+	@! $(MAKE) --no-print-directory utilization UTILIZATION_DEF=$(CHECKS_DIR)/utilization/wider_die.def
+	@grep -q '^FAIL  die is the outline of flow/config.mk' \
+		$(CHECKS_DIR)/utilization/wider_die-$(basename $(notdir $(UTILIZATION_NETLIST))).log
+	@echo "utilization: fails on a netlist off the outline's count, on a wire in the notch and on a wider die"
 
 # SPARE QUERY
 # The spare groups nearest to a point (AT="x y" in um) or to an instance (NEAR=name), with their

@@ -4,7 +4,7 @@
 # constraints, the flow gate and the equivalence check.
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-flow flow-gate equivalence-final
+.PHONY: ci ci-function ci-flow flow-gate flow-gate-bad equivalence-final
 
 ci: ci-function ci-flow
 
@@ -18,12 +18,30 @@ ci-flow: final
 	$(MAKE) --no-print-directory flow-gate
 	$(MAKE) --no-print-directory equivalence-final
 
+GATE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+GATE_PARTS ?=
+GATE_LOG = $(CI_DIR)/flow_gate$(if $(GATE_PARTS),-$(basename $(notdir $(GATE_DEF)))).log
+
 flow-gate: final
 	@mkdir -p $(CI_DIR)
-	FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def FINAL_SPEF=$(RESULTS)/6_final.spef \
-		ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
-		$(CHECK_RUN) scripts/flow_gate.tcl > $(CI_DIR)/flow_gate.log 2>&1; \
-	status=$$?; grep -E '^FAIL|^flow gate' $(CI_DIR)/flow_gate.log || tail -n 20 $(CI_DIR)/flow_gate.log; exit $$status
+	FINAL_DEF=$(GATE_DEF) PLACED_DEF=$(RESULTS)/3_place.def FINAL_SPEF=$(RESULTS)/6_final.spef \
+		ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt GATE_PARTS=$(GATE_PARTS) \
+		$(CHECK_RUN) scripts/flow_gate.tcl > $(GATE_LOG) 2>&1; \
+	status=$$?; grep -E '^FAIL|^flow gate' $(GATE_LOG) || tail -n 20 $(GATE_LOG); exit $$status
+
+# A Tcl script of tests/cases/flow_gate makes a copy of the routed layout with one spare cell moved
+# or flipped, and the gate's spare part must fail on that cell alone.
+$(CI_DIR)/flow_gate/%.def: tests/cases/flow_gate/%.tcl FORCE
+	@mkdir -p $(dir $@)
+	GOOD_DEF=$(FINAL_DIR)/$(DESIGN).def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+flow-gate-bad: $(CI_DIR)/flow_gate/moved_spare.def $(CI_DIR)/flow_gate/flipped_spare.def
+	@for case in moved_spare flipped_spare; do \
+		! $(MAKE) --no-print-directory flow-gate GATE_PARTS=spares GATE_DEF=$(CI_DIR)/flow_gate/$$case.def || exit 1; \
+		grep -q '^FAIL  spare and revision cells unchanged since placement 1 changed {eco_spare_000_nand2_0 ' \
+			$(CI_DIR)/flow_gate-$$case.log || exit 1; \
+	done
+	@echo "flow gate: fails on the moved and on the flipped spare cell"
 
 equivalence-final: final
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/$(DESIGN).v

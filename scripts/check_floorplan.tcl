@@ -37,6 +37,8 @@ foreach {name setting} {
     chains_wanted SCAN_CHAINS
     async_inputs ASYNC_INPUTS
     tie_fanout TIE_FANOUT
+    outline_width OUTLINE_WIDTH
+    outline_height OUTLINE_HEIGHT
     min_layer MIN_ROUTING_LAYER
     max_layer MAX_ROUTING_LAYER
 } {
@@ -101,6 +103,9 @@ foreach {x y} $l_shape {
 check "outline is an L with the northeast quarter notched" $outline_ok "corners $points"
 check "bounding box is 3:2" [expr {abs(2.0 * $width / $height / 3.0 - 1.0) < 0.01}] \
     [format "%.1f x %.1f um" [um $width] [um $height]]
+check "die is the outline of flow/config.mk, $outline_width x $outline_height um" \
+    [expr {$width == round($outline_width * $dbu) && $height == round($outline_height * $dbu)}] \
+    [format "%.2f x %.2f um" [um $width] [um $height]]
 
 set core_x0 $width
 set core_y0 $height
@@ -127,9 +132,11 @@ set ties 0
 set tie_loads 0
 set crowded_ties {}
 set netlist_sram_area 0.0
+# The ties of the metal revision field and of the spare groups are not shared out, and one tie of
+# each revision bit has no load by design, so the rule leaves them out.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_tie* [$master getName]]} {
+    if {[string match sg13g2_tie* [$master getName]] && ![string match eco_* [$inst getName]]} {
         incr ties
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         set loads 0
@@ -171,8 +178,11 @@ check "tie cells shared, each with 1 to $tie_fanout loads" \
 
 # UTILIZATION AS PLACED
 # Every standard cell of the layout but fill, decap and tap cells, and the SRAMs, over the same L.
+# The spare groups are counted apart from the logic.
 set placed_cells 0
 set placed_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -182,14 +192,19 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + $area}]
+    } elseif {[string match eco_spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
     } else {
         incr placed_cells
         set placed_area [expr {$placed_area + $area}]
     }
 }
-set placed_utilization [expr {100.0 * ($placed_area + $sram_area) / $core_l}]
-puts [format "%s: as placed %.1f%% over the L of %.3f mm2, %d cells of %.3f mm2 and SRAMs of %.3f mm2" \
-    $summary $placed_utilization [expr {$core_l / 1e6}] $placed_cells [expr {$placed_area / 1e6}] [expr {$sram_area / 1e6}]]
+set placed_utilization [expr {100.0 * ($placed_area + $spare_area + $sram_area) / $core_l}]
+puts [format "%s: as placed %.1f%% over the L of %.3f mm2, %d logic cells of %.3f mm2 (%.1f%%), %d spare cells of %.4f mm2 (%.2f%%) and SRAMs of %.3f mm2" \
+    $summary $placed_utilization [expr {$core_l / 1e6}] $placed_cells [expr {$placed_area / 1e6}] \
+    [expr {100.0 * $placed_area / $core_l}] $spare_cells [expr {$spare_area / 1e6}] [expr {100.0 * $spare_area / $core_l}] \
+    [expr {$sram_area / 1e6}]]
 check "standard cells placed in the L" [expr {$placed_cells > 0}] "$placed_cells cells"
 
 # NOTCH AND KEEP-OUTS

@@ -1,0 +1,15 @@
+# Moves one spare NAND2 by one site to the east in a copy of the layout's DEF.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(GOOD_DEF)
+set block [ord::get_db_block]
+
+set inst [$block findInst eco_spare_000_nand2_0]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {$x + $site_width}] $y
+$inst setPlacementStatus FIRM
+write_def $::env(BAD_DEF)
