@@ -157,14 +157,16 @@ proc driver_master {net} {
     }
     return [[[$driver getInst] getMaster] getName]
 }
-# Loads of a net through the buffers and delay cells that repairs put on a scan path.
-proc scan_loads {net} {
+# Loads of a net through the buffers, inverters and delay cells that repairs put on a scan path,
+# each with the count of inverters before it, modulo 2.
+proc scan_loads {net {parity 0}} {
     set loads {}
     foreach load [net_loads $net] {
-        if {![string match *dbBTerm* $load] && [regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
-            lappend loads {*}[scan_loads [output_net [$load getInst]]]
+        set master [expr {[string match *dbBTerm* $load] ? "" : [[[$load getInst] getMaster] getName]}]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            lappend loads {*}[scan_loads [output_net [$load getInst]] [expr {$parity ^ [string match sg13g2_inv* $master]}]]
         } else {
-            lappend loads $load
+            lappend loads [list $load $parity]
         }
     }
     return $loads
@@ -245,8 +247,9 @@ dict for {group cells} $groups {
                     }
                     Q {
                         foreach load [scan_loads $net] {
-                            if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] ne "SCD"} {
-                                lappend problems "$role Q drives [[$load getInst] getName]"
+                            lassign $load pin inverted
+                            if {$inverted || (![string match *dbBTerm* $pin] && [[$pin getMTerm] getName] ne "SCD")} {
+                                lappend problems "$role Q drives [expr {[string match *dbBTerm* $pin] ? [$pin getName] : [[$pin getInst] getName]}]"
                             }
                         }
                     }
