@@ -19,18 +19,14 @@ foreach clock [all_clocks] {
 }
 utl::info FLW 951 "$count SRAM clock pins taken off the register tree."
 
-# SPARE AND REVISION CELLS
+# SPARE REGISTERS
 # The tree builder connects the spare registers' clock pins, so they are open to changes until the
-# tree is built. The revision ties are fixed where placement put them.
+# tree is built.
 set spare_flops 0
-set revision_cells 0
 foreach inst [$block getInsts] {
     if {[string match eco_spare_*_flop_* [$inst getName]]} {
         $inst setDoNotTouch 0
         incr spare_flops
-    } elseif {[string match eco_revision* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        incr revision_cells
     }
 }
-utl::info FLW 952 "$spare_flops spare registers open to the tree builder, $revision_cells revision cells fixed."
+utl::info FLW 952 "$spare_flops spare registers open to the tree builder."

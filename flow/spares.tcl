@@ -100,23 +100,25 @@ proc overlaps {box boxes} {
     return 0
 }
 
-# The lower left corner of the free place for a group nearest to a point, within reach. Places
-# are tried half a group apart, nearest first.
+# The lower left corner of the free place for a block of cells nearest to a point, within reach.
+# Places are tried half a block apart, nearest first.
 set ::groups {}
-proc free_place {x y reach} {
+proc free_place {x y reach {width ""} {block_rows ""}} {
+    set width [expr {$width eq "" ? $::group_width : $width}]
+    set block_rows [expr {$block_rows eq "" ? $::group_rows : $block_rows}]
     set x_origin [lindex [lindex [dict values $::rows] 0 0] 0]
-    set step [expr {round(ceil($::group_width / 2.0 / $::site_width)) * $::site_width}]
-    set height [expr {$::group_rows * $::row_height}]
+    set step [expr {round(ceil($width / 2.0 / $::site_width)) * $::site_width}]
+    set height [expr {$block_rows * $::row_height}]
     set candidates {}
     foreach y0 [dict keys $::rows] {
         set dy [expr {abs($y0 + $height / 2 - $y)}]
         if {$dy > $reach} {
             continue
         }
-        set from [expr {$x - $reach - $::group_width / 2}]
+        set from [expr {$x - $reach - $width / 2}]
         set from [expr {$x_origin + round(ceil(double($from - $x_origin) / $::site_width)) * $::site_width}]
-        for {set x0 $from} {$x0 + $::group_width / 2 <= $x + $reach} {incr x0 $step} {
-            lappend candidates [list [expr {abs($x0 + $::group_width / 2 - $x) + $dy}] $x0 $y0]
+        for {set x0 $from} {$x0 + $width / 2 <= $x + $reach} {incr x0 $step} {
+            lappend candidates [list [expr {abs($x0 + $width / 2 - $x) + $dy}] $x0 $y0]
         }
     }
     set near_groups {}
@@ -129,13 +131,13 @@ proc free_place {x y reach} {
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate distance x0 y0
         set fits 1
-        for {set row 0} {$row < $::group_rows} {incr row} {
-            if {[row_piece [expr {$y0 + $row * $::row_height}] $x0 [expr {$x0 + $::group_width}]] eq ""} {
+        for {set row 0} {$row < $block_rows} {incr row} {
+            if {[row_piece [expr {$y0 + $row * $::row_height}] $x0 [expr {$x0 + $width}]] eq ""} {
                 set fits 0
                 break
             }
         }
-        set box [list $x0 $y0 [expr {$x0 + $::group_width}] [expr {$y0 + $height}]]
+        set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
         if {$fits && ![overlaps $box $::keep_outs] && ![overlaps $box $near_groups]} {
             return $box
         }
@@ -190,6 +192,44 @@ foreach bterm [$block getBTerms] {
 }
 set ahb_zone [list [expr {$ahb_x0 - [dbu $::env(SPARE_PITCH)] / 2}] $column_top \
     [expr {$ahb_x1 + [dbu $::env(SPARE_PITCH)] / 2}] [$core yMax]]
+
+# METAL REVISION
+# The two ties of each revision bit stand side by side in the middle of the AHB zone, fixed before
+# placement, so that the read logic of ID is placed beside them and a metal-only change of a bit
+# is a short wire from one tie to the other.
+set revision {}
+foreach inst [$block getInsts] {
+    if {[string match eco_revision* [$inst getName]]} {
+        lappend revision [list [$inst getName] $inst]
+    }
+}
+set revision [lmap item [lsort -dictionary -index 0 $revision] {lindex $item 1}]
+if {[llength $revision] == 0 || [llength $revision] % 2} {
+    utl::error FLW 974 "The metal revision field has [llength $revision] ties, not a pair for each bit."
+}
+set pairs_per_row [expr {([llength $revision] / 2 + 1) / 2}]
+set pair_width 0
+foreach inst [lrange $revision 0 1] {
+    incr pair_width [[$inst getMaster] getWidth]
+}
+set box [free_place [expr {($ahb_x0 + $ahb_x1) / 2}] [expr {($column_top + [$core yMax]) / 2}] \
+    [dbu $::env(SPARE_PITCH)] [expr {$pairs_per_row * $pair_width}] 2]
+if {$box eq ""} {
+    utl::error FLW 975 "No place for the metal revision ties in the AHB zone."
+}
+lassign $box x0 y0
+set index 0
+foreach inst $revision {
+    set row [expr {$index / (2 * $pairs_per_row)}]
+    set x [expr {$x0 + ($index % (2 * $pairs_per_row)) * $pair_width / 2}]
+    set y [expr {$y0 + $row * $::row_height}]
+    $inst setOrient [lindex [row_piece $y $x [expr {$x + [[$inst getMaster] getWidth]}]] 2]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+lappend ::keep_outs $box
+utl::info FLW 976 [format "%d metal revision ties fixed at (%.1f, %.1f) um." [llength $revision] [um $x0] [um $y0]]
 
 # GROUP PLACES
 # A grid over the core at each pitch, each point moved to the nearest free place within half a

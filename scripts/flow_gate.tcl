@@ -180,20 +180,29 @@ proc output_net {inst} {
     return NULL
 }
 
-# Each revision bit has both ties, and the loads of exactly one of them.
+# Each revision bit has both ties side by side, and the loads of exactly one of them.
 set bits [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^eco_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit value]} {
         dict set bits $bit $value [llength [net_loads [output_net $inst]]]
+        dict set places $bit $value [$inst getLocation]
     }
 }
 set bad_bits {}
+set pair_distance [expr {5 * [$block getDefUnits]}]
 dict for {bit ties} $bits {
     if {[dict size $ties] != 2 || ([dict get $ties high] > 0) == ([dict get $ties low] > 0)} {
         lappend bad_bits "bit $bit ($ties)"
+        continue
+    }
+    lassign [dict get $places $bit high] hx hy
+    lassign [dict get $places $bit low] lx ly
+    if {abs($hx - $lx) + abs($hy - $ly) > $pair_distance} {
+        lappend bad_bits "bit $bit ties [expr {abs($hx - $lx) + abs($hy - $ly)}] apart"
     }
 }
-check "revision bits each with both ties, one of them loaded" \
+check "revision bits each with both ties within 5 um, one of them loaded" \
     [expr {[dict size $bits] > 0 && [llength $bad_bits] == 0}] "[dict size $bits] bits [lrange $bad_bits 0 4]"
 
 # Each group has one tie of each value with fanout to spare, its gate inputs on those ties and
