@@ -6,7 +6,8 @@ signal image and two clock domains, so most of its faults show up as a wrong
 value, a lost frame or a missed budget in one concrete case. The plan was
 worked through case by case before design work began. Rows R1 to R13 come from
 that first review, and rows S1 to S5 from the second, which took the plan as
-changed. Each row gives the case that failed, what the design now does, and
+changed. Rows E1 to E5 come from the review of the change for release 1.1,
+which put spare cells and a metal revision field into the base layers. Each row gives the case that failed, what the design now does, and
 the testbench run, flow run or check that covers it.
 
 Testbench runs are named by their ``+test`` value (random seeds 1 to 3,
@@ -204,6 +205,59 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        broadcast, the lane and its outstanding image accesses.
      - banks, with frames queued for lane 0 while their entry is invalidated,
        in sign-off's bench check of the release (release-1.0)
+   * - E1
+     - A spare register with its clock pin tied is an unclocked register and
+       its D an unconstrained end point, so sign-off's ``constrained`` check
+       fails. A fix that later needs it must also bring a clock and a reset,
+       but the leaf and reset nets are at the fanout limit of 8, and a branch
+       off a trunk must run on Metal4 and Metal5 at double width.
+     - serious
+     - Every spare register is a sink of its domain's clock tree and on its
+       domain's reset net from the start (hclk and ``ahb_hresetn`` in the
+       AHB zone), D tied and Q open to function.
+     - the screening run's ``constrained`` and ``electrical`` checks
+       (eco-01-spares) and the whole sign-off of release 1.1 (release-1.1)
+   * - E2
+     - A spare register that is not a scan flop breaks full scan once a fix
+       uses it, and one inserted after stitching fails the chain rules.
+     - serious
+     - Spare registers are scan flops, inserted before placement and stitched
+       by location into their domain's chains (196 into chains 0 to 14 and 11
+       into chain 15).
+     - floorplan check (17,686 flops in 16 chains) and the scan shift
+       simulation of release 1.1 (release-1.1)
+   * - E3
+     - Synthesis drops the unloaded tie of each revision bit, dead-logic
+       removal deletes it in the layout flow, and the tie stage merges ties
+       into shared nets, so a revision bit can no longer be changed in metal.
+     - serious
+     - Revision ties and their nets are kept by query in synthesis and in the
+       database before dead-logic removal, and skipped by the tie stage and the
+       floorplan check's tie rule. Each group has one tie of each value with
+       fanout to spare.
+     - flow gate (8 bits with both ties, 207 groups tied and open, and a copy
+       with a tie moved away from its pair fails), and the testbench's ID
+       reads in sign-off's gatesim check on the routed netlist (release-1.1)
+   * - E4
+     - ``dont_touch`` binds only the repairs. Detailed placement and
+       mirroring, run again after the clock tree and repair, move or flip
+       spares, and a gate that compares names and masters passes a flipped
+       cell.
+     - serious
+     - Spares are FIRM from their insertion, before global placement, and
+       ``dont_touch`` through every repair. The flow gate compares master,
+       place and orientation from placement to the final layout.
+     - flow gate of release 1.1, which fails on a moved and on a flipped
+       spare (eco-01-spares, release-1.1)
+   * - E5
+     - The floorplan sizes the die from the synthesized area, so the new
+       netlist could move it by a pair of sites, and with it the pin windows
+       and SRAM places that the chip holds.
+     - serious
+     - The die and core are fixed at release 1.0's values, 3544.32 by
+       2366.28 um.
+     - floorplan check and utilization check, which fail on a die one pair of
+       sites wider (eco-01-spares, release-1.1)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the

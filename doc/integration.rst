@@ -648,6 +648,52 @@ resets directly. ``scan_en`` holds every clock gate open, so all flops shift.
 ``scan_en`` and ``test_mode`` are static in each mode and have no arcs in the
 views. The chip must hold them by case analysis, as each SDC does.
 
+Spare cells and the metal revision
+----------------------------------
+
+From release 1.1 the base layers carry 207 spare groups and a metal revision
+field, so that a fix of a few gates can be made in the metal layers alone.
+The plan (section Spare cells) gives the mix, the pitch and the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Where
+   * - spare groups on core_clk
+     - 196
+     - 160 um grid over the L, 115 um grid by the ingress receiver, the
+       egress transmitter and the registers of the north strip
+   * - spare groups on hclk
+     - 11
+     - north strip over the AHB pins
+   * - in each group
+     - 9
+     - ``sg13g2_sdfrbp_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_mux2_1``, two ``sg13g2_inv_2``, ``sg13g2_buf_4``, one
+       ``sg13g2_tiehi`` and one ``sg13g2_tielo``
+   * - revision ties
+     - 16
+     - one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit of
+       ID.metal_revision, side by side in the north strip over the AHB
+       pins
+
+ID reads 0x5347_0100 in release 1.0 and 0x5347_0200 in release 1.1. Its bits
+7:0 are the metal revision, 0x00 in both. Each bit's loads are wired to one of
+its two ties, and the other tie's output is open. A metal-only change sets a
+bit by moving its loads from one tie to the other, and makes a fix by wiring
+the inputs of spare gates away from their group's ties, their outputs to the
+logic, and a spare register's D and Q to the fix. The spare register is
+already clocked, reset and scanned, so the change adds no clock or reset
+wire. Every such cell's name starts with ``eco_``, and ``make spares-near``
+lists the nearest groups to a point or an instance with their free cells. Every
+register of the block lies within 161 um of a group.
+
+The spare cells and their ties are part of the GDS and of the netlist. Their
+outputs are open and their inputs tied, so they add only leakage and the
+spare registers' clock load.
+
 What the chip must keep
 -----------------------
 

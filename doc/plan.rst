@@ -686,8 +686,8 @@ Test
 The design has full scan with ``sg13g2_sdfrbp`` flops and clock gating.
 
 * Chains do not mix clock domains. Chains 0 to 14 carry the 17,212 core_clk
-  flops, 1,147 or 1,148 each. Chain 15 carries the 267 hclk flops and is short
-  by design.
+  flops and 196 spare registers, 1,160 or 1,161 each. Chain 15 carries the 267
+  hclk flops and 11 spare registers and is short by design.
 * The scan ports are declared in the RTL with the outputs tied low. Every
   flop is rebuilt as an ``sg13g2_sdfrbp_1`` after the floorplan, before the
   power grid. The chains are stitched by location after the first global
@@ -696,7 +696,9 @@ The design has full scan with ``sg13g2_sdfrbp`` flops and clock gating.
 * No chain ends on the first stage of a synchronizer. Each scan output leaves
   through a buffer at its port, because placement buffered the other ports
   before the chains existed.
-* ``scan_en`` reaches the flops through a buffer tree.
+* ``scan_en`` reaches the flops through a buffer tree of ``sg13g2_buf_4`` with
+  a fanout of 8, built after the chains are stitched. Repair would leave the
+  net unbuffered, because the spare registers on it must not be touched.
 * The modes are ``func``, with ``scan_en`` and ``test_mode`` at 0, and
   ``shift``, with both at 1.
 * In ``test_mode`` the reset synchronizers are bypassed, and the tester
@@ -732,9 +734,13 @@ and 1.951 mm2 of SRAM.
    (W - 2m)(H - 2m) - \frac{W H}{4} = \frac{1.864 + 1.951}{0.62} = 6.154\ mm^2,
    \quad W = 1.5 H
 
-The floorplan stage solves this for W and rounds W and H to whole pairs of
-sites and rows. That gives W = 3.544 mm and H = 2.366 mm, a core of
-6.163 mm2 at 61.9%. The west leg is about 1.18 mm tall.
+For release 1.0 the floorplan stage solved this for W and rounded W and H to
+whole pairs of sites and rows. That gave W = 3.544 mm and H = 2.366 mm
+(3544.32 by 2366.28 um), a core of 6.163 mm2 at 61.9%. The west leg is about
+1.18 mm tall. The chip's floorplan holds that outline, so from release 1.1 the
+die is set to exactly those values and is no longer solved from the netlist.
+The floorplan check fails on any other die. The netlist of release 1.1 counts
+1.866 mm2 of cells, still 61.9%.
 
 Sizing with one tie cell for each tied pin would have put the count by which
 the outline is defined at 59.8%, outside 62% +-2, so the shared count is used.
@@ -982,6 +988,131 @@ gave. Sign-off's IR check on the routed database, with the power of the
 workload run (105.9 mW at the typical corner), read 2.96 mV (0.25%) on VDD
 and 2.51 mV (0.21%) on VSS in release-1.0, fed at the block's TopMetal1 pins.
 
+Spare cells
+-----------
+
+A fix found after tape-out should cost metal masks only. The base layers
+therefore carry groups of spare cells and a metal revision field in the ID
+register (see the interface specification, section Identification).
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group serves one small fix: a gate or two of logic, a 2-input mux,
+inverters, a register with its reset, or a buffer to drive a longer net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - register with reset, already in a scan chain
+   * - ``sg13g2_nand2_1``
+     - 1
+     - logic gate, any 2-input function with the inverters
+   * - ``sg13g2_nor2_1``
+     - 1
+     - logic gate
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select or hold
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity, or a small delay
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive for a longer net
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the group's ties
+
+Every gate input is tied, never left floating. The tie-low takes the
+register's D and the inputs of the NOR2 and the MUX2 (6 loads), and the
+tie-high those of the NAND2, the inverters and the buffer (5 loads), so both
+keep fanout for the fix within the kit's limit of 8. Gate outputs are left
+open. The cells are packed into two rows, 20.16 by 7.56 um, 145 um2 a group.
+
+The spare register is a scan flop with a reset. It is a sink of its domain's
+clock tree and on its domain's reset net from the start, and is stitched by
+location into its domain's chain. D is tied and Q feeds only the chain. A fix
+then changes only D and Q's functional loads, the register stays scanned, and
+no clock or reset wire has to be added in metal. Groups in the AHB zone (below)
+take hclk and ``ahb_hresetn``, all others core_clk and the synchronized core
+reset.
+
+Every spare and revision cell's name starts with ``eco_``: group n is
+``eco_spare_NNN_ROLE_K`` with ties ``eco_spare_NNN_tie_high`` and
+``eco_spare_NNN_tie_low``, and the revision field is ``eco_revision``.
+``make spares-near`` lists the groups nearest to a point or an instance with
+their free cells.
+
+Reach
+~~~~~
+
+A fix puts a spare gate into a path, so the path gains the gate and a detour
+of about twice the distance d from the register to the group. We allow that
+detour 10% of the core_clk period, 0.77 ns, at the slow corner with the
+grade's late derate of 1.05 x 1.06 = 1.113.
+
+* The weakest gate is ``sg13g2_nand2_1``. At the slow corner with an input
+  slew of 0.17 ns its falling delay is about 0.11 ns unloaded and rises by
+  6.8 ns/pF.
+* A signal wire has 0.173 fF/um, and the register's pin about 3 fF.
+* The spare drives d of wire and the pin, and the old driver gets d more.
+
+.. math::
+
+   1.113 \times (0.11 + 6.8 \times 0.003 + 2 \times 6.8 \times 0.173 \times 10^{-3} d)
+   \le 0.77\ ns \quad \Rightarrow \quad d \le 240\ um
+
+At 240 um the NAND2's output transition is about 0.3 ns, well inside the
+0.9 ns limit, so the delay binds. Every register must lie within 240 um of a
+group, counted as the Manhattan distance between centres (``SPARE_REACH``).
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups go in after the rows are cut and before any placement, so that the
+scan chains, the reset tree and the clock tree take in their registers. A grid
+of 160 um covers the core, and a grid of 115 um covers the zones where a late
+fix is most likely: the AHB slave, crossing and registers north of the west
+leg's columns, the ingress receiver west of the ingress pair, and the egress
+transmitter in the corner below the egress pair. Lane control is spread over
+the lanes' datapath in the south strip, which has the 160 um grid. Each grid
+point is moved to the nearest free place within half its pitch, out of the
+column mouths and the pinless gap. The AHB zone is the part of the north strip
+above the AHB pins, widened by half a pitch on each side.
+
+The cells are FIRM from their insertion and ``dont_touch`` through every
+repair, resizing, detailed placement, mirroring, fill and ECO step. The
+spare registers are opened only to the chain stitching, the reset trees and
+the tree builder, which must connect them. The revision ties are kept before
+dead-logic removal, which would otherwise delete the eight unloaded ones. The
+two ties of each bit stand side by side in the middle of the AHB zone, fixed
+before placement, so that the read logic of ID is placed beside them and a
+change of a bit is a wire of a few microns. The tie stage and the floorplan check's tie rule
+leave both kinds of ties alone. The flow gate compares every ``eco_`` cell's
+master, place and orientation from placement to the final layout.
+
+On the routed layout of release 1.1 this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 207 (196 core_clk, 11 hclk)
+   * - spare cells
+     - 1,863, of 0.030 mm2
+   * - share of the standard-cell area
+     - 1.5% (0.49% of the L)
+   * - farthest register from a group
+     - 161 um, against 240 um
+
 Layout flow
 -----------
 
@@ -996,12 +1127,14 @@ insertion.
    * - Stage
      - What the project adds to the open flow
    * - floorplan
-     - L outline, SRAM places, capture fences, channel mouths, pin windows,
-       scan flop swap, power grid
+     - revision ties kept, L outline at the fixed die, SRAM places, capture
+       fences, channel mouths, pin windows, scan flop swap, power grid, spare
+       groups
    * - placement
      - timing- and routability-driven global placement at a density of 0.68,
-       then chain stitching, shared tie cells, the reset tree and the port
-       buffers, then repair and detailed placement
+       then chain stitching, shared tie cells, the reset tree, the port
+       buffers and the trees of ``ahb_hresetn`` and ``scan_en``, then repair
+       and detailed placement
    * - clock tree
      - register trees, SRAM branches, trunk rule and trunk layers, then setup
        repair and hold repair to 0.03 ns (0.1 ns at the SRAM inputs)
