@@ -16,7 +16,7 @@ foreach item $::env(SPARE_CELLS) {
     lassign [split $item :] role master_name count
     set master [$db findMaster $master_name]
     if {$master eq "NULL" || ![string is integer -strict $count]} {
-        utl::error FLW 971 "SPARE_CELLS item $item names no cell of the kit."
+        utl::error FLW 991 "SPARE_CELLS item $item names no cell of the kit."
     }
     for {set index 0} {$index < $count} {incr index} {
         lappend members [list ${role}_$index $master]
@@ -152,7 +152,7 @@ proc sram {role} {
             return [$inst getBBox]
         }
     }
-    utl::error FLW 972 "No SRAM for $role."
+    utl::error FLW 992 "No SRAM for $role."
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -205,7 +205,7 @@ foreach inst [$block getInsts] {
 }
 set revision [lmap item [lsort -dictionary -index 0 $revision] {lindex $item 1}]
 if {[llength $revision] == 0 || [llength $revision] % 2} {
-    utl::error FLW 974 "The metal revision field has [llength $revision] ties, not a pair for each bit."
+    utl::error FLW 994 "The metal revision field has [llength $revision] ties, not a pair for each bit."
 }
 set pairs_per_row [expr {([llength $revision] / 2 + 1) / 2}]
 set pair_width 0
@@ -215,7 +215,7 @@ foreach inst [lrange $revision 0 1] {
 set box [free_place [expr {($ahb_x0 + $ahb_x1) / 2}] [expr {($column_top + [$core yMax]) / 2}] \
     [dbu $::env(SPARE_PITCH)] [expr {$pairs_per_row * $pair_width}] 2]
 if {$box eq ""} {
-    utl::error FLW 975 "No place for the metal revision ties in the AHB zone."
+    utl::error FLW 995 "No place for the metal revision ties in the AHB zone."
 }
 lassign $box x0 y0
 set index 0
@@ -229,7 +229,7 @@ foreach inst $revision {
     incr index
 }
 lappend ::keep_outs $box
-utl::info FLW 976 [format "%d metal revision ties fixed at (%.1f, %.1f) um." [llength $revision] [um $x0] [um $y0]]
+utl::info FLW 996 [format "%d metal revision ties fixed at (%.1f, %.1f) um." [llength $revision] [um $x0] [um $y0]]
 
 # GROUP PLACES
 # A grid over the core at each pitch, each point moved to the nearest free place within half a
@@ -352,6 +352,6 @@ foreach cell $layout {
     set master [lindex $cell 1]
     incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
 }
-utl::info FLW 973 [format "%d spare groups (%d core_clk, %d hclk) of %d cells, %.1f x %.2f um, %.0f um2 of cells in all." \
+utl::info FLW 993 [format "%d spare groups (%d core_clk, %d hclk) of %d cells, %.1f x %.2f um, %.0f um2 of cells in all." \
     [llength $::groups] [dict get $counts core_clk] [dict get $counts hclk] [llength $layout] \
     [um $::group_width] [um [expr {$::group_rows * $::row_height}]] [expr {[llength $::groups] * [um [um $cell_area]]}]]
