@@ -106,6 +106,7 @@ export SRAM_HOLD_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO
