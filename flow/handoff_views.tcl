@@ -261,6 +261,18 @@ switch -- $step {
             }
         }
 
+        # ONE CORNER
+        # A fast view written with the slow corner's Liberty in the same session was seen to carry
+        # the slow clock to output, so the session may hold this corner's copies and nothing else.
+        set wanted {}
+        foreach edge {early late} {
+            lappend wanted sg13g2_stdcell_${corner}_$edge ${sram}_[dict get $corners $corner sram]_$edge
+        }
+        set loaded [lsort [lmap library [get_libs *] {get_name $library}]]
+        if {$loaded ne [lsort $wanted]} {
+            fail "the session for the $corner view holds the libraries [join $loaded {, }], not only [join [lsort $wanted] {, }]"
+        }
+
         # TIMING VIEW
         write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib.new
         foreach edge {early late} {

@@ -131,10 +131,10 @@ $(HANDOFF_SDC_RUNS): $(HANDOFF_WORK)/sdc/%.alone: $(HANDOFF_WORK)/sdc/%.original
 		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl ))
 
 # TIMING VIEWS
-# One session for each mode and corner, with only that corner's Liberty loaded. A view written
-# with several corners loaded carries the slow corner's clock to output at every corner. The
-# views are written from the standalone SDC without its drivers, which a view would count into
-# every arc.
+# One session for each mode and corner, with only that corner's Liberty loaded, which the writer
+# checks before it writes. A view written with several corners loaded carries the slow corner's
+# clock to output at every corner. The views are written from the standalone SDC without its
+# drivers, which a view would count into every arc.
 $(HANDOFF_MODES:%=$(HANDOFF_WORK)/views/%.sdc): $(HANDOFF_WORK)/views/%.sdc: $(HANDOFF_DIR)/constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -q '^set_driving_cell ' $< || { echo "handoff: no set_driving_cell in $<, check the filter"; exit 1; }
@@ -157,14 +157,13 @@ $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).def fl
 	@grep '^handoff: ' $(HANDOFF_WORK)/logs/view_$*.log
 
 # CHECK
-# The block is timed on its netlist and extraction at each mode and corner, at a sample of the
-# ports of each interface, and each view must give the same setup, hold and clock to output
-# there within the check's tolerance. Its clock to output must also fall from the slow view to
-# the typical one and from the typical to the fast one, so each mode's views are checked in
-# that order.
+# The block is timed on its netlist and extraction at each mode and corner, at every port but the
+# clocks and the constants, and each view must give the same setup, hold and clock to output
+# there within the check's tolerance. Each output's clock to output must also fall from every
+# slower view of the mode to the faster one, so each mode's views are checked from slow to fast.
 HANDOFF_BLOCKS := $(HANDOFF_VIEW_NAMES:%=$(HANDOFF_WORK)/checks/block_%.txt)
 HANDOFF_FIGURES := $(HANDOFF_VIEW_NAMES:%=$(HANDOFF_WORK)/checks/%.txt)
-handoff_slower = $(or $(filter $(HANDOFF_WORK)/checks/$(call handoff_mode,$(1))_%.txt,$(2)),none)
+handoff_slower = $(filter $(HANDOFF_WORK)/checks/$(call handoff_mode,$(1))_%.txt,$(2))
 
 handoff-check: $(HANDOFF_FIGURES)
 
@@ -181,45 +180,66 @@ $(HANDOFF_FIGURES): $(HANDOFF_WORK)/checks/%.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib
 		VIEWS_STEP=view VIEWS_MODE=$(call handoff_mode,$*) VIEWS_CORNER=$(call handoff_corner,$*) \
 		VIEWS_SDC=$(HANDOFF_DIR)/constraints/$(call handoff_mode,$*).sdc VIEWS_FIGURES=$@ \
 		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$*.txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_LIB=$< \
-		VIEWS_SLOWER=$(call handoff_slower,$*,$^) VIEWS_WORK=$(HANDOFF_WORK)/checks $(HANDOFF_RUN) scripts/check_views.tcl)
+		VIEWS_SLOWER="$(call handoff_slower,$*,$^)" VIEWS_WORK=$(HANDOFF_WORK)/checks $(HANDOFF_RUN) scripts/check_views.tcl)
 
 $(foreach mode,$(HANDOFF_MODES),\
 	$(eval $(HANDOFF_WORK)/checks/$(mode)_$(word 2,$(HANDOFF_CORNERS)).txt: $(HANDOFF_WORK)/checks/$(mode)_$(word 1,$(HANDOFF_CORNERS)).txt)\
-	$(eval $(HANDOFF_WORK)/checks/$(mode)_$(word 3,$(HANDOFF_CORNERS)).txt: $(HANDOFF_WORK)/checks/$(mode)_$(word 2,$(HANDOFF_CORNERS)).txt))
+	$(eval $(HANDOFF_WORK)/checks/$(mode)_$(word 3,$(HANDOFF_CORNERS)).txt: \
+		$(HANDOFF_WORK)/checks/$(mode)_$(word 1,$(HANDOFF_CORNERS)).txt $(HANDOFF_WORK)/checks/$(mode)_$(word 2,$(HANDOFF_CORNERS)).txt))
 
 # BAD INPUTS
-# Each check must refuse what it is there to catch: the slow view under the fast view's name,
-# a view whose delays were scaled down, the repository's own SDC or one with a moved budget read
-# as a standalone one, a GDS other than the one sign-off judged, and a wire in the notch.
+# Each check must refuse what it is there to catch: the slow view under the fast view's name, a
+# view whose delays were scaled down, one whose arcs at a single port were scaled down or left
+# out, a slow view checked as the faster one, a view written with a second corner loaded, the
+# repository's own SDC or one with a moved budget read as a standalone one, a GDS other than the
+# one sign-off judged, and a wire in the notch.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff_bad_check = ( $(1) ) > $(HANDOFF_BAD)/$(2).log 2>&1; status=$$?; \
 	grep '^FAIL  ' $(HANDOFF_BAD)/$(2).log || tail -n 20 $(HANDOFF_BAD)/$(2).log; \
-	test $$status -ne 0 && grep -q '^FAIL  $(3)' $(HANDOFF_BAD)/$(2).log
+	test $$status -ne 0 && grep -q '^FAIL  $(strip $(3))' $(HANDOFF_BAD)/$(2).log
+handoff_bad_view = VIEWS_STEP=view VIEWS_MODE=func VIEWS_CORNER=$(strip $(1)) VIEWS_SDC=$(HANDOFF_DIR)/constraints/func.sdc \
+	VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_func_$(strip $(1)).txt \
+	VIEWS_WORK=$(HANDOFF_BAD) VIEWS_FIGURES=$(HANDOFF_BAD)/$(strip $(2)).txt VIEWS_LIB=$(strip $(3)) \
+	VIEWS_SLOWER="$(strip $(4))" $(HANDOFF_RUN) scripts/check_views.tcl
 bad_slow := func_$(word 1,$(HANDOFF_CORNERS))
 bad_typical := func_$(word 2,$(HANDOFF_CORNERS))
 bad_fast := func_$(word 3,$(HANDOFF_CORNERS))
+bad_at_one_port = $(1).lib differs from the block at $(word 1,$(HANDOFF_CORNERS)) in 2 of its port figures, at 1 of
 
-handoff-check-bad: $(HANDOFF_WORK)/checks/$(bad_typical).txt $(HANDOFF_WORK)/checks/block_$(bad_fast).txt \
+handoff-check-bad: $(HANDOFF_WORK)/checks/$(bad_typical).txt $(HANDOFF_WORK)/checks/$(bad_fast).txt \
 		$(HANDOFF_WORK)/checks/block_$(bad_slow).txt $(HANDOFF_WORK)/sdc/$(bad_slow).original $(HANDOFF_SDCS) \
-		tests/cases/check_views/scale_delays.tcl tests/cases/handoff/moved_budget.sed tests/cases/handoff/other_gds.py \
-		tests/cases/handoff/notch_shape.py
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/set/constraints
+		$(HANDOFF_WORK)/views/func.sdc $(HANDOFF_DIR)/$(DESIGN)_$(word 3,$(HANDOFF_CORNERS)).spef \
+		tests/cases/check_views/scale_delays.tcl tests/cases/check_views/one_port.tcl tests/cases/handoff/second_corner.tcl \
+		tests/cases/handoff/moved_budget.sed tests/cases/handoff/other_gds.py tests/cases/handoff/notch_shape.py
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/set/constraints $(HANDOFF_BAD)/views
+
 	sed 's/^library ($(DESIGN)_$(bad_slow))/library ($(DESIGN)_$(bad_fast))/' \
 		$(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib > $(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib
-	@$(call handoff_bad_check, \
-		VIEWS_STEP=view VIEWS_MODE=func VIEWS_CORNER=$(word 3,$(HANDOFF_CORNERS)) \
-		VIEWS_SDC=$(HANDOFF_DIR)/constraints/func.sdc VIEWS_FIGURES=$(HANDOFF_BAD)/slow_as_fast.txt \
-		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$(bad_fast).txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
-		VIEWS_LIB=$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib VIEWS_SLOWER=$(HANDOFF_WORK)/checks/$(bad_typical).txt \
-		VIEWS_WORK=$(HANDOFF_BAD) $(HANDOFF_RUN) scripts/check_views.tcl,slow_as_fast,$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib differs from the block)
+	@$(call handoff_bad_check,$(call handoff_bad_view,$(word 3,$(HANDOFF_CORNERS)),slow_as_fast,$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib,\
+		$(HANDOFF_WORK)/checks/$(bad_typical).txt),slow_as_fast,$(HANDOFF_BAD)/$(DESIGN)_$(bad_fast).lib differs from the block)
+
 	tclsh tests/cases/check_views/scale_delays.tcl $(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib \
 		$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib 0.9
+	@$(call handoff_bad_check,$(call handoff_bad_view,$(word 1,$(HANDOFF_CORNERS)),scaled,$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib),scaled,$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib differs from the block)
+
+	tclsh tests/cases/check_views/one_port.tcl $(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib $(HANDOFF_BAD)/one_port.lib 'egr_data[37]' 0.9
+	@$(call handoff_bad_check,$(call handoff_bad_view,$(word 1,$(HANDOFF_CORNERS)),one_port,$(HANDOFF_BAD)/one_port.lib),one_port,$(call bad_at_one_port,$(HANDOFF_BAD)/one_port))
+	grep -q '^differs: egr_data\[37\] late' $(HANDOFF_BAD)/one_port.log
+
+	tclsh tests/cases/check_views/one_port.tcl $(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib $(HANDOFF_BAD)/lost_arcs.lib 'ing_data[37]' drop
+	@$(call handoff_bad_check,$(call handoff_bad_view,$(word 1,$(HANDOFF_CORNERS)),lost_arcs,$(HANDOFF_BAD)/lost_arcs.lib),lost_arcs,$(call bad_at_one_port,$(HANDOFF_BAD)/lost_arcs))
+	grep -q '^differs: ing_data\[37\] setup: view none' $(HANDOFF_BAD)/lost_arcs.log
+
+	@$(call handoff_bad_check,$(call handoff_bad_view,$(word 1,$(HANDOFF_CORNERS)),slow_after_fast,$(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib,\
+		$(HANDOFF_WORK)/checks/$(bad_fast).txt),slow_after_fast,$(HANDOFF_DIR)/$(DESIGN)_$(bad_slow).lib gives)
+
 	@$(call handoff_bad_check, \
-		VIEWS_STEP=view VIEWS_MODE=func VIEWS_CORNER=$(word 1,$(HANDOFF_CORNERS)) \
-		VIEWS_SDC=$(HANDOFF_DIR)/constraints/func.sdc VIEWS_FIGURES=$(HANDOFF_BAD)/scaled.txt \
-		VIEWS_BLOCK=$(HANDOFF_WORK)/checks/block_$(bad_slow).txt VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
-		VIEWS_LIB=$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib VIEWS_WORK=$(HANDOFF_BAD) \
-		$(HANDOFF_RUN) scripts/check_views.tcl,scaled,$(HANDOFF_BAD)/$(DESIGN)_$(bad_slow).lib differs from the block)
+		HANDOFF_STEP=view HANDOFF_MODE=func HANDOFF_CORNER=$(word 3,$(HANDOFF_CORNERS)) HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(word 3,$(HANDOFF_CORNERS)).spef HANDOFF_SDC=$(HANDOFF_WORK)/views/func.sdc \
+		HANDOFF_WORK=$(HANDOFF_BAD)/views HANDOFF_LIB=$(HANDOFF_BAD)/second_corner.lib \
+		$(HANDOFF_RUN) tests/cases/handoff/second_corner.tcl,second_corner,the session for the $(word 3,$(HANDOFF_CORNERS)) view holds)
+	test ! -e $(HANDOFF_BAD)/second_corner.lib
+
 	ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(HANDOFF_CORNERS:%=$(abspath $(HANDOFF_DIR))/$(DESIGN)_%.spef) $(HANDOFF_BAD)/set/
 	cp constraints/func.sdc $(HANDOFF_BAD)/set/constraints/original.sdc
 	sed -f tests/cases/handoff/moved_budget.sed $(HANDOFF_DIR)/constraints/func.sdc > $(HANDOFF_BAD)/set/constraints/moved.sdc
@@ -230,14 +250,16 @@ handoff-check-bad: $(HANDOFF_WORK)/checks/$(bad_typical).txt $(HANDOFF_WORK)/che
 		HANDOFF_ALONE=1 HANDOFF_FIGURES=$(abspath $(HANDOFF_BAD))/$(case).alone \
 		HANDOFF_AGAINST=$(abspath $(HANDOFF_WORK))/sdc/$(bad_slow).original \
 		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl,$(case)_sdc,constraints/$(case).sdc) &&) true
+
 	python3 tests/cases/handoff/other_gds.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/$(DESIGN).def \
 		$(HANDOFF_BAD)/report.json
 	@$(call handoff_bad_check, \
 		HANDOFF_REPORT=$(HANDOFF_BAD)/report.json HANDOFF_STEP=layout HANDOFF_FILE=$(HANDOFF_DIR)/$(DESIGN).gds \
 		tclsh scripts/handoff_report.tcl,other_gds,$(HANDOFF_DIR)/$(DESIGN).gds)
+
 	$(CHECK_PYTHON) tests/cases/handoff/notch_shape.py $(HANDOFF_BAD)/notch_shape.gds
 	@$(call handoff_bad_check,$(CHECK_PYTHON) scripts/handoff_notch.py $(HANDOFF_BAD)/notch_shape.gds,notch_shape,$(HANDOFF_BAD)/notch_shape.gds draws 1 shapes inside the notch)
-	@echo "handoff: the checks refuse the slow view as the fast one, scaled delays, the repository's SDC, a moved budget, another GDS and a wire in the notch"
+	@echo "handoff: the checks refuse the slow view as the fast one, scaled delays, one port scaled, one port without arcs, the slow view after the fast one, a second corner in the writer, the repository's SDC, a moved budget, another GDS and a wire in the notch"
 
 # GRADE
 # The grade script goes with its outputs. It is run again into the work folder, and the outputs

@@ -39,29 +39,32 @@ if {![dict exists $corners $corner]} {
 set role [dict get $corners $corner role]
 
 # The view and the block are timed alike: clocks at the ports with their trees propagated, no
-# uncertainty, no driver, the SDC's load, and port delays of 0 against each port's own clock.
-# A view's setup, hold and clock to output then read as the block's slacks and arrivals.
-# The views carry the derates in scaled copies of Liberty and extraction, which slows the slews
-# as well and leaves them pessimistic by about 1% of a path. A figure may therefore be more
-# pessimistic than the block's by 2% of its size or 0.060 ns, whichever is more, and more
+# uncertainty, no driver, the SDC's load and false paths, and port delays of 0 against each
+# port's own clock. A view's setup, hold and clock to output then read as the block's slacks and
+# arrivals. The views carry the derates in scaled copies of Liberty and extraction, which slows
+# the slews as well and leaves them pessimistic by about 1% of a path. A figure may therefore be
+# more pessimistic than the block's by 2% of its size or 0.060 ns, whichever is more, and more
 # optimistic by no more than 0.010 ns.
 set pessimistic_share 0.02
 set pessimistic_ns 0.060
 set optimistic_ns 0.010
-# A faster corner's clock to output must be at least this share below the slower one's. Views
-# written with several corners loaded all carry the slow corner's.
+# Every output's clock to output must be at least this share below that of each slower corner.
+# Views written with several corners loaded all carry the slow corner's.
 set least_gain 0.05
-set samples_per_interface 6
-set interfaces {ingress ing_* egress egr_* ahb ahb_* scan scan_*}
 
 # CONDITIONS
-# The mode's clocks, case analysis and loads are taken from its hand-off SDC, each port's clock
-# from its port delays, and the corner's derates from the branch of its role.
+# The mode's clocks, case analysis, loads and false paths are taken from its hand-off SDC, each
+# port's clock from its port delays, and the corner's derates from the branch of its role. Clock
+# ports and ports held by case analysis are not timed.
 set conditions {}
 set port_clocks [dict create]
-foreach line [split [read_text $sdc] \n] {
-    if {[regexp {^(create_clock|set_case_analysis|set_load) } $line]} {
+set untimed {}
+foreach line [split [regsub -all {\\\n\s*} [read_text $sdc] { }] \n] {
+    if {[regexp {^(create_clock|set_case_analysis|set_load|set_false_path) } $line]} {
         lappend conditions $line
+    }
+    if {[regexp {^(?:create_clock|set_case_analysis) .*\[get_ports \{([^\}]+)\}\]\s*$} $line -> names]} {
+        lappend untimed {*}$names
     }
     if {[regexp {^\s*set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} $line -> clock port]} {
         dict set port_clocks $port $clock
@@ -87,46 +90,42 @@ if {$step eq "block" && [llength $derates] == 0} {
     fail "$sdc sets no derate for $role"
 }
 
-# SAMPLE
-# Evenly spread over each interface's inputs and outputs, sorted by name, so that both steps
-# take the same ports.
-set samples {}
-foreach {interface pattern} $interfaces {
-    set names [lsort -dictionary [lsearch -all -inline [dict keys $port_clocks] $pattern]]
-    if {[llength $names] == 0} {
-        fail "$sdc has no port delays on $pattern"
-    }
-    set count [expr {min($samples_per_interface, [llength $names])}]
-    for {set index 0} {$index < $count} {incr index} {
-        set position [expr {$count == 1 ? 0 : round($index * ([llength $names] - 1.0) / ($count - 1))}]
-        lappend samples [lindex $names $position]
-    }
+# PORTS
+# Every port but the clocks and the constants, by name. A port without a port delay (core_rst_n
+# in func, which the SDC bounds instead) is timed against each clock.
+proc timed_ports {} {
+    global untimed
+    set ports [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+    return [lsort -dictionary [lmap port $ports {
+        if {$port in $untimed} continue
+        set port
+    }]]
 }
-set samples [lsort -unique $samples]
 
-proc apply_conditions {} {
-    global conditions port_clocks samples
+proc apply_conditions {ports} {
+    global conditions port_clocks
     foreach line $conditions {
         eval $line
     }
     set_propagated_clock [all_clocks]
-    foreach port $samples {
+    foreach port $ports {
         set object [get_ports $port]
-        set clock [get_clocks [dict get $port_clocks $port]]
-        if {[get_property $object direction] eq "input"} {
-            set_input_delay 0 -clock $clock $object
+        set command [expr {[get_property $object direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
+        if {[dict exists $port_clocks $port]} {
+            $command 0 -clock [get_clocks [dict get $port_clocks $port]] $object
         } else {
-            set_output_delay 0 -clock $clock $object
+            foreach clock [all_clocks] {
+                $command 0 -clock $clock -add_delay $object
+            }
         }
     }
 }
 
-# The worst of each kind at each sampled port: setup and hold slack from an input, latest and
-# earliest arrival at an output.
-proc port_figures {} {
-    global samples
+# The worst of each kind at each port: setup and hold slack from an input, latest and earliest
+# arrival at an output.
+proc port_figures {ports} {
     set figures [dict create]
-    foreach port $samples {
+    foreach port $ports {
         set object [get_ports $port]
         if {[get_property $object direction] eq "input"} {
             set kinds {setup max -from slack hold min -from slack}
@@ -162,11 +161,12 @@ switch -- $step {
         if {[catch {read_spef $spef} message]} {
             fail "can't read $spef: $message"
         }
-        apply_conditions
+        set ports [timed_ports]
+        apply_conditions $ports
         foreach derate $derates {
             set_timing_derate {*}$derate
         }
-        set figures [port_figures]
+        set figures [port_figures $ports]
 
         # CLOCK TREE
         # Register latency is midway between early and late arrival, as sign-off takes it, over
@@ -211,16 +211,20 @@ switch -- $step {
         set channel [open $figures_path w]
         puts $channel [list $mode $corner $figures $clocks]
         close $channel
-        puts "pass  block figures of $mode at $corner for [dict size $figures] ports written to $figures_path"
+        set inputs [dict size [dict filter $figures script {port kinds} {dict exists $kinds setup}]]
+        puts "pass  block figures of $mode at $corner for [dict size $figures] ports ($inputs inputs, [expr {[dict size $figures] - $inputs}] outputs) written to $figures_path"
     }
 
     view {
         set lef_path [setting VIEWS_LEF]
         set lib_path [setting VIEWS_LIB]
         set block_path [setting VIEWS_BLOCK]
-        set slower_path [setting VIEWS_SLOWER none]
+        set slower_paths [setting VIEWS_SLOWER none]
+        if {$slower_paths eq "none"} {
+            set slower_paths {}
+        }
         set work [setting VIEWS_WORK]
-        foreach path [list $lef_path $lib_path $block_path] {
+        foreach path [list $lef_path $lib_path $block_path {*}$slower_paths] {
             if {![file readable $path]} {
                 fail "can't read $path"
             }
@@ -390,14 +394,30 @@ switch -- $step {
         puts [format "limits: every input at most %g ns, the clock pins %s at most %g ns" $data_limit [join $clock_pins {, }] $clock_limit]
 
         # AGAINST THE BLOCK
-        apply_conditions
-        set figures [port_figures]
+        # Both sides must time the same ports, and every figure of each port must agree.
+        set ports [timed_ports]
+        apply_conditions $ports
+        set figures [port_figures $ports]
         lassign [read_text $block_path] block_mode block_corner block_figures
         if {$block_mode ne $mode || $block_corner ne $corner} {
             fail "$block_path holds $block_mode at $block_corner, not $mode at $corner"
         }
+        set only_block [lmap port [dict keys $block_figures] {
+            if {$port in $ports} continue
+            set port
+        }]
+        set only_view [lmap port $ports {
+            if {[dict exists $block_figures $port]} continue
+            set port
+        }]
+        if {[llength $only_block] > 0 || [llength $only_view] > 0} {
+            fail "$lib_path and $block_path time other ports: [llength $only_block] only in the block (first [lindex $only_block 0]), [llength $only_view] only in the view (first [lindex $only_view 0])"
+        }
         set failed {}
+        set missed_ports {}
         set compared 0
+        set compared_ports {}
+        set without_arcs {}
         set worst_pessimistic 0.0
         set worst_optimistic 0.0
         dict for {port kinds} $block_figures {
@@ -406,34 +426,48 @@ switch -- $step {
                 if {$was eq "none" || $now eq "none" || $now eq "missing"} {
                     if {$was ne $now} {
                         lappend failed "$port $kind: view $now, block $was"
+                        lappend missed_ports $port
                     }
                     continue
                 }
                 incr compared
+                lappend compared_ports $port
 
                 # Less slack, a later late arrival or an earlier early one is pessimistic.
                 set gap [expr {$now - $was}]
                 set pessimism [expr {$kind in {setup hold early} ? -$gap : $gap}]
                 set worst_pessimistic [expr {max($worst_pessimistic, $pessimism)}]
                 set worst_optimistic [expr {max($worst_optimistic, -$pessimism)}]
-                puts [format "port: %-16s %-6s view %8.4f block %8.4f" $port $kind $now $was]
+                puts [format "    %-16s %-6s view %8.4f block %8.4f" $port $kind $now $was]
                 set allowed [expr {max($pessimistic_ns, $pessimistic_share * abs($was))}]
                 if {$pessimism > $allowed || -$pessimism > $optimistic_ns} {
                     lappend failed [format "%s %s: view %.4f, block %.4f" $port $kind $now $was]
+                    lappend missed_ports $port
                 }
             }
+            if {[lsort -unique [dict values $kinds]] eq "none" && $port ni $missed_ports} {
+                lappend without_arcs $port
+            }
         }
+        set compared_ports [lsort -unique $compared_ports]
+        set missed_ports [lsort -unique $missed_ports]
         if {$compared == 0} {
             fail "no figure of $lib_path could be compared with $block_path"
         }
+        if {[llength $without_arcs] > 0} {
+            puts "no arcs: [llength $without_arcs] ports have no path in the block and no arc in the view, [join $without_arcs {, }]"
+        }
         if {[llength $failed] > 0} {
-            foreach line $failed {
+            foreach line [lrange $failed 0 9] {
                 puts "differs: $line"
             }
-            fail "$lib_path differs from the block at $corner in [llength $failed] of its port figures, beyond [expr {100 * $pessimistic_share}]% or $pessimistic_ns ns pessimistic or $optimistic_ns ns optimistic"
+            if {[llength $failed] > 10} {
+                puts "differs: and [expr {[llength $failed] - 10}] more"
+            }
+            fail "$lib_path differs from the block at $corner in [llength $failed] of its port figures, at [llength $missed_ports] of [llength $ports] ports, beyond [expr {100 * $pessimistic_share}]% or $pessimistic_ns ns pessimistic or $optimistic_ns ns optimistic"
         }
-        puts [format "views: %s against the block at %s, %d figures, at most %.4f ns pessimistic and %.4f ns optimistic" \
-            $library $corner $compared $worst_pessimistic $worst_optimistic]
+        puts [format "views: %s against the block at %s, %d ports compared and %d figures, at most %.4f ns pessimistic and %.4f ns optimistic" \
+            $library $corner [llength $compared_ports] $compared $worst_pessimistic $worst_optimistic]
 
         # CLOCK TO OUTPUT
         # The worst arrival at any output from each clock's rising edge, with the SDC's load.
@@ -454,25 +488,50 @@ switch -- $step {
             dict set arrivals $clock $worst
             puts [format "clock to output: %s %.3f ns at %s (%s)" $clock $worst $corner $worst_port]
         }
-        if {$slower_path ne "none"} {
-            lassign [read_text $slower_path] slower_corner slower_arrivals
-            dict for {clock worst} $arrivals {
-                if {![dict exists $slower_arrivals $clock]} {
-                    fail "$slower_path has no figure for $clock"
-                }
-                set slower [dict get $slower_arrivals $clock]
-                if {$worst > (1.0 - $least_gain) * $slower} {
-                    fail [format "%s clock to output at %s is %.3f ns, not %.0f%% below %.3f ns at %s" \
-                        $clock $corner $worst [expr {100 * $least_gain}] $slower $slower_corner]
+
+        # Each output's latest and earliest arrival must fall by the least gain from every slower
+        # corner's view of the mode, port by port.
+        set outputs [dict filter $figures script {port kinds} {dict exists $kinds late}]
+        foreach slower_path $slower_paths {
+            lassign [read_text $slower_path] slower_corner - - - - - slower_outputs
+            set slow {}
+            set least ""
+            dict for {port kinds} $outputs {
+                dict for {kind now} $kinds {
+                    if {$now eq "none"} {
+                        continue
+                    }
+                    if {![dict exists $slower_outputs $port $kind] || [dict get $slower_outputs $port $kind] eq "none"} {
+                        fail "$slower_path has no $kind arrival at $port"
+                    }
+                    set slower [dict get $slower_outputs $port $kind]
+                    set gain [expr {1.0 - $now / $slower}]
+                    if {$least eq "" || $gain < [lindex $least 0]} {
+                        set least [list $gain $port $kind $now $slower]
+                    }
+                    if {$gain < $least_gain} {
+                        lappend slow [format "%s %s %.4f ns against %.4f ns" $port $kind $now $slower]
+                    }
                 }
             }
+            if {[llength $slow] > 0} {
+                foreach line [lrange $slow 0 9] {
+                    puts "not faster: $line at $slower_corner"
+                }
+                fail [format "%s gives %d output arrivals less than %.0f%% below those at %s" \
+                    $lib_path [llength $slow] [expr {100 * $least_gain}] $slower_corner]
+            }
+            lassign $least gain port kind now slower
+            puts [format "clock to output: every output at least %.0f%% below %s, least at %s (%s %.4f ns against %.4f ns)" \
+                [expr {100 * $gain}] $slower_corner $port $kind $now $slower]
         }
 
         # The figures are kept only for a view that passed, so a failed check runs again.
         set channel [open $figures_path w]
-        puts $channel [list $corner $arrivals $worst_pessimistic $worst_optimistic $compared]
+        puts $channel [list $corner $arrivals $worst_pessimistic $worst_optimistic $compared [llength $compared_ports] $outputs]
         close $channel
-        puts "pass  $lib_path reads back with the abstract's pins and the block's port timing[expr {$slower_path ne "none" ? ", and is faster than $slower_corner" : ""}]"
+        set faster [lmap path $slower_paths {lindex [read_text $path] 0}]
+        puts "pass  $lib_path reads back with the abstract's pins and the block's timing at [llength $compared_ports] ports[expr {[llength $faster] ? ", and is faster than [join $faster { and }] at every output" : ""}]"
     }
 
     default {

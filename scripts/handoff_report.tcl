@@ -146,8 +146,8 @@ switch -- $step {
         }
         foreach mode $modes {
             foreach corner $corners {
-                lassign [read_text [string map [list %MODE% $mode %CORNER% $corner] $views_pattern]] - arrivals pessimistic optimistic compared
-                lappend lines "   * - ${design}_${mode}_$corner.lib" "     - the block's own timing, $compared port figures" \
+                lassign [read_text [string map [list %MODE% $mode %CORNER% $corner] $views_pattern]] - arrivals pessimistic optimistic compared ports
+                lappend lines "   * - ${design}_${mode}_$corner.lib" "     - the block's own timing at every port, $compared figures at $ports ports" \
                     [format "     - %.4f ns pessimistic, %.4f ns optimistic" $pessimistic $optimistic]
             }
         }
