@@ -83,23 +83,25 @@ $(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/parasitics.txt
 		|| { cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@.new && mv $@.new $@ && echo "handoff: copied $*.spef"; }
 
 # CONSTRAINTS
-# Each mode's SDC is read on the layout by four sessions, one at each corner as sign-off times it
-# and one with all three, and written out. The merge keeps what they share and puts the derates
-# and the port budgets' reference registers of each corner into a branch of its own.
-HANDOFF_WRITERS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%) $(mode)_all)
+# Each mode's SDC is read in the open timer, which sign-off times with, on the set's netlist and
+# extraction: one session at each corner as sign-off times it and one with all three. Each
+# session writes the SDC out as it read it and keeps its worst slacks. The merge keeps what the
+# sessions share and puts the derates and the port budgets' reference registers of each corner
+# into a branch of its own. The router's timer picks other registers at the same mean, which
+# moved port slacks in the open timer by up to 0.0042 ns, so the set carries the open timer's.
+HANDOFF_TIMER := sta -no_init -no_splash -threads 4 -exit
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%) $(mode)_all)
 
-$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.written.sdc): $(HANDOFF_WORK)/sdc/%.written.sdc: \
-		$(HANDOFF_DIR)/$(DESIGN).def $(HANDOFF_SPEFS) build/grade/grade.sdc scripts/handoff_sdc.tcl \
-		constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(@D)
-	HANDOFF_STEP=write HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-		HANDOFF_DEF=$(HANDOFF_DIR)/$(DESIGN).def HANDOFF_SPEF_PATTERN=$(HANDOFF_DIR)/$(DESIGN)_%CORNER%.spef \
-		HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
-		$(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
-		|| { tail -n 20 $(@:.sdc=.log); exit 1; }
+$(HANDOFF_WORK)/sdc/%.written.sdc $(HANDOFF_WORK)/sdc/%.original: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) \
+		build/grade/grade.sdc scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+	$(call run_check,$(HANDOFF_WORK)/sdc/$*.original.log, \
+		HANDOFF_STEP=time HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_SPEF_PATTERN=$(HANDOFF_DIR)/$(DESIGN)_%CORNER%.spef \
+		HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_OUT=$(HANDOFF_WORK)/sdc/$*.written.sdc \
+		HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc/$*.original $(HANDOFF_TIMER) scripts/handoff_sdc.tcl)
 
 $(foreach mode,$(HANDOFF_MODES),$(eval \
-	$(HANDOFF_DIR)/constraints/$(mode).sdc: $(filter $(HANDOFF_WORK)/sdc/$(mode)_%,$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.written.sdc))))
+	$(HANDOFF_DIR)/constraints/$(mode).sdc: $(filter $(HANDOFF_WORK)/sdc/$(mode)_%,$(HANDOFF_SESSIONS:%=$(HANDOFF_WORK)/sdc/%.written.sdc))))
 
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: build/grade/grade.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)
@@ -107,20 +109,12 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: build/grade/grade.sdc scripts
 		HANDOFF_GRADE=build/grade/grade.sdc HANDOFF_SDC_NAME=constraints/$*.sdc HANDOFF_OUT=$@ \
 		tclsh scripts/handoff_sdc.tcl
 
-# Each standalone SDC is timed against its original at every corner and without a role. The
-# standalone session runs in the hand-off folder and refuses any file outside it.
-HANDOFF_SDC_RUNS := $(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.alone)
+# Each standalone SDC is timed in the open timer at every corner and without a role, in a session
+# that runs in the hand-off folder and refuses any file outside it. Its worst slacks, those of
+# every port included, must equal the repository SDC's within 0.0005 ns.
+HANDOFF_SDC_RUNS := $(HANDOFF_SESSIONS:%=$(HANDOFF_WORK)/sdc/%.alone)
 
 handoff-sdc-check: $(HANDOFF_SDC_RUNS)
-
-$(HANDOFF_WRITERS:%=$(HANDOFF_WORK)/sdc/%.original): $(HANDOFF_WORK)/sdc/%.original: \
-		$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) build/grade/grade.sdc scripts/handoff_sdc.tcl \
-		constraints/func.sdc constraints/shift.sdc
-	$(call run_check,$(@:=.log), \
-		HANDOFF_STEP=time HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-		HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_SPEF_PATTERN=$(HANDOFF_DIR)/$(DESIGN)_%CORNER%.spef \
-		HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_FIGURES=$@ \
-		$(HANDOFF_RUN) scripts/handoff_sdc.tcl)
 
 $(HANDOFF_SDC_RUNS): $(HANDOFF_WORK)/sdc/%.alone: $(HANDOFF_WORK)/sdc/%.original $(HANDOFF_SDCS)
 	$(call run_check,$(@:=.log), \
@@ -128,7 +122,7 @@ $(HANDOFF_SDC_RUNS): $(HANDOFF_WORK)/sdc/%.alone: $(HANDOFF_WORK)/sdc/%.original
 		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_NETLIST=$(DESIGN).v \
 		HANDOFF_SPEF_PATTERN=$(DESIGN)_%CORNER%.spef HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc \
 		HANDOFF_ALONE=1 HANDOFF_FIGURES=$(abspath $@) HANDOFF_AGAINST=$(abspath $<) \
-		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl ))
+		$(HANDOFF_TIMER) $(CURDIR)/scripts/handoff_sdc.tcl ))
 
 # TIMING VIEWS
 # One session for each mode and corner, with only that corner's Liberty loaded, which the writer
@@ -249,7 +243,7 @@ handoff-check-bad: $(HANDOFF_WORK)/checks/$(bad_typical).txt $(HANDOFF_WORK)/che
 		HANDOFF_NETLIST=$(DESIGN).v HANDOFF_SPEF_PATTERN=$(DESIGN)_%CORNER%.spef HANDOFF_SDC=constraints/$(case).sdc \
 		HANDOFF_ALONE=1 HANDOFF_FIGURES=$(abspath $(HANDOFF_BAD))/$(case).alone \
 		HANDOFF_AGAINST=$(abspath $(HANDOFF_WORK))/sdc/$(bad_slow).original \
-		$(HANDOFF_RUN) $(CURDIR)/scripts/handoff_sdc.tcl,$(case)_sdc,constraints/$(case).sdc) &&) true
+		$(HANDOFF_TIMER) $(CURDIR)/scripts/handoff_sdc.tcl,$(case)_sdc,constraints/$(case).sdc) &&) true
 
 	python3 tests/cases/handoff/other_gds.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/$(DESIGN).def \
 		$(HANDOFF_BAD)/report.json

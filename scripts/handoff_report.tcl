@@ -141,7 +141,7 @@ switch -- $step {
                     }
                 }
             }
-            lappend lines "   * - constraints/$mode.sdc" "     - $mode.sdc of the repository, $count worst slacks at three corners and without a role" \
+            lappend lines "   * - constraints/$mode.sdc" "     - $mode.sdc of the repository in the open timer, $count worst slacks at three corners and without a role" \
                 [format "     - %.4f ns" $largest]
         }
         foreach mode $modes {

@@ -85,35 +85,6 @@ set corners {
 set branches {slow_1p08V_125C slow typ_1p20V_25C typical fast_1p32V_m40C fast all default}
 
 switch -- $step {
-    write {
-        # WRITER SESSION
-        # One corner as sign-off times it, or all three without a role, on the routed layout with
-        # the clock trees built.
-        set corner [setting HANDOFF_CORNER]
-        set def [setting HANDOFF_DEF]
-        set sdc [setting HANDOFF_SDC]
-        set out [setting HANDOFF_OUT]
-        set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-        read_corners $corner
-        read_lef $platform/lef/sg13g2_tech.lef
-        read_lef $platform/lef/sg13g2_stdcell.lef
-        read_lef $platform/lef/$sram.lef
-        if {[catch {read_def $def} message]} {
-            fail "can't read $def: $message"
-        }
-        read_parasitics $corner [setting HANDOFF_SPEF_PATTERN]
-        set ::SIGNOFF_MODE $mode
-        set ::env(SIGNOFF_MODE) $mode
-        set ::clock_tree_built 1
-        if {[catch {read_sdc $sdc} message]} {
-            fail "can't read $sdc: $message"
-        }
-        file mkdir [file dirname $out]
-        write_sdc -digits 6 $out
-        puts "handoff: wrote $out from $sdc at $corner"
-    }
-
     merge {
         # MERGE
         # The sessions agree on all but the derates and the reference registers of the port
@@ -243,8 +214,10 @@ switch -- $step {
 
     time {
         # TIMING SESSION
-        # One corner as sign-off times it, or all three without a role. A standalone SDC is read
-        # with the hand-off folder as the working folder and with every file outside it refused.
+        # One corner as sign-off times it, or all three without a role, on the routed netlist and
+        # its extraction. A standalone SDC is read with the hand-off folder as the working folder and
+        # with every file outside it refused. The repository's SDC may also be written out as the
+        # timer read it, with the clock trees built, for the merge.
         set corner [setting HANDOFF_CORNER]
         set netlist [setting HANDOFF_NETLIST]
         set spef_pattern [setting HANDOFF_SPEF_PATTERN]
@@ -290,6 +263,11 @@ switch -- $step {
         }
         if {[catch {read_sdc $sdc} message]} {
             fail "can't read $sdc: $message"
+        }
+        if {[info exists ::env(HANDOFF_OUT)] && $::env(HANDOFF_OUT) ne ""} {
+            file mkdir [file dirname $::env(HANDOFF_OUT)]
+            write_sdc -digits 6 $::env(HANDOFF_OUT)
+            puts "handoff: wrote $::env(HANDOFF_OUT) from $sdc at $corner"
         }
 
         # WORST SLACK BY CLOCK GROUP
@@ -367,14 +345,20 @@ switch -- $step {
                     lappend failed "$name only in the standalone SDC"
                 }
             }
+            set ports [llength [lsearch -all [dict keys $original] port:*]]
             if {[llength $failed] > 0} {
-                foreach line $failed {
+                foreach line [lrange $failed 0 9] {
                     puts "differs: $line"
+                }
+                if {[llength $failed] > 10} {
+                    puts "differs: and [expr {[llength $failed] - 10}] more"
                 }
                 fail "$sdc at $corner differs from the original in [llength $failed] of $compared worst slacks, by more than $tolerance ns"
             }
-            puts [format "pass  %s at %s: %d worst slacks of clock groups and ports agree with the original within %.4f ns (largest gap %.4f ns)" \
-                $sdc $corner $compared $tolerance $worst]
+            puts [format "pass  %s at %s: %d worst slacks of clock groups and of %d ports agree with the original within %.4f ns (largest gap %.4f ns)" \
+                $sdc $corner $compared $ports $tolerance $worst]
+        } else {
+            puts "pass  worst slacks of $sdc at $corner for [dict size $figures] clock groups and ports written to $figures_path"
         }
     }
 
