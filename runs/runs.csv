@@ -72,3 +72,4 @@ eco-01-route,2026-12-25,ee73cbf,final,0.42,0.000,0.059,3,0,,,make final with spa
 screen-11,2026-12-25,37f2b26,signoff,,,,2,0,,,equiv rtl structure gatesim crossings constrained electrical on the first routed layout with spare cells: all 7 passed; no finding about spare or revision cells
 closure-11,2026-12-25,ee73cbf,signoff,0.456,0.000,0.059,3,0,107568,2033204,whole sign-off with --record: 28 passed and antenna failed on one net (200.03 against 200); own checks passed; its figures were not kept
 trial-ant,2026-12-25,a7690fd,final,,,,3,0,,,antenna repair with a 10% margin before and after detailed routing: 0 antenna nets in the open tool's check; 39 diodes
+record-05,2026-12-25,7f4b4eb,signoff,0.456,0.000,0.059,3,0,,2033220,antenna size placement bench slack exceptions power routing goals with --record on the layout with the antenna margin (all 9 passed; 13 figures) and constrained with --record (timed_endpoints)
