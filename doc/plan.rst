@@ -712,7 +712,7 @@ Floorplan
 
 .. figure:: layout.png
 
-   The routed layout, SRAMs in green.
+   The routed layout of release 1.1, SRAMs in green and the spare groups in cyan.
 
 Outline
 ~~~~~~~
@@ -1204,12 +1204,16 @@ clean checkout (release-1.0).
 The project's own checks cover what the sign-off command
 does not measure.
 
-* floorplan check on the placed layout: the L and its 3:2 box, the notch,
-  utilization over the L, shared tie cells, SRAM orientation, halos and
-  channels, pins, the chains and their balance, the ``scan_en`` tree, routing
-  layers and no TopMetal2
+* floorplan check on the placed layout: the L and its 3:2 box, the die at
+  the outline of release 1.0, the notch, utilization over the L with the
+  spare cells apart, shared tie cells, SRAM orientation, halos and channels,
+  pins, the chains and their balance, the ``scan_en`` tree, routing layers
+  and no TopMetal2
 * flow gate on the routed layout: macros, legal placement, supply connection,
-  routed nets, router violations and slack by the flow's extraction
+  routed nets, router violations and slack by the flow's extraction, and the
+  spare and revision cells (master, place and orientation unchanged since
+  placement, ties, open outputs, scan-only register outputs, each revision
+  bit's ties side by side, every register within 240 um of a group)
 * scan shift simulation through each chain of the layout's netlist
 * a four-state reset simulation of the RTL and the synthesized netlist, in
   which no control output is unknown after reset

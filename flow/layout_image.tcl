@@ -4,7 +4,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 
-# Cells, SRAMs and pins only, since the supply straps and the fill would hide the placement.
+# Cells, SRAMs and pins only, since the supply straps and the fill would hide the placement. The
+# spare groups and revision ties are highlighted.
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -14,5 +15,6 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
+    select -type Inst -name eco_* -highlight 2
     save_image -width 640 $::env(IMAGE)
 } false
