@@ -180,7 +180,7 @@ set zones [list \
     [list [$core xMin] [$ingress yMin] [$ingress xMin] [$ingress yMax]] \
     [list [$core xMin] [$core yMin] [$egress xMax] [$egress_low yMin]]]
 
-# The hclk groups are those in the north strip above the AHB pins.
+# The AHB pins' span, over which the revision ties stand.
 set ahb_x0 [$die xMax]
 set ahb_x1 0
 foreach bterm [$block getBTerms] {
@@ -190,12 +190,9 @@ foreach bterm [$block getBTerms] {
         set ahb_x1 [expr {max($ahb_x1, [$box xMax])}]
     }
 }
-set ahb_zone [list [expr {$ahb_x0 - [dbu $::env(SPARE_PITCH)] / 2}] $column_top \
-    [expr {$ahb_x1 + [dbu $::env(SPARE_PITCH)] / 2}] [$core yMax]]
-
 # METAL REVISION
-# The two ties of each revision bit stand side by side in the middle of the AHB zone, fixed before
-# placement, so that the read logic of ID is placed beside them and a metal-only change of a bit
+# The two ties of each revision bit stand side by side in the north strip over the AHB pins, fixed
+# before placement, so that the read logic of ID is placed beside them and a metal-only change of a bit
 # is a short wire from one tie to the other.
 set revision {}
 foreach inst [$block getInsts] {
@@ -269,8 +266,9 @@ foreach {pitch dense} [list [dbu $::env(SPARE_PITCH)] 0 [dbu $::env(SPARE_ZONE_P
 
 # NETS OF THE SPARE REGISTERS
 # The core reset is the cell-driven net behind the most reset pins, as the reset tree finds it
-# later. The spare registers join it, the clock port nets and scan enable now, so that the tree
-# builder, the reset tree and the scan chains take them in like any other register.
+# later. Every spare register joins it, core_clk and scan enable now, and those by the hclk
+# registers move to hclk and ahb_hresetn once global placement has shown where they are. The
+# tree builder, the reset trees and the scan chains then take them in like any other register.
 set behind [dict create]
 foreach inst [$block getInsts] {
     set pin [$inst findITerm RESET_B]
@@ -288,9 +286,7 @@ foreach inst [$block getInsts] {
     }
 }
 set core_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $behind] 0]
-set domain_nets [dict create \
-    core_clk [list [[$block findBTerm core_clk] getNet] $core_reset] \
-    hclk [list [[$block findBTerm hclk] getNet] [[$block findBTerm ahb_hresetn] getNet]]]
+set core_clock [[$block findBTerm core_clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # GROUPS
@@ -298,14 +294,11 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Outputs stay open, and every cell is fixed where it is made.
 set high_inputs $::env(SPARE_HIGH_INPUTS)
 set index 0
-set counts [dict create core_clk 0 hclk 0]
 foreach group $::groups {
     lassign $group box centre
     lassign $box x0 y0
     set prefix [format "eco_spare_%03d" $index]
     incr index
-    set domain [expr {[in_box {*}$centre $ahb_zone] ? "hclk" : "core_clk"}]
-    dict incr counts $domain
     set tie_nets [dict create \
         high [odb::dbNet_create $block ${prefix}_high] \
         low [odb::dbNet_create $block ${prefix}_low]]
@@ -329,8 +322,8 @@ foreach group $::groups {
                 $iterm connect [dict get $tie_nets low]
             } elseif {[string match flop_* $role]} {
                 switch $pin {
-                    CLK { $iterm connect [lindex [dict get $domain_nets $domain] 0] }
-                    RESET_B { $iterm connect [lindex [dict get $domain_nets $domain] 1] }
+                    CLK { $iterm connect $core_clock }
+                    RESET_B { $iterm connect $core_reset }
                     SCE { $iterm connect $scan_enable }
                     D { $iterm connect [dict get $tie_nets low] }
                 }
@@ -352,6 +345,6 @@ foreach cell $layout {
     set master [lindex $cell 1]
     incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
 }
-utl::info FLW 993 [format "%d spare groups (%d core_clk, %d hclk) of %d cells, %.1f x %.2f um, %.0f um2 of cells in all." \
-    [llength $::groups] [dict get $counts core_clk] [dict get $counts hclk] [llength $layout] \
+utl::info FLW 993 [format "%d spare groups of %d cells, %.1f x %.2f um, %.0f um2 of cells in all." \
+    [llength $::groups] [llength $layout] \
     [um $::group_width] [um [expr {$::group_rows * $::row_height}]] [expr {[llength $::groups] * [um [um $cell_area]]}]]

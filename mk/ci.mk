@@ -30,14 +30,14 @@ flow-gate: final
 	status=$$?; grep -E '^FAIL|^flow gate' $(GATE_LOG) || tail -n 20 $(GATE_LOG); exit $$status
 
 # A Tcl script of tests/cases/flow_gate makes a copy of the routed layout with one spare cell moved
-# or flipped, or one revision tie moved away from its pair, and the gate's spare part must fail on
-# that cell.
+# or flipped, one revision tie moved away from its pair, or every spare register on core_clk, and
+# the gate's spare part must fail on that.
 $(CI_DIR)/flow_gate/%.def: tests/cases/flow_gate/%.tcl FORCE
 	@mkdir -p $(dir $@)
 	GOOD_DEF=$(FINAL_DIR)/$(DESIGN).def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 flow-gate-bad: $(CI_DIR)/flow_gate/moved_spare.def $(CI_DIR)/flow_gate/flipped_spare.def \
-		$(CI_DIR)/flow_gate/split_revision.def
+		$(CI_DIR)/flow_gate/split_revision.def $(CI_DIR)/flow_gate/core_clock_spares.def
 	@for case in moved_spare flipped_spare; do \
 		! $(MAKE) --no-print-directory flow-gate GATE_PARTS=spares GATE_DEF=$(CI_DIR)/flow_gate/$$case.def || exit 1; \
 		grep -q '^FAIL  spare and revision cells unchanged since placement 1 changed {eco_spare_000_nand2_0 ' \
@@ -46,4 +46,7 @@ flow-gate-bad: $(CI_DIR)/flow_gate/moved_spare.def $(CI_DIR)/flow_gate/flipped_s
 	@! $(MAKE) --no-print-directory flow-gate GATE_PARTS=spares GATE_DEF=$(CI_DIR)/flow_gate/split_revision.def
 	@grep -q '^FAIL  revision bits each with both ties within 5 um, one of them loaded 8 bits {bit 0 ties 18080 apart}' \
 		$(CI_DIR)/flow_gate-split_revision.log
-	@echo "flow gate: fails on the moved and on the flipped spare cell, and on a revision bit's ties apart"
+	@! $(MAKE) --no-print-directory flow-gate GATE_PARTS=spares GATE_DEF=$(CI_DIR)/flow_gate/core_clock_spares.def
+	@grep -q '^FAIL  every hclk register within 240 um of a hclk spare group 267 registers, 0 groups' \
+		$(CI_DIR)/flow_gate-core_clock_spares.log
+	@echo "flow gate: fails on the moved and on the flipped spare cell, on a revision bit's ties apart and with no hclk spare register"

@@ -277,13 +277,34 @@ dict for {group cells} $groups {
 check "spare groups tied, open and scanned" [expr {[dict size $groups] > 0 && [llength $bad_groups] == 0}] \
     "[dict size $groups] groups [lrange $bad_groups 0 4]"
 
-# Every register lies within SPARE_REACH of flow/config.mk of a group's centre, measured as the
-# Manhattan distance between centres.
+# Every register lies within SPARE_REACH of flow/config.mk of a group of its own clock, measured
+# as the Manhattan distance between the register's centre and the group's.
 if {![regexp -line {^export SPARE_REACH = (\S+)} [read_text flow/config.mk] -> reach]} {
     puts "FAIL  flow/config.mk gives no SPARE_REACH"
     exit 1
 }
-set centres {}
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+set centres [dict create core_clk {} hclk {}]
 dict for {group cells} $groups {
     set xs {}
     set ys {}
@@ -292,39 +313,51 @@ dict for {group cells} $groups {
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
     }
-    lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set clock [expr {[dict exists $cells flop_0] ? [clock_port [[[dict get $cells flop_0] findITerm CLK] getNet]] : ""}]
+    if {$clock in {core_clk hclk}} {
+        dict lappend centres $clock [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }
 }
 set dbu [$block getDefUnits]
-set worst 0
-set worst_register ""
-set beyond 0
-set registers 0
+set worst [dict create core_clk 0 hclk 0]
+set worst_register [dict create core_clk "" hclk ""]
+set registers [dict create core_clk 0 hclk 0]
+set unclocked {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] || [string match eco_* [$inst getName]]} {
         continue
     }
-    incr registers
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ni {core_clk hclk}} {
+        lappend unclocked [$inst getName]
+        continue
+    }
+    dict incr registers $clock
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest inf
-    foreach {gx gy} $centres {
+    foreach {gx gy} [dict get $centres $clock] {
         set distance [expr {abs($gx - $x) + abs($gy - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
         }
     }
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_register [$inst getName]
-    }
-    if {$nearest > $reach * $dbu} {
-        incr beyond
+    if {$nearest > [dict get $worst $clock]} {
+        dict set worst $clock $nearest
+        dict set worst_register $clock [$inst getName]
     }
 }
-check "every register within $reach um of a spare group" [expr {$registers > 0 && $beyond == 0 && [llength $centres] > 0}] \
-    [format "%d registers, %d beyond, farthest %.1f um (%s)" $registers $beyond [expr {$worst / double($dbu)}] $worst_register]
+foreach clock {core_clk hclk} {
+    set detail [format "%d registers, %d groups, farthest %.1f um (%s)" [dict get $registers $clock] \
+        [expr {[llength [dict get $centres $clock]] / 2}] [expr {[dict get $worst $clock] / double($dbu)}] \
+        [dict get $worst_register $clock]]
+    check "every $clock register within $reach um of a $clock spare group" \
+        [expr {[dict get $registers $clock] > 0 && [llength $unclocked] == 0 && [dict get $worst $clock] <= $reach * $dbu}] \
+        "$detail [lrange $unclocked 0 4]"
+}
+
 
 if {$parts eq "all"} {
     # MACROS AND PLACEMENT
