@@ -213,8 +213,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        off a trunk must run on Metal4 and Metal5 at double width.
      - serious
      - Every spare register is a sink of its domain's clock tree and on its
-       domain's reset net from the start (hclk and ``ahb_hresetn`` in the
-       AHB zone), D tied and Q open to function.
+       domain's reset net before the trees are built (hclk and
+       ``ahb_hresetn`` for the groups nearest to the hclk registers), D tied
+       and Q open to function.
      - the screening run's ``constrained`` and ``electrical`` checks
        (eco-01-spares) and the whole sign-off of release 1.1 (release-1.1)
    * - E2
@@ -222,7 +223,7 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        uses it, and one inserted after stitching fails the chain rules.
      - serious
      - Spare registers are scan flops, inserted before placement and stitched
-       by location into their domain's chains (196 into chains 0 to 14 and 11
+       by location into their domain's chains (199 into chains 0 to 14 and 8
        into chain 15).
      - floorplan check (17,686 flops in 16 chains) and the scan shift
        simulation of release 1.1 (release-1.1)

@@ -662,12 +662,13 @@ The plan (section Spare cells) gives the mix, the pitch and the reach.
      - Count
      - Where
    * - spare groups on core_clk
-     - 196
+     - 199
      - 160 um grid over the L, 115 um grid by the ingress receiver, the
        egress transmitter and the registers of the north strip
    * - spare groups on hclk
-     - 11
-     - north strip over the AHB pins
+     - 8
+     - those of the grid nearest to the hclk registers, five of them east of
+       the routing table and in the north strip
    * - in each group
      - 9
      - ``sg13g2_sdfrbp_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
@@ -688,7 +689,8 @@ logic, and a spare register's D and Q to the fix. The spare register is
 already clocked, reset and scanned, so the change adds no clock or reset
 wire. Every such cell's name starts with ``eco_``, and ``make spares-near``
 lists the nearest groups to a point or an instance with their free cells. Every
-register of the block lies within 161 um of a group.
+register of the block lies within 240 um of a group of its own clock (219 um
+on core_clk and 238 um on hclk at most).
 
 The spare cells and their ties are part of the GDS and of the netlist. Their
 outputs are open and their inputs tied, so they add only leakage and the

@@ -686,8 +686,8 @@ Test
 The design has full scan with ``sg13g2_sdfrbp`` flops and clock gating.
 
 * Chains do not mix clock domains. Chains 0 to 14 carry the 17,212 core_clk
-  flops and 196 spare registers, 1,160 or 1,161 each. Chain 15 carries the 267
-  hclk flops and 11 spare registers and is short by design.
+  flops and 199 spare registers, 1,160 or 1,161 each. Chain 15 carries the 267
+  hclk flops and 8 spare registers and is short by design.
 * The scan ports are declared in the RTL with the outputs tied low. Every
   flop is rebuilt as an ``sg13g2_sdfrbp_1`` after the floorplan, before the
   power grid. The chains are stitched by location after the first global
@@ -1039,9 +1039,9 @@ The spare register is a scan flop with a reset. It is a sink of its domain's
 clock tree and on its domain's reset net from the start, and is stitched by
 location into its domain's chain. D is tied and Q feeds only the chain. A fix
 then changes only D and Q's functional loads, the register stays scanned, and
-no clock or reset wire has to be added in metal. Groups in the AHB zone (below)
+no clock or reset wire has to be added in metal. Groups by the hclk registers
 take hclk and ``ahb_hresetn``, all others core_clk and the synchronized core
-reset.
+reset (see Placement of the groups).
 
 Every spare and revision cell's name starts with ``eco_``: group n is
 ``eco_spare_NNN_ROLE_K`` with ties ``eco_spare_NNN_tie_high`` and
@@ -1083,16 +1083,24 @@ leg's columns, the ingress receiver west of the ingress pair, and the egress
 transmitter in the corner below the egress pair. Lane control is spread over
 the lanes' datapath in the south strip, which has the 160 um grid. Each grid
 point is moved to the nearest free place within half its pitch, out of the
-column mouths and the pinless gap. The AHB zone is the part of the north strip
-above the AHB pins, widened by half a pitch on each side.
+column mouths and the pinless gap.
+
+Every spare register starts on core_clk. Where the hclk registers land is known
+only after global placement, which puts most of the AHB slave and crossing east
+of the routing table rather than in the north strip. At that point the group
+nearest to each hclk register moves to hclk and ``ahb_hresetn``, those nearest
+to the most hclk registers first, as long as every core_clk register keeps a
+core_clk group within 220 um (the reach less 20 um for detailed placement and
+repair). The chains, the reset trees and the clock tree are built after this
+step.
 
 The cells are FIRM from their insertion and ``dont_touch`` through every
 repair, resizing, detailed placement, mirroring, fill and ECO step. The
 spare registers are opened only to the chain stitching, the reset trees and
 the tree builder, which must connect them. The revision ties are kept before
 dead-logic removal, which would otherwise delete the eight unloaded ones. The
-two ties of each bit stand side by side in the middle of the AHB zone, fixed
-before placement, so that the read logic of ID is placed beside them and a
+two ties of each bit stand side by side in the north strip over the AHB pins,
+fixed before placement, so that the read logic of ID is placed beside them and a
 change of a bit is a wire of a few microns. The tie stage and the floorplan check's tie rule
 leave both kinds of ties alone. The flow gate compares every ``eco_`` cell's
 master, place and orientation from placement to the final layout.
@@ -1105,13 +1113,13 @@ On the routed layout of release 1.1 this gives:
    * - Figure
      - Value
    * - groups
-     - 207 (196 core_clk, 11 hclk)
+     - 207 (199 core_clk, 8 hclk)
    * - spare cells
      - 1,863, of 0.030 mm2
    * - share of the standard-cell area
      - 1.5% (0.49% of the L)
-   * - farthest register from a group
-     - 161 um, against 240 um
+   * - farthest register from a group of its clock
+     - 219 um on core_clk and 238 um on hclk, against 240 um
 
 Layout flow
 -----------
@@ -1132,7 +1140,8 @@ insertion.
        groups
    * - placement
      - timing- and routability-driven global placement at a density of 0.68,
-       then chain stitching, shared tie cells, the reset tree, the port
+       then the spare registers' clocks, chain stitching, shared tie cells,
+       the reset tree, the port
        buffers and the trees of ``ahb_hresetn`` and ``scan_en``, then repair
        and detailed placement
    * - clock tree
@@ -1213,7 +1222,8 @@ does not measure.
   routed nets, router violations and slack by the flow's extraction, and the
   spare and revision cells (master, place and orientation unchanged since
   placement, ties, open outputs, scan-only register outputs, each revision
-  bit's ties side by side, every register within 240 um of a group)
+  bit's ties side by side, every register within 240 um of a group of its
+  clock)
 * scan shift simulation through each chain of the layout's netlist
 * a four-state reset simulation of the RTL and the synthesized netlist, in
   which no control output is unknown after reset

@@ -27,6 +27,15 @@ What the flow had to learn
 * One spare register's scan output was on an inverter pair that repair put on the chain.
   The flow gate follows buffers, inverters and delay cells from Q and asks for scan inputs
   at even parity.
+* The first rule gave hclk to the 11 groups in the north strip over the AHB pins, because
+  the plan puts the AHB slave there. Placement puts most hclk registers east of the routing
+  table instead, and they were a median 621 um (at most 2,036 um) from an hclk group.
+  Every group now starts on core_clk, and after global placement the group nearest to each
+  hclk register moves to hclk, as long as every core_clk register keeps a core_clk group
+  within 220 um (``flow/spare_domains.tcl``). On the layout of ``c657a33`` 8 groups are on
+  hclk, every hclk register lies within 238 um of one, and every core_clk register within
+  219 um of a core_clk group. A simulation of the rule on the earlier layout gave 11 to 13
+  groups and the same bounds.
 
 Cost at placement and global route
 ----------------------------------
@@ -80,9 +89,10 @@ cells) replace buffers that the repairs built in release 1.0, and the difference
 broken down further. The overflow stays open in signoff/pending at its new figure: every edge over
 the reserve has free tracks and detailed routing closes with no violation.
 
-On the final layout every register lies within 167 um of a group (``u_ingress.write_data_q[50]``
-is the farthest), against 240 um, and ``make spares-near`` lists the nearest groups of any
-point with their free cells.
+On the layout of ``ee73cbf`` every register lay within 167 um of a group of any clock
+(``u_ingress.write_data_q[50]`` the farthest), against 240 um. The flow gate now measures it
+per clock, as above. ``make spares-near`` lists the nearest groups of any point with their
+free cells.
 
 Logic checks on the first routed layout
 ---------------------------------------
@@ -122,6 +132,7 @@ Bad inputs
 ----------
 
 ``make flow-gate-bad`` fails the gate's spare part on a copy with ``eco_spare_000_nand2_0``
-moved by one site, on one with it mirrored, and on one with bit 0's tie-high moved 20 um
-away from its pair. ``make utilization-bad`` fails on a die one pair of sites wider
+moved by one site, on one with it mirrored, on one with bit 0's tie-high moved 20 um away
+from its pair, and on one with every spare register's clock on core_clk (no hclk register
+has an hclk group). ``make utilization-bad`` fails on a die one pair of sites wider
 (tests/cases/checks.rst).
