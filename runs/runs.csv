@@ -73,3 +73,4 @@ screen-11,2026-12-25,37f2b26,signoff,,,,2,0,,,equiv rtl structure gatesim crossi
 closure-11,2026-12-25,ee73cbf,signoff,0.456,0.000,0.059,3,0,107568,2033204,whole sign-off with --record: 28 passed and antenna failed on one net (200.03 against 200); own checks passed; its figures were not kept
 trial-ant,2026-12-25,a7690fd,final,,,,3,0,,,antenna repair with a 10% margin before and after detailed routing: 0 antenna nets in the open tool's check; 39 diodes
 record-05,2026-12-25,7f4b4eb,signoff,0.456,0.000,0.059,3,0,,2033220,antenna size placement bench slack exceptions power routing goals with --record on the layout with the antenna margin (all 9 passed; 13 figures) and constrained with --record (timed_endpoints)
+record-06,2026-12-25,f17e96c,signoff,0.277,0.000,0.044,3,0,,2033500,antenna size placement bench slack exceptions power routing goals with --record on the layout with the spare clocks chosen after placement: all 9 passed; 13 figures written; ECO added 0 cells

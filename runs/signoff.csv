@@ -1,15 +1,15 @@
 name,figure,value
 baize_sgw,bench_lane_ops_pct,94.1
-baize_sgw,cell_area_um2,2.03322e+06
+baize_sgw,cell_area_um2,2.03347e+06
 baize_sgw,core_area_um2,8.25922e+06
 baize_sgw,die_area_um2,8.38685e+06
 baize_sgw,excepted_endpoints,586
 baize_sgw,exceptions,16
-baize_sgw,hold_slack_ns,0.058593
+baize_sgw,hold_slack_ns,0.043852
 baize_sgw,max_delays_ns,47.692
 baize_sgw,period_ns,7.692
-baize_sgw,power_mw,106.369
-baize_sgw,setup_slack_ns,0.455583
+baize_sgw,power_mw,103.698
+baize_sgw,setup_slack_ns,0.27724
 baize_sgw,synth_cells,86109
 baize_sgw,timed_endpoints,74260
-baize_sgw,wire_length_um,7.78347e+06
+baize_sgw,wire_length_um,7.76802e+06
