@@ -58,6 +58,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # Only a check that misses is repaired, so that a layout that meets timing stays as it is.
+# Sign-off's extraction can put a slew over its limit where the flow's estimate did not (0.925 ns
+# on a scan path into a capture flop), so slew, capacitance and fanout come first.
+with_output_to_variable design_rules {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[string match *VIOLATED* $design_rules]} {
+    repair_design -verbose
+}
 if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }

@@ -74,3 +74,5 @@ closure-11,2026-12-25,ee73cbf,signoff,0.456,0.000,0.059,3,0,107568,2033204,whole
 trial-ant,2026-12-25,a7690fd,final,,,,3,0,,,antenna repair with a 10% margin before and after detailed routing: 0 antenna nets in the open tool's check; 39 diodes
 record-05,2026-12-25,7f4b4eb,signoff,0.456,0.000,0.059,3,0,,2033220,antenna size placement bench slack exceptions power routing goals with --record on the layout with the antenna margin (all 9 passed; 13 figures) and constrained with --record (timed_endpoints)
 record-06,2026-12-25,f17e96c,signoff,0.277,0.000,0.044,3,0,,2033500,antenna size placement bench slack exceptions power routing goals with --record on the layout with the spare clocks chosen after placement: all 9 passed; 13 figures written; ECO added 0 cells
+release-try,2026-12-25,9b88ddf,signoff,0.277,0.000,0.044,3,0,,,make signoff from a clean checkout: the ECO timing run and the whole run failed electrical (3 pins at up to 0.925 ns on a scan path into u_descriptor_bank_0.capture[5]); stopped in drc; the ECO now repairs design rules on sign-off's extraction
+record-07,2026-12-25,9b88ddf+eco,signoff,0.277,0.000,0.044,3,0,,2033500,ECO with design-rule repair (1 slew miss: 2 buffers and 1 resize; 5 nets routed again); antenna size placement bench slack electrical exceptions power routing goals with --record: all 10 passed

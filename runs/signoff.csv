@@ -1,6 +1,6 @@
 name,figure,value
 baize_sgw,bench_lane_ops_pct,94.1
-baize_sgw,cell_area_um2,2.03347e+06
+baize_sgw,cell_area_um2,2.03348e+06
 baize_sgw,core_area_um2,8.25922e+06
 baize_sgw,die_area_um2,8.38685e+06
 baize_sgw,excepted_endpoints,586
@@ -12,4 +12,4 @@ baize_sgw,power_mw,103.698
 baize_sgw,setup_slack_ns,0.27724
 baize_sgw,synth_cells,86109
 baize_sgw,timed_endpoints,74260
-baize_sgw,wire_length_um,7.76802e+06
+baize_sgw,wire_length_um,7.76805e+06
