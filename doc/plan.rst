@@ -985,8 +985,9 @@ net toggling 0.15 per cycle (156 mW) and the block fed over its TopMetal1 pins,
 read a worst drop of 12.6 mV on VDD and 13.9 mV on VSS (1.17% and 1.28%). That
 is an estimate too, made before the clock tree on an activity that no workload
 gave. Sign-off's IR check on the routed database, with the power of the
-workload run (105.9 mW at the typical corner), read 2.96 mV (0.25%) on VDD
-and 2.51 mV (0.21%) on VSS in release-1.0, fed at the block's TopMetal1 pins.
+workload run, read 2.96 mV (0.25%) on VDD and 2.51 mV (0.21%) on VSS in
+release-1.0 (105.9 mW at the typical corner), and 1.79 mV (0.15%) and 1.58 mV
+(0.13%) in release-1.1 (103.7 mW), fed at the block's TopMetal1 pins.
 
 Spare cells
 -----------
@@ -1149,11 +1150,13 @@ insertion.
        repair and hold repair to 0.03 ns (0.1 ns at the SRAM inputs)
    * - routing
      - a reserve of 0.3 of the tracks on Metal2 and Metal3 and 0.15 above,
-       repair, a full global route of the repaired netlist, antenna repair,
-       fill cells placed before the wires, detailed routing
+       repair, a full global route of the repaired netlist, antenna repair
+       with a 10% margin, fill cells placed before the wires, detailed
+       routing, and antenna repair with the same margin on the wires
    * - ECO
-     - repair on sign-off's extraction of the same routed layout, one scene for
-       each mode and corner, changed nets routed again
+     - repair of slew, capacitance and fanout, then of timing, on sign-off's
+       extraction of the same routed layout, one scene for each mode and
+       corner, changed nets routed again
    * - final
      - reports and the GDS merge with the SRAM's layout
 
@@ -1172,15 +1175,20 @@ The ECO reads sign-off's extraction because the flow's own extraction read
 0.35 ns of hold misses where sign-off found 0.03 ns. It refuses an extraction
 of any other layout. It times the layout as sign-off does, in one scene for
 each mode at the slow and the fast corner, each with its mode's constraints
-and that corner's own derates, and repairs only what misses there. On the
-final layout it has nothing to repair.
+and that corner's own derates, and repairs only what misses there. Design
+rules are repaired first, because sign-off's extraction read a slew of
+0.925 ns on a scan path into a capture flop that the flow's estimate had
+passed. On the layout of release 1.1 it added two buffers and resized one
+cell, and timing needed nothing.
 
 The repairs after global routing are routed incrementally, which left a few
 gcell edges over the reserve, so the repaired netlist is routed globally once
-more before detailed routing. That route still ends one track over the
-reserve on one gcell edge, at the west corner of image bank 0, with free
-tracks left, and another placement seed ends 15 tracks over on as many edges
-at the inside corner under image bank 0. The west leg's traffic fills its
+more before detailed routing. That route still ends over the reserve on a
+few gcell edges with free tracks left: one track on one edge at the west
+corner of image bank 0 in release 1.0, and three tracks on three edges in
+release 1.1 (that corner, the inside corner under the image pair and the south
+end of the image pair's channel). Another placement seed of release 1.0 ended
+15 tracks over on as many edges at the inside corner under image bank 0. The west leg's traffic fills its
 gaps close to the reserve. Detailed routing closes without violations.
 
 Sign-off
@@ -1192,7 +1200,7 @@ one level, so sign-off times the whole block flat on the routed database and no
 flat-timing script is needed.
 
 The whole sign-off passes on the routed layout of the release, built from a
-clean checkout (release-1.0).
+clean checkout (release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1200,15 +1208,15 @@ clean checkout (release-1.0).
    * - Figure
      - Result
    * - setup slack, slow corner
-     - +0.265 ns
+     - +0.277 ns
    * - hold slack, fast and slow corners
-     - +0.020 ns, +0.203 ns
+     - +0.044 ns, +0.231 ns
    * - clock latency of core_clk, slow corner
-     - 2.433 ns
+     - 2.071 ns
    * - clock pin slew, typical corner
-     - 130 ps
+     - 125 ps
    * - static IR drop
-     - 0.25%
+     - 0.15%
 
 The project's own checks cover what the sign-off command
 does not measure.
