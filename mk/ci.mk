@@ -22,6 +22,9 @@ GATE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 GATE_PARTS ?=
 GATE_LOG = $(CI_DIR)/flow_gate$(if $(GATE_PARTS),-$(basename $(notdir $(GATE_DEF)))).log
 
+equivalence-final: final
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+
 flow-gate: final
 	@mkdir -p $(CI_DIR)
 	FINAL_DEF=$(GATE_DEF) PLACED_DEF=$(RESULTS)/3_place.def FINAL_SPEF=$(RESULTS)/6_final.spef \
