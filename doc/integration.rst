@@ -9,9 +9,9 @@ The block runs ``core_clk`` at 130 MHz and ``hclk`` at 100 MHz in operation,
 and both at 25 MHz in scan shift. This note gives what the chip needs to place,
 feed, route and time it.
 
-The figures marked handoff-02 come from the hand-off of release 1.0, built by
-``make handoff`` from the signed-off layout of commit ``1a65f11`` (DEF sha256
-``3714a885``) and its whole sign-off run (release-1.0). ``make handoff`` prints
+The figures marked handoff-04 come from the hand-off of release 1.1, built by
+``make handoff`` from the signed-off layout of commit ``b578a6e`` (DEF sha256
+``7587122a``) and its whole sign-off run (release-1.1). ``make handoff`` prints
 the same tables into ``figures.rst`` of the set, from which they are refreshed
 for a release.
 
@@ -34,13 +34,15 @@ on its own by ``make`` with its path in the set, for example
    * - ``baize_sgw.gds``
      - final layout, SRAMs merged in
      - copied, and held to the sha256 that sign-off's report gives for the GDS
-       it judged
+       it judged. From release 1.1 the GDS is streamed without dates (the
+       library and structure headers carry zero dates), so a rebuild from the
+       release commit gives the same checksum
    * - ``baize_sgw.def``, ``baize_sgw.v``
      - routed layout and its netlist
      - copied, the DEF held to sign-off's sha256 like the GDS
    * - ``equivalence.txt``
      - the netlist's sha256 and its proof against the RTL
-     - ``make equivalence`` on the copied netlist, under a minute in handoff-02
+     - ``make equivalence`` on the copied netlist, under a minute in handoff-04
    * - ``baize_sgw.lef``
      - abstract: outline, pins, supply pins, obstructions
      - the router's abstract writer, with our own obstructions (see Outline)
@@ -82,16 +84,20 @@ on its own by ``make`` with its path in the set, for example
 ``make handoff`` passes only when every check below passes.
 
 * The GDS and DEF are the ones that sign-off judged, by checksum.
-* Each standalone SDC times the layout as the repository's SDC does.
+* Each standalone SDC times the layout as the repository's SDC does in the
+  open timer, which sign-off uses, in a session with only the set and the kit.
 * Each timing view reads back with the abstract's pins and the grade's
-  transition limits, agrees with the block's own timing at its corner and mode,
-  and is faster than the next slower corner.
+  transition limits, agrees with the block's own timing at every port but the
+  clocks and the constants, and each output's clock to output is at least 5%
+  below that of every slower view.
 * Nothing of the block lies in the notch.
 * The netlist is proved equal to the RTL, and the grade report passes.
 * Each of these checks refuses a bad input: the slow view under the fast
-  view's name, a view with its delays scaled by 0.9, the repository's own SDC,
-  an SDC with one budget moved by 0.1 ns, a report that judged another GDS, and
-  a small layout with a wire in its notch.
+  view's name, a view with its delays scaled by 0.9, one port's delays scaled
+  by 0.9, one port without arcs, the slow view checked after the fast one, a
+  view writer holding a second corner's Liberty, the repository's own SDC, an
+  SDC with one budget moved by 0.1 ns, a report that judged another GDS, and a
+  small layout with a wire in its notch.
 
 Outline
 -------
@@ -122,7 +128,7 @@ nothing on TopMetal2.
 
 The notch is the chip's on every layer. The block draws nothing there, and its
 nearest shapes stand back from the notch's two inner edges as follows
-(handoff-02, ``notch.txt``). Each clearance is at least the layer's minimum
+(handoff-04, ``notch.txt``). Each clearance is at least the layer's minimum
 spacing, so the chip may draw up to the notch's edges. Shapes of the chip that
 are wide enough for a wider spacing rule must keep the difference.
 
@@ -136,13 +142,13 @@ are wide enough for a wider spacing rule must keep the difference.
    * - Metal2, Metal3
      - 9.38, 9.32
    * - Metal4, Metal5
-     - 9.02, 8.95
+     - 6.62, 6.58
    * - TopMetal1
      - 1.64
    * - TopMetal2
      - none in the block
    * - Via1 to Via4, TopVia1
-     - 9.03 (Via4) and more
+     - 6.63 (Via4) and more
 
 TopMetal2 over the whole block belongs to the chip, for its grid and its
 signals. Nothing of the chip may be drawn on Metal1 to TopMetal1 over the L.
@@ -154,7 +160,12 @@ All signal pins are 0.2 um wide and 0.72 um deep at the outline, and none
 stands on the notch's edges. The abstract gives each pin its antenna figures
 from the routed layout, so the chip's antenna repair sees the gates and wires
 behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
-(handoff-02, from ``python3 scripts/handoff_pins.py --summary`` on the DEF).
+(handoff-04, from ``python3 scripts/handoff_pins.py --summary`` on the DEF).
+The pins stand in the same windows and on the same edges and layers as in
+release 1.0, but the pin placer placed them again for the new netlist: 161 of
+the 273 pins moved along their edge, by 34 um at the median and 488 um at most
+(``ahb_hprot[1]``). The chip must take the pin places from ``pins.csv`` or
+the LEF of the release it integrates.
 
 .. Generated by scripts/handoff_pins.py --summary from the routed DEF.
 
@@ -166,31 +177,31 @@ behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
      - Edge
      - Layer
      - Position along the edge (um)
-   * - ``ing_data``
-     - 63:0
-     - west, x = 0.00, y 0.00 to 2366.28
-     - Metal3
-     - 1713.18 to 2090.34
    * - ``ing_ready``
      - 1
      - west, x = 0.00, y 0.00 to 2366.28
      - Metal3
-     - 1740.06
+     - 1614.06
    * - ``ing_valid``
      - 1
      - west, x = 0.00, y 0.00 to 2366.28
      - Metal3
-     - 1745.10
+     - 1620.78
    * - ``ing_first``
      - 1
      - west, x = 0.00, y 0.00 to 2366.28
      - Metal3
-     - 1768.62
+     - 1667.82
    * - ``ing_last``
      - 1
      - west, x = 0.00, y 0.00 to 2366.28
      - Metal3
-     - 1771.98
+     - 1676.22
+   * - ``ing_data``
+     - 63:0
+     - west, x = 0.00, y 0.00 to 2366.28
+     - Metal3
+     - 1694.70 to 2083.62
    * - ``scan_in``
      - 15:0
      - north, y = 2366.28, x 0.00 to 1772.16
@@ -205,12 +216,7 @@ behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
      - 3:0
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
-     - 66.72 to 69.60
-   * - ``ahb_hburst``
-     - 2:0
-     - north, y = 2366.28, x 0.00 to 1772.16
-     - Metal2
-     - 70.56 to 72.48
+     - 66.72 to 557.28
    * - ``core_clk``
      - 1
      - north, y = 2366.28, x 0.00 to 1772.16
@@ -221,22 +227,27 @@ behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
      - 262.56
+   * - ``core_rst_n``
+     - 1
+     - north, y = 2366.28, x 0.00 to 1772.16
+     - Metal2
+     - 362.40
    * - ``test_mode``
      - 1
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
-     - 545.76
+     - 366.24
    * - ``scan_out``
      - 15:0
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
-     - 546.72 to 561.12
-   * - ``hclk``
-     - 1
+     - 536.16 to 562.08
+   * - ``ahb_hburst``
+     - 2:0
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
-     - 562.08
-   * - ``core_rst_n``
+     - 558.24 to 560.16
+   * - ``hclk``
      - 1
      - north, y = 2366.28, x 0.00 to 1772.16
      - Metal2
@@ -295,27 +306,51 @@ behind it. ``pins.csv`` in the set lists every pin. By port they lie as below
      - 63:0
      - south, y = 0.00, x 0.00 to 3544.32
      - Metal2
-     - 62.88 to 198.24
-   * - ``egr_last``
-     - 1
-     - south, y = 0.00, x 0.00 to 3544.32
-     - Metal2
-     - 180.96
-   * - ``egr_valid``
-     - 1
-     - south, y = 0.00, x 0.00 to 3544.32
-     - Metal2
-     - 181.92
+     - 89.76 to 197.28
    * - ``egr_ready``
      - 1
      - south, y = 0.00, x 0.00 to 3544.32
      - Metal2
-     - 182.88
+     - 194.40
+   * - ``egr_valid``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 195.36
+   * - ``egr_last``
+     - 1
+     - south, y = 0.00, x 0.00 to 3544.32
+     - Metal2
+     - 198.24
    * - ``egr_first``
      - 1
      - south, y = 0.00, x 0.00 to 3544.32
      - Metal2
      - 199.20
+
+.. Generated by scripts/handoff_pins.py --summary from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres, x (um)
+     - Length (um)
+   * - ``VDD``
+     - TopMetal1
+     - 76
+     - 4
+     - 36.28 to 3463.48
+     - 1170.38 to 2344.04
+   * - ``VSS``
+     - TopMetal1
+     - 77
+     - 4
+     - 23.68 to 3501.28
+     - 197.82 to 2344.86
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
 and have no arcs in the views.
@@ -357,21 +392,21 @@ over the SRAM rows and the TopMetal1 straps.
 The specification allows 2% of static drop on each rail from the chip's supply
 to the cells. The block's own drop and the chip grid's add, so the chip's grid
 may take what the block leaves. Sign-off measures the block's drop with the
-power of the workload run (105.9 mW at the typical corner) and every TopMetal1
+power of the workload run (103.7 mW at the typical corner) and every TopMetal1
 pin held at the supply. The figures below are those of the release's whole
-sign-off (release-1.0), which ``figures.rst`` of the set repeats.
+sign-off (release-1.1), which ``figures.rst`` of the set repeats.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (release-1.0)
+     - Block's drop (release-1.1)
      - Left to the chip's grid
    * - ``VDD``
-     - 0.247% (2.96 mV)
-     - 1.75%
+     - 0.149% (1.79 mV)
+     - 1.85%
    * - ``VSS``
-     - 0.209% (2.51 mV)
+     - 0.132% (1.58 mV)
      - 1.79%
 
 Clocks and resets
@@ -440,7 +475,7 @@ clocks are set ahead of the registers on purpose, because the macro's clock to
 output leaves no room otherwise, so the shortest branch of ``core_clk`` ends at
 an SRAM.
 
-.. list-table:: Clock insertion delay in ns (handoff-02)
+.. list-table:: Clock insertion delay in ns (handoff-04)
    :header-rows: 1
 
    * - Corner
@@ -450,23 +485,23 @@ an SRAM.
      - ``hclk`` mean
      - ``hclk`` registers
    * - slow
-     - 2.433
-     - 2.224 to 2.501
-     - 0.658 to 1.244
-     - 1.001
-     - 0.912 to 0.994
+     - 2.071
+     - 1.879 to 2.199
+     - 0.683 to 0.982
+     - 0.856
+     - 0.775 to 0.809
    * - typical
-     - 1.534
-     - 1.406 to 1.587
-     - 0.398 to 0.798
-     - 0.613
-     - 0.572 to 0.605
+     - 1.346
+     - 1.227 to 1.437
+     - 0.418 to 0.613
+     - 0.557
+     - 0.510 to 0.534
    * - fast
-     - 1.040
-     - 0.960 to 1.089
-     - 0.257 to 0.552
-     - 0.405
-     - 0.383 to 0.404
+     - 0.950
+     - 0.858 to 1.010
+     - 0.269 to 0.403
+     - 0.394
+     - 0.363 to 0.385
 
 The views hold this latency as clock tree path arcs. The chip must time the
 block with propagated clocks, because with ideal clocks the timer leaves these
@@ -514,8 +549,9 @@ Constraints
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` constrain the block
 alone and need no other file. Every command of the repository's SDC is written
-out as the timer read it on the routed layout with the clock trees built, so
-the clocks are propagated and each port delay names its reference register.
+out as the open timer read it on the set's netlist and extraction with the
+clock trees built, so the clocks are propagated and each port delay names its
+reference register.
 Two things depend on the corner and are given in one branch for each:
 
 * the grade's cell derates, and
@@ -528,10 +564,11 @@ together, and the registers nearest the mean over all three corners.
 
 Each file is timed in a session that has only the set and the kit, at each
 corner and without a role, and compared with a session on the repository's
-SDC: the worst setup and hold slack of each pair of clocks, of the ports of
-each clock, of the recovery and removal checks and of every port. In
-handoff-02 all 2,132 figures of ``func.sdc`` and 2,112 of ``shift.sdc`` agreed
-to within 0.0005 ns, the check's tolerance, and in fact exactly.
+SDC, both in the open timer: the worst setup and hold slack of each pair of
+clocks, of the ports of each clock, of the recovery and removal checks and of
+every port. In handoff-04 all 2,132 figures of ``func.sdc`` and 2,112 of
+``shift.sdc`` agreed to within 0.0005 ns, the check's tolerance, and in fact
+exactly.
 
 Timing views
 ~~~~~~~~~~~~
@@ -581,37 +618,42 @@ instance, early and late).
 
 Each view is read back under a top of its own and held to the abstract's pins
 and to the block's own timing at its mode and corner. Both are timed alike at
-six ports of each interface (ingress, egress, AHB and scan): clocks at their
-ports, no uncertainty or driver, a 20 fF load and port delays of 0. A view's
+every port but the clocks and the ports held by case analysis (259 in func and
+257 in shift, with ``core_rst_n``, which has no port delay, timed against each
+clock and with no hold figure): clocks at their ports, no uncertainty or
+driver, a 20 fF load and port delays of 0. A view's
 setup and hold slack at an input, and its latest and earliest arrival at an
 output, may be more pessimistic than the block's by 2% of the figure or
 0.060 ns, whichever is more, and more optimistic by no more than 0.010 ns.
-Each view's clock to output must also be at least 5% below that of the next
-slower corner.
+Each view's clock to output must also be at least 5% below that of every
+slower view of its mode.
 
-.. list-table:: View against the block, both modes alike (handoff-02)
+.. list-table:: View against the block (handoff-04)
    :header-rows: 1
 
    * - Corner
-     - Figures compared
+     - Figures compared, func and shift
      - Most pessimistic
      - Most optimistic
      - Worst clock to output, ``core_clk`` and ``hclk`` (func)
    * - slow
-     - 46
-     - 0.058 ns
-     - 0
-     - 5.687 ns (``scan_out[3]``), 2.431 ns
+     - 517, 514
+     - 0.068 ns
+     - 0.0058 ns
+     - 6.070 ns (``scan_out[3]``), 2.872 ns (``ahb_hrdata[12]``)
    * - typical
-     - 46
-     - 0.018 ns
+     - 517, 514
+     - 0.019 ns
      - 0
-     - 3.461 ns, 1.403 ns
+     - 3.597 ns, 1.681 ns
    * - fast
-     - 46
-     - 0.017 ns
+     - 517, 514
+     - 0.015 ns
      - 0
-     - 2.353 ns, 0.903 ns
+     - 2.354 ns, 1.098 ns
+
+Each output's clock to output in the fast view is at least 54% below the slow
+view's and 29% below the typical view's (``ahb_hrdata[7]`` the closest).
 
 The pessimism comes from the scaled resistance, which also slows the slews at
 the loads and so the cells after them.
@@ -620,8 +662,9 @@ Scan and modes
 --------------
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
-to 14 run on ``core_clk`` and hold 1,147 or 1,148 flops each. Chain 15 runs on
-``hclk`` and holds the 267 ``hclk`` flops. The SRAMs are not scanned, and their
+to 14 run on ``core_clk`` and hold 1,160 or 1,161 flops each, 199 of them
+spare registers. Chain 15 runs on ``hclk`` and holds the 267 ``hclk`` flops and
+8 spare registers. The SRAMs are not scanned, and their
 contents are undefined after a scan test.
 
 .. list-table::
@@ -716,10 +759,10 @@ Open points
   the block these are only the bounds and hold exceptions between the two
   clocks, and no port path crosses between them, so no port arc is affected.
 * The net derates are a scale on resistance, not on wire delay.
-* The SDC's reference registers are those that the router's timing session
-  picks. The open timer, which sign-off uses, picks neighbouring registers at
-  the same mean, and port slacks there differ by up to 0.010 ns (func mode,
-  slow corner, handoff-01, not repeated on the release).
+* The SDC's reference registers are the open timer's picks on the set's
+  netlist and extraction. Sign-off's own sessions, which read the database with
+  its antenna diodes, pick other ``core_clk`` registers at the same mean, and
+  the difference in port slack was not measured.
 * The two timers read an output delay's reference register differently. The
   router's timer takes its early arrival for setup with reconvergence credit,
   the open timer its late arrival, and output slacks differ by up to 0.29 ns at
