@@ -121,7 +121,8 @@ of the control draw), answered in mut-03-survivors.
 Not in this run
 ---------------
 
-* @EXTRA@
+* The kit's extra DRC rules, which sign-off leaves out at this size. They ran once on the
+  same GDS afterwards, with no marker (drc-extra-1.1).
 * Global routing ends 3 tracks over the reserve on three gcell edges (route-07-overflow,
   eco-01-spares).
 * The flow gate and the floorplan check are CI's and ran on the main build of the same

@@ -79,3 +79,5 @@ record-07,2026-12-25,9b88ddf+eco,signoff,0.277,0.000,0.044,3,0,,2033500,ECO with
 release-1.1,2026-12-25,b578a6e,signoff,0.277,0.000,0.044,3,0,108345,2033478,make signoff from a clean checkout: SIGNOFF PASS with every own check passing in 1631 s (the ECO repaired one slew miss: 2 buffers and 1 resize); then --release SIGNOFF PASS in 1227 s; DEF 7587122a and GDS 45e3252a equal to the main build's
 handoff-04-release,2026-12-25,b578a6e,handoff,0.277,0.000,0.044,,,,,make handoff on the release 1.1 layout: 26 files; GDS and DEF equal to sign-off's; views held to the block at 259 and 257 ports (0.068 ns most pessimistic); SDC exact in the open timer; every bad input refused; 161 of 273 pins moved within their windows against 1.0
 ci-dry-11,2026-12-25,48f1a5e,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 594 s; the equivalence-final rule had been dropped and ran nothing (restored in dc295c0)
+drc-extra-1.1,2026-12-25,b578a6e,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.1 GDS 45e3252a: 862 rules; 0 markers; 3741 s
+ci-dry-12,2026-12-25,dc295c0,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 598 s with the equivalence of the routed netlist (EQUIVALENT)
