@@ -11,8 +11,11 @@ their own, and the release's synthesis stages served the equivalence proof::
     make -k -j2 handoff LAYOUT_DIR=/var/cache/baize/release-build/baize_sgw \
         HANDOFF_SIGNOFF=/var/cache/baize/release-build/signoff/baize_sgw \
         HANDOFF_DIR=build/handoff-h/run2/set HANDOFF_WORK=build/handoff-h/run2/work \
-        EQCHECK_DIR=build/handoff-h/run2/eqcheck SYNTH_DIR=/var/cache/baize/release-build/baize_sgw/synth \
+        SYNTH_DIR=/var/cache/baize/release-build/baize_sgw/synth \
         -o build/grade/grade.sdc -o build/grade/clock_trunk_ndr.tcl
+
+with the equivalence proof's folder (the variable of ``tools/eqcheck.mk``) also set to
+``build/handoff-h/run2``.
 
 The two ``-o`` keep make from writing ``build/grade`` again, whose outputs are
 equal to the release's. The same command at ``eb8a8e9``, before the changes and

@@ -13,7 +13,7 @@ with exit 0 after 1,087 s and wrote 26 files::
     pass  build/handoff/baize_sgw_func_fast_1p32V_m40C.lib reads back with the abstract's pins and the block's timing at 259 ports, and is faster than slow_1p08V_125C and typ_1p20V_25C at every output
     handoff: build/handoff holds 26 files of the layout in /work/release-1.1/build/baize_sgw/final, judged by build/signoff/baize_sgw
 
-The netlist was proved equal to the RTL (``equivalence.txt``: eqcheck exit 0). Each view was
+The netlist was proved equal to the RTL (``equivalence.txt``: the equivalence check ended with exit 0). Each view was
 compared with the block at every port but the clocks and the constants, 259 in func and 257
 in shift, and each standalone SDC was timed in the open timer against the repository's
 (2,132 and 2,112 worst slacks, largest gap 0.0000 ns). Every bad input of the hand-off's

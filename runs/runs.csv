@@ -66,7 +66,7 @@ route-07-k2,2026-12-25,7e5e985+trial,route,,,,1,,,,placement density 0.52 and se
 route-07-k3,2026-12-25,7e5e985+trial,route,,,,6,,,,placement density 0.58 and seed 1: 6 edges; density left at 0.68
 route-07-m1,2026-12-25,92d4e0b+trial,route,,,,1,,,,full global route allowed 100 iterations: stopped at 19 with 1 edge (seed 1)
 route-07-m2,2026-12-25,92d4e0b+trial,route,,,,15,,,,full global route allowed 100 iterations: stopped at 26 with 15 edges (seed 2)
-handoff-03,2026-12-25,46b21f1,handoff,0.265,0.000,0.020,,,,,make handoff on the release 1.0 layout with the views held to the block at every port (259 func and 257 shift) and the standalone SDC exact in the open timer; eqcheck of the 1.0 netlist against the RTL with the metal revision field fails as it must
+handoff-03,2026-12-25,46b21f1,handoff,0.265,0.000,0.020,,,,,make handoff on the release 1.0 layout with the views held to the block at every port (259 func and 257 shift) and the standalone SDC exact in the open timer; the equivalence check of the 1.0 netlist against the RTL with the metal revision field fails as it must
 eco-01-place,2026-12-25,ee73cbf,place,-0.313,-126.959,-0.600,,,104262,2008000,first placement with 207 spare groups (1863 cells; 0.030 mm2) and the revision ties; logic cells 102399 of 1.978 mm2
 eco-01-route,2026-12-25,ee73cbf,final,0.42,0.000,0.059,3,0,,,make final with spare groups before its ECO: overflow 3 tracks on 3 edges; 7.78 m; every register within 167 um of a group
 screen-11,2026-12-25,37f2b26,signoff,,,,2,0,,,equiv rtl structure gatesim crossings constrained electrical on the first routed layout with spare cells: all 7 passed; no finding about spare or revision cells
