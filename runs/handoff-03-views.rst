@@ -14,7 +14,7 @@ their own, and the release's synthesis stages served the equivalence proof::
         SYNTH_DIR=/var/cache/baize/release-build/baize_sgw/synth \
         -o build/grade/grade.sdc -o build/grade/clock_trunk_ndr.tcl
 
-with the equivalence proof's folder (the variable of ``tools/eqcheck.mk``) also set to
+with the equivalence proof's folder (a variable of the make include in ``tools/``) also set to
 ``build/handoff-h/run2``.
 
 The two ``-o`` keep make from writing ``build/grade`` again, whose outputs are
