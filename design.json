@@ -66,7 +66,8 @@
       "+test=tables",
       "+test=resets",
       "+test=sweep",
-      "+test=banks"
+      "+test=banks",
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

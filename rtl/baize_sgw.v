@@ -468,6 +468,7 @@ module baize_sgw #(
     wire [63:0]   egress_wdata;
     wire [127:0]  egress_rdata;
     wire          frame_out_event;
+    wire          egress_idle;
 
     sgw_egress #(.LANES(LANES)) u_egress (
         .clk             (core_clk),
@@ -488,6 +489,7 @@ module baize_sgw #(
         .egr_first       (egr_first),
         .egr_last        (egr_last),
         .egr_data        (egr_data),
+        .idle            (egress_idle),
         .frame_out_event (frame_out_event)
     );
 
@@ -533,6 +535,7 @@ module baize_sgw #(
         .route_busy       (route_busy),
         .dispatch_pending (dispatch_pending),
         .lane_busy        (lane_busy),
+        .egress_idle      (egress_idle),
         .frame_in_event   (frame_in_event),
         .malformed_events (malformed_events),
         .miss_event       (miss_event),

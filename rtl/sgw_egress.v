@@ -27,7 +27,8 @@ module sgw_egress #(
     output wire                 egr_last,
     output wire [63:0]          egr_data,
 
-    // EVENTS
+    // STATUS AND EVENTS
+    output wire                 idle,
     output wire                 frame_out_event
 );
 
@@ -282,6 +283,24 @@ module sgw_egress #(
             out_data <= head[63:0];
         end
     end
+
+    // IDLE STATUS
+    // The register holds busy rather than idle, because the spare register that carries it in
+    // release 1.2 resets to 0 and the unit is empty after a core reset.
+    reg              busy;
+
+    wire             empty = ~locked & (reading == written) & ~read_valid & ~fetch_1 & ~fetch_2
+                             & (fifo_count == 3'd0) & ~out_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= ~empty;
+        end
+    end
+
+    assign idle = ~busy;
 
     assign egr_valid = out_valid;
     assign egr_first = out_first;

@@ -19,6 +19,7 @@ module sgw_regs #(
     input  wire                 route_busy,
     input  wire [LANES-1:0]     dispatch_pending,
     input  wire [LANES-1:0]     lane_busy,
+    input  wire                 egress_idle,
 
     // EVENTS
     input  wire                 frame_in_event,
@@ -123,7 +124,7 @@ module sgw_regs #(
         end
     endgenerate
 
-    wire [31:0]      status = {15'd0, ingress_idle_q, 4'd0, lane_count, 4'd0, lane_idle};
+    wire [31:0]      status = {14'd0, egress_idle, ingress_idle_q, 4'd0, lane_count, 4'd0, lane_idle};
 
     // COUNTERS
     // Each counter is two 16-bit halves with a registered carry, because a

@@ -140,6 +140,7 @@ module baize_sgw_tb;
   `include "sgw_tb_streams.svh"
   `include "sgw_tb_checks.svh"
   `include "sgw_tb_runs.svh"
+  `include "sgw_tb_idle.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -154,6 +155,7 @@ module baize_sgw_tb;
       "resets":   run_resets();
       "sweep":    run_sweep();
       "banks":    run_banks();
+      "idle":     run_idle();
       default:    fail({"unknown test ", test_name});
     endcase
     $display("BENCH PASS");

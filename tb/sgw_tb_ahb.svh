@@ -17,9 +17,9 @@
   localparam logic [15:0] DESC_BASE       = 16'h4000;
   localparam logic [15:0] IMAGE_BASE      = 16'h8000;
 
-  // ID fields of release 1.1
+  // ID fields of release 1.3
   localparam logic [15:0] ID_DESIGN_CODE    = 16'h5347;
-  localparam logic [7:0]  ID_BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  ID_BASE_REVISION  = 8'h03;
   localparam logic [7:0]  ID_METAL_REVISION = 8'h00;
 
   localparam int XMAX = 48;
@@ -38,6 +38,7 @@
   logic        xf_done  [XMAX];
   longint      xf_taken [XMAX];
   longint      xf_ended [XMAX];
+  longint      xf_ended_core [XMAX];     // core_clk edges before the completing hclk edge
   int          xf_count = 0;
   int          xf_gap = 0;
 
@@ -125,6 +126,7 @@
           xf_resp[data_index]  = ahb_hresp;
           xf_done[data_index]  = 1'b1;
           xf_ended[data_index] = hclk_cycles + 1;
+          xf_ended_core[data_index] = core_cycles;
           data_index  = -1;
           error_first = 1'b0;
           waits       = 0;

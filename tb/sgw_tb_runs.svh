@@ -79,7 +79,7 @@
     expect_id("ID");
     expect_read(REG_AHB_STATUS, 32'h0, OKAY, "AHB_STATUS");
     expect_read(REG_CTRL, 32'h0, OKAY, "CTRL after reset");
-    expect_read(REG_LANE_STATUS, 32'h0001_000F | (lanes << 8), OKAY, "LANE_STATUS idle");
+    expect_read(REG_LANE_STATUS, 32'h0003_000F | (lanes << 8), OKAY, "LANE_STATUS idle");
     expect_counters_zero("counter after reset");
     write_setup(8'h00, PHASE_SPARE);
     word_a = 16'(setup_spare(0));
@@ -252,7 +252,7 @@
     write_ctrl(32'h1);
     ing_wait();
     repeat (20) @(negedge core_clk);
-    expect_read(REG_LANE_STATUS, 32'h0000_000F | (lanes << 8), OKAY, "LANE_STATUS with part of a frame received");
+    expect_read(REG_LANE_STATUS, 32'h0002_000F | (lanes << 8), OKAY, "LANE_STATUS with part of a frame received");
     ing_start(ing_next, phase_end[1]);
     ing_wait();
     egress_wait(1);

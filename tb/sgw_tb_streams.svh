@@ -34,6 +34,7 @@
       if (ing_valid && ing_ready) begin
         ing_moving = 1'b1;
         if (ing_first_cycle < 0) ing_first_cycle = core_cycles + 1;
+        if (ing_last) track_frame_in(core_cycles + 1);
       end
     end
   end
@@ -57,6 +58,8 @@
   localparam int EGR_READY = 1;
   localparam int EGR_DROPS = 2;
   localparam int EGR_CUT = 3;
+  localparam int EGR_STALL = 4;
+  localparam int EGR_ONE = 5;
 
   int     egr_mode = EGR_HOLD;
   int     egr_run = 0;
@@ -72,6 +75,8 @@
   int     egr_total = 0;
   int     egr_discarded = 0;
   bit     egr_cut_ready = 1'b0;
+  bit     egr_one_done = 1'b0;
+  int     egr_stall_phase = 0;
   longint egr_last_cycle = -1;
   longint egr_progress_cycle = 0;
   int     reset_epoch = 0;
@@ -136,6 +141,7 @@
       egr_in_frame = 1'b0;
       egr_total++;
       egr_last_cycle = core_cycles + 1;
+      track_frame_out(egr_last_cycle);
       if (gap_limit > 0) begin
         longint since = entry_done_cycle[egr_entry] > gap_start ? entry_done_cycle[egr_entry] : gap_start;
         if (egr_last_cycle - since > gap_worst) gap_worst = egr_last_cycle - since;
@@ -175,11 +181,18 @@
           endcase
         end
         EGR_CUT: egr_ready = !egr_cut_ready;
+        EGR_STALL: begin
+          // taken in every third cycle
+          egr_ready = egr_stall_phase == 2;
+          egr_stall_phase = (egr_stall_phase + 1) % 3;
+        end
+        EGR_ONE: egr_ready = !egr_one_done;
         default: egr_ready = 1'b0;
       endcase
       if (checks_on && egr_valid && egr_ready) begin
         egress_beat(egr_first, egr_last, egr_data);
         if (egr_mode == EGR_CUT && egr_first && !egr_last) egr_cut_ready = 1'b1;
+        if (egr_mode == EGR_ONE && egr_last) egr_one_done = 1'b1;
       end
     end
   end
