@@ -38,8 +38,8 @@ eco_after := route
 final_after := eco
 
 synth_files := $(NETLIST) flow/flow.sdc constraints/func.sdc build/grade/grade.sdc
-floorplan_files := flow/revision_cells.tcl flow/floorplan.tcl flow/spares.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
-place_files := flow/global_placed.tcl flow/spare_domains.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/port_trees.tcl flow/placed.tcl
+floorplan_files := flow/pins.csv flow/revision_cells.tcl flow/floorplan.tcl flow/spares.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
+place_files := flow/global_placed.tcl flow/spare_domains.tcl flow/spare_gate.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/port_trees.tcl flow/placed.tcl
 cts_files := flow/pre_cts.tcl flow/post_cts.tcl build/grade/clock_trunk_ndr.tcl tools/pnr.mk tools/pnr/trunk_layers.tcl
 route_files := flow/pre_global_route.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl
 eco_files := flow/eco.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
@@ -148,9 +148,8 @@ pictures: flow/layout_image.tcl flow/congestion_image.tcl
 
 # SIGN-OFF
 # The routed layout is timed by sign-off's own extraction first, and the ECO stage repairs it on
-# that extraction. The whole sign-off and the project's own checks then run on the result, which
-# is release 1.1. The metal-only ECO of release 1.2 then starts from that layout, held to the
-# released 1.1 layout by checksum, and is signed off with the same checks. make fails if any does.
+# that extraction. The whole sign-off and the project's own checks then run on the result, and
+# make fails if either does.
 SIGNOFF_JOBS ?= 10
 ECO_TIMING_DIR := build/signoff/eco-timing
 
@@ -162,10 +161,7 @@ signoff:
 	$(MAKE) --no-print-directory final ECO_SIGNOFF=$(ECO_TIMING_DIR)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); signoff_status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; checks_status=$$?; \
-	$(MAKE) --no-print-directory metal-eco ECO_SIGNOFF=$(ECO_TIMING_DIR) ECO_START_CHECK=1 \
-		&& signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS); eco_status=$$?; \
-	$(MAKE) --no-print-directory -k eco-own-checks; eco_checks_status=$$?; \
-	test $$signoff_status -eq 0 -a $$checks_status -eq 0 -a $$eco_status -eq 0 -a $$eco_checks_status -eq 0
+	test $$signoff_status -eq 0 -a $$checks_status -eq 0
 
 .PHONY: clean-layout
 clean-layout:

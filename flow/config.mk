@@ -28,6 +28,7 @@ export CORE_MARGIN = 10
 export OUTLINE_WIDTH = 3544.32
 export OUTLINE_HEIGHT = 2366.28
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/pins.csv
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 5 5
 export COLUMN_CHANNEL = 88
@@ -52,6 +53,11 @@ export SPARE_HIGH_INPUTS = sg13g2_nand2_1/A sg13g2_nand2_1/B sg13g2_inv_2/A sg13
 export SPARE_ROWS = 2
 export SPARE_PITCH = 160
 export SPARE_ZONE_PITCH = 115
+
+# Every register must lie within SPARE_REACH of a spare group of its own clock, from global
+# placement on: the plan's reach of 240 um less 20 um for the moves that detailed placement and
+# repair make after the gate.
+export SPARE_REACH = 220
 
 # Tie cells are shared out by place once the cells have places, a group of loads to each.
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -115,7 +121,3 @@ export ECO_HOLD_MARGIN = 0.0
 
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
-
-# CHECKS
-# The flow gate holds every register to this distance from a spare group, derived in the plan.
-export SPARE_REACH = 240

@@ -208,6 +208,13 @@ dict for {role inst} $sram {
     fence capture_$role [list $box] $capture
 }
 
+# The hclk registers are held in the north strip over the west leg's columns, beside the AHB pins.
+# The spare grid is closer there, so every hclk register keeps an hclk spare group within reach,
+# which a free placement of the crossing's registers near the core side did not.
+set hclk_registers [lmap cell [all_registers -clock hclk -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
+fence hclk_registers [list [list $core_x0 $column_top $inner_x $core_y1]] $hclk_registers
+utl::info FLW 907 [format "%d hclk registers held north of y %.1f um." [llength $hclk_registers] $column_top]
+
 # KEEP-OUTS
 # Rows stop a halo short of every SRAM, and pieces of row too narrow for useful logic go too.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $::env(ROW_MIN_WIDTH)
@@ -242,23 +249,27 @@ set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 [ex
 $blockage setMaxDensity $::env(GAP_DENSITY)
 
 # PINS
-set ingress {}
-set egress {}
-set north {}
+# Every signal pin keeps the place, layer and size of the released layout, so that the block drops
+# into the chip unchanged. The table is generated from that layout by scripts/pin_table.py.
+set table [open $::env(PIN_TABLE)]
+set placed {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+        continue
+    }
+    lassign [split $line ,] name direction layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+        utl::error FLW 905 "The pin table names $name, which is no port of the netlist."
+    }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend placed $name
+}
+close $table
 foreach port [get_ports *] {
-    set name [get_name $port]
-    if {[string match ing_* $name]} {
-        lappend ingress $name
-    } elseif {[string match egr_* $name]} {
-        lappend egress $name
-    } elseif {[regexp {^(ahb_|scan_)|^(core_clk|hclk|core_rst_n|test_mode)$} $name]} {
-        lappend north $name
-    } else {
-        utl::error FLW 904 "Port $name has no pin window."
+    if {[get_name $port] ni $placed} {
+        utl::error FLW 904 "Port [get_name $port] has no row in the pin table."
     }
 }
-set_io_pin_constraint -pin_names $ingress \
-    -region left:[format %.2f [expr {$half_h + 20}]]-[format %.2f [expr {$height - 20}]]
-set_io_pin_constraint -pin_names $egress -region bottom:0-200
-set_io_pin_constraint -pin_names $north -region top:50-650
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+utl::info FLW 906 "[llength $placed] pins placed from the pin table."

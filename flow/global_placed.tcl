@@ -9,6 +9,7 @@ foreach name $spare_flops {
 }
 
 source $flow_dir/spare_domains.tcl
+source $flow_dir/spare_gate.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/ties.tcl
 source $flow_dir/reset_tree.tcl

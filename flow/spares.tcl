@@ -83,9 +83,14 @@ proc row_piece {y x0 x1} {
 }
 
 # KEEP-OUTS
-# Groups stay out of the column mouths and the partly blocked gap, which are kept for wires.
+# Groups stay out of the column mouths, which are kept for wires. The partly blocked gap between
+# ingress buffer 1 and the routing table takes groups, because placement puts registers there that
+# no group outside it reaches.
 set ::keep_outs {}
 foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        continue
+    }
     set box [$blockage getBBox]
     lappend ::keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -348,3 +353,53 @@ foreach cell $layout {
 utl::info FLW 993 [format "%d spare groups of %d cells, %.1f x %.2f um, %.0f um2 of cells in all." \
     [llength $::groups] [llength $layout] \
     [um $::group_width] [um [expr {$::group_rows * $::row_height}]] [expr {[llength $::groups] * [um [um $cell_area]]}]]
+
+# PARTIAL BLOCKAGES
+# A fixed cell may not stand under a blockage, even a partial one, so the gap's blockage is cut
+# into pieces around the groups in it, each piece with the gap's density.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set outer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set inside {}
+    foreach group $::groups {
+        if {[overlaps [lindex $group 0] [list $outer]]} {
+            lappend inside [lindex $group 0]
+        }
+    }
+    if {[llength $inside] == 0} {
+        continue
+    }
+    set density [$blockage getMaxDensity]
+    lassign $outer x0 y0 x1 y1
+    set cuts [list $y0 $y1]
+    foreach group $inside {
+        lappend cuts [expr {max($y0, [lindex $group 1])}] [expr {min($y1, [lindex $group 3])}]
+    }
+    set cuts [lsort -integer -unique $cuts]
+    set pieces {}
+    foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+        set xs [list $x0]
+        foreach group [lsort -integer -index 0 $inside] {
+            lassign $group gx0 gy0 gx1 gy1
+            if {$gy0 < $high && $gy1 > $low} {
+                lappend xs [expr {max($x0, $gx0)}] [expr {min($x1, $gx1)}]
+            }
+        }
+        lappend xs $x1
+        foreach {left right} $xs {
+            if {$right > $left} {
+                lappend pieces [list $left $low $right $high]
+            }
+        }
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+        set new [odb::dbBlockage_create $block {*}$piece]
+        $new setMaxDensity $density
+    }
+    utl::info FLW 997 [format "Partial blockage at (%.1f, %.1f) cut into %d pieces around %d spare groups." \
+        [um $x0] [um $y0] [llength $pieces] [llength $inside]]
+}

@@ -123,6 +123,25 @@ utilization-bad:
 		$(CHECKS_DIR)/utilization/wider_die-$(basename $(notdir $(UTILIZATION_NETLIST))).log
 	@echo "utilization: fails on a netlist off the outline's count, on a wire in the notch and on a wider die"
 
+# PIN TABLE
+# The pins are placed from flow/pins.csv, which scripts/pin_table.py writes from the released
+# layout (RELEASED_DEF). The floorplan check holds every pin to that table, and must fail on a
+# placed layout with one pin moved.
+.PHONY: pin-table check-floorplan-bad
+pin-table:
+	test -n "$(RELEASED_DEF)" || { echo "pin-table: give RELEASED_DEF, the released layout's DEF"; exit 1; }
+	python3 scripts/pin_table.py $(RELEASED_DEF) flow/pins.csv
+
+$(CHECKS_DIR)/floorplan/%.def: tests/cases/floorplan/%.tcl FORCE
+	@mkdir -p $(dir $@)
+	GOOD_DEF=$(RESULTS)/3_place.def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+check-floorplan-bad: $(CHECKS_DIR)/floorplan/moved_pin.def
+	! PLACED_DEF=$< SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_floorplan.tcl \
+		> $(CHECKS_DIR)/floorplan/moved_pin.log 2>&1
+	grep '^FAIL  pins as in the pin table 1 differ {ing_valid ' $(CHECKS_DIR)/floorplan/moved_pin.log
+	@echo "floorplan check: fails on a placed layout with one pin moved"
+
 # SPARE QUERY
 # The spare groups nearest to a point (AT="x y" in um) or to an instance (NEAR=name), with their
 # free cells. It is a query for a metal fix, so it stays out of own-checks.

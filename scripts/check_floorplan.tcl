@@ -319,6 +319,45 @@ foreach bterm [$block getBTerms] {
 check "pins on their edges, in their windows, on Metal2 to Metal5" [expr {[llength $misplaced] == 0}] \
     [lrange $misplaced 0 9]
 
+# Every signal pin matches its row of the pin table exactly, layer and rectangle, and every row
+# has its pin.
+set table_path [file join [file dirname [info script]] .. flow pins.csv]
+set rows [dict create]
+foreach line [split [read_text $table_path] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+        continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+        puts "FAIL  unparsed line of $table_path: $line"
+        exit 1
+    }
+    dict set rows [lindex $fields 0] [list [lindex $fields 2] {*}[lmap value [lrange $fields 3 6] {expr {round($value * $dbu)}}]]
+}
+set moved {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![dict exists $rows $name]} {
+        lappend moved "$name has no row"
+    } elseif {$shapes ne [list [dict get $rows $name]]} {
+        lappend moved "$name {$shapes} for {[dict get $rows $name]}"
+    }
+    dict unset rows $name
+}
+foreach name [dict keys $rows] {
+    lappend moved "$name has no pin"
+}
+check "pins as in the pin table" [expr {[llength $moved] == 0}] "[llength $moved] differ [lrange $moved 0 4]"
+
 # SRAMS
 proc pin_side {inst} {
     set box [$inst getBBox]
