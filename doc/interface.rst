@@ -541,6 +541,54 @@ in the ``core_clk`` cycle before the one in which the core takes the register
 value for that read. In the first access that the core serves after a core
 reset, the lane, ingress and egress idle bits read 1.
 
+Egress idle timing
+~~~~~~~~~~~~~~~~~~
+
+A destination frame enters the egress unit at the ``core_clk`` edge at which
+the unit takes it on from a lane. That is the first edge at which some lane
+offers the frame's header (``lane_valid`` and ``lane_first`` high at the
+unit) while the unit is not already taking a frame. Cycle n lies between edge
+n and edge n + 1, and bit 17 in cycle n shows the unit in cycle n - 1, so the
+bit follows each state one edge late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the frame
+     - From edge
+     - To edge
+     - Egress idle
+   * - offered by a lane, not yet taken on
+     -
+     - A, at which the unit takes it on
+     - not held at 0 by this frame
+   * - being taken from its lane and written into the buffer, pauses of the
+       lane included
+     - A
+     - W, at which its last beat moves from the lane
+     - 0 from edge A + 1 to edge W + 1
+   * - held in the buffer, in the read pipeline or in the output queue
+     - W
+     - V, from which its header is on the stream
+     - 0 from edge W + 1 to edge V + 1
+   * - on the stream with ``egr_valid`` high, ``egr_ready`` high or low
+     - V
+     - B, at which its last beat moves
+     - 0 from edge V + 1 to edge B + 1
+   * - left
+     - B
+     -
+     - 1 from edge B + 1, unless another frame was in the unit in cycle B
+   * - lost to a core reset
+     - R, at which the core enters reset
+     -
+     - 1 from edge R + 1 at the latest, through the reset and in the first
+       cycle after it
+
+A frame that enters at edge A and leaves at edge B therefore holds the bit at
+0 from edge A + 1 to edge B + 1, in cycles A + 1 to B. Out of reset the bit
+reads 1 in a cycle exactly when no frame was in the unit in the cycle before.
+
 Identification
 ~~~~~~~~~~~~~~
 
