@@ -9,20 +9,19 @@ CI_DIR := build/ci
 ci: ci-function ci-flow
 
 # The proofs of mk/proofs.mk run first and answer the mutants that no simulation can catch. The
-# patched design of release 1.2 gets the same function checks as the base.
+# egress unit's own testbench follows, with its broken copies.
 ci-function: proofs
 	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory egress-bench
+	$(MAKE) --no-print-directory egress-bench-bad
 
-# The ECO of release 1.2 runs on this flow's own final layout, its routed netlist is proved equal
-# to the patched RTL, and its start check and splice are seen to refuse bad inputs.
+# The floorplan check holds the pins to the pin table, and is seen to fail on a moved pin.
 ci-flow: final
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory flow-gate
 	$(MAKE) --no-print-directory equivalence-final
-	$(MAKE) --no-print-directory equivalence-eco
-	$(MAKE) --no-print-directory eco-checks-bad
 
 GATE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 GATE_PARTS ?=
