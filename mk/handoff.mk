@@ -313,3 +313,54 @@ $(HANDOFF_DIR)/figures.rst: $(HANDOFF_BLOCKS) $(HANDOFF_FIGURES) $(HANDOFF_SDC_R
 
 $(HANDOFF_DIR)/integration.rst: doc/integration.rst
 	cp $< $@
+
+# DROP-IN
+# A set of a new release must drop into the chip that integrated the base set with no change at
+# the chip's level. Both sets are read as they stand and neither is rebuilt, so build/handoff is
+# compared only after make handoff has written it. Clock arrivals are measured once for each
+# content of a set's netlist, extraction and SDC, and kept in DROPIN_LATENCY.
+DROPIN_BASE ?= build/handoff-1.2
+DROPIN_NEW ?= build/handoff
+DROPIN_ACCEPTED ?= doc/integration.rst
+DROPIN_WORK := build/handoff-work/dropin
+DROPIN_LATENCY := $(DROPIN_WORK)/latency
+dropin_compare = python3 scripts/dropin_compare.py --base $(strip $(1)) --new $(strip $(2)) --work $(strip $(3)) \
+	--accepted $(strip $(4)) --latency $(DROPIN_LATENCY) --sessions 2
+
+.PHONY: handoff-dropin handoff-dropin-bad
+
+handoff-dropin:
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED))
+
+# Each bad copy of the new set, links but for the one file changed, must fail its own item and
+# name what changed: a buffer at the core_clk root with the extraction left as it was, one pin's
+# gate area halved, and one ingress budget moved. The copy with the halved gate area must pass
+# its antenna item once a table names the pin with both figures.
+DROPIN_BAD := build/handoff-work/dropin-bad
+DROPIN_CASES := root_buffer gate_area budget
+dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED)) \
+	> $(DROPIN_BAD)/$(1).log 2>&1; status=$$?; \
+	grep '^FAIL  ' $(DROPIN_BAD)/$(1).log || tail -n 20 $(DROPIN_BAD)/$(1).log; \
+	test $$status -ne 0 && grep -q '^FAIL  $(2)' $(DROPIN_BAD)/$(1).log
+
+handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_gate_area.py tests/cases/dropin/ingress_budget.sed
+	@rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
+	$(foreach case,$(DROPIN_CASES),cp -rs $(abspath $(DROPIN_NEW))/. $(DROPIN_BAD)/$(case) &&) true
+
+	rm $(DROPIN_BAD)/root_buffer/$(DESIGN).v
+	python3 tests/cases/dropin/root_buffer.py $(DROPIN_NEW)/$(DESIGN).v $(DROPIN_BAD)/root_buffer/$(DESIGN).v core_clk sg13g2_buf_8
+	@$(call dropin_bad_check,root_buffer,clock insertion delay: .* beyond 50 ps of the base: .*core_clk at slow_1p08V_125C)
+
+	rm $(DROPIN_BAD)/gate_area/$(DESIGN).lef
+	python3 tests/cases/dropin/half_gate_area.py $(DROPIN_BASE)/$(DESIGN).lef $(DROPIN_NEW)/$(DESIGN).lef \
+		$(DROPIN_BAD)/gate_area/$(DESIGN).lef 'ahb_haddr[0]' $(DROPIN_BAD)/accepted.rst
+	@$(call dropin_bad_check,gate_area,antenna: 1 figure of 1 pin moved the wrong way .* first ahb_haddr\[0\] ANTENNAGATEAREA)
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/gate_area,$(DROPIN_BAD)/gate_area_accepted.work,$(DROPIN_BAD)/accepted.rst) \
+		> $(DROPIN_BAD)/gate_area_accepted.log 2>&1 || true
+	grep '^pass  antenna: .* but the 1 accepted' $(DROPIN_BAD)/gate_area_accepted.log
+
+	rm $(DROPIN_BAD)/budget/constraints/func.sdc
+	sed -f tests/cases/dropin/ingress_budget.sed $(DROPIN_NEW)/constraints/func.sdc > $(DROPIN_BAD)/budget/constraints/func.sdc
+	! cmp -s $(DROPIN_NEW)/constraints/func.sdc $(DROPIN_BAD)/budget/constraints/func.sdc
+	@$(call dropin_bad_check,budget,standalone SDC: 1 difference.*ing_data\[12\].*: 3.1 to 3.0 in the new set)
+	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a halved gate area and a moved ingress budget, and accepts the gate area once it is listed"
