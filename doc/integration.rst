@@ -827,3 +827,69 @@ Open points
   router's timer takes its early arrival for setup with reconvergence credit,
   the open timer its late arrival, and output slacks differ by up to 0.29 ns at
   the slow corner. Sign-off's figures are the open timer's.
+
+Drop-in comparison
+------------------
+
+Release 1.3 is a respin of every layer that must drop into the chip built
+around release 1.2 with no change at the chip's level. ``make handoff-dropin``
+compares a new set (``DROPIN_NEW``, by default ``build/handoff``) with a base
+set (``DROPIN_BASE``, by default ``build/handoff-1.2``), writes
+``build/handoff-work/dropin/dropin.rst`` and prints one line for each item,
+ending in ``drop-in: PASS`` or ``drop-in: FAIL``. It reads both sets as they
+stand and never rebuilds either. A missing file or a figure that it can't read
+fails the item. It passes only when every item below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held to
+   * - Outline and pins
+     - DEF DIEAREA, the abstract's SIZE and OBS, and every signal and supply
+       pin (name, direction, use, layer and rectangles) identical in the DEF
+       and in the abstract
+   * - Clock insertion delay
+     - the mean register clock arrival of ``core_clk`` and ``hclk`` within
+       50 ps of the base's at each corner
+   * - Standalone SDC
+     - each mode's SDC equal in content at every corner, command by command,
+       with the reference registers of the port delays left out
+   * - Antenna
+     - no signal pin's gate or diffusion area smaller, and no partial metal,
+       side or cut area larger on any layer
+   * - Static IR drop
+     - each rail's drop in ``figures.rst`` at or below the base's
+   * - Liberty port timing
+     - every port of each func view within the specification's port budgets,
+       in both sets
+
+We measure the clock arrival ourselves in the open timer, in one session for
+each set and corner with only that corner's Liberty loaded, on the set's
+netlist, extraction and func SDC. It is taken as sign-off takes it: the mean
+over the register clock pins, midway between early and late arrival, with the
+SDC's driving cell on the clock port. The base's figure must first reproduce
+its ``figures.rst`` within 5 ps at every corner. On the release 1.2 set it
+equals sign-off's own figures to 1 fs, although the netlist lacks the antenna
+diodes that the extraction names. The SRAM clock pins' lead on the registers
+is listed but not held to a limit.
+
+The port timing is read from the views at zero clock and data transition and,
+at the outputs, at the SDC's load. The report derives, from how the views are
+written, the inequality that each setup, hold and clock to output must meet
+against the budgets counted from the mean clock arrival, and lists every port
+at every corner in ``liberty_ports.csv`` beside it.
+
+An antenna figure or an IR drop that moves the wrong way passes only when it is
+listed in a table of this section with the caption "Accepted drop-in
+differences", so that these notes state it for the chip. Its columns are Item
+(``antenna`` or ``IR drop``), Pin or rail, Figure, Base and New. An antenna
+figure is named by its keyword, with the layer for metal and cut areas (for
+example ``ANTENNAPARTIALMETALAREA Metal3``), and an IR drop by ``drop`` with
+both shares in percent. Both values must equal those of the sets. No
+difference is accepted at present, so the table is not given.
+
+``make handoff-dropin-bad`` makes three copies of the new set, each with one
+file changed, and sees the comparison fail on each for its own reason
+(``tests/cases/checks.rst``). In development both sets are the release 1.2 set
+(``DROPIN_NEW=build/handoff-1.2``), which passes against itself.
