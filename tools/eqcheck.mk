@@ -27,3 +27,35 @@ endef
 
 equivalence: $(SYNTH_NETLIST) $(EQUIVALENCE_NETLIST) tools/eqcheck/baize_sgw.yaml
 	$(call prove_equal,$(EQCHECK_DIR),$(EQUIVALENCE_NETLIST),$(RTL_SOURCES),$(SYNTH_DIR)/stages)
+
+# RELEASE 1.2
+# The RTL of release 1.3 is release 1.2's patched RTL with the base revision 0x03 and the metal
+# revision 0x00. The proof takes that RTL from release 1.2's commit, applies its patch, sets the
+# two constants and proves the synthesized netlist of rtl/ equal to it. The bad case proves a
+# copy of that netlist with one gate changed, which must fail.
+RELEASE_12_COMMIT := 4a01562
+RELEASE_12_DIR := build/equivalence-1.2
+RELEASE_12_SOURCES = $(addprefix $(RELEASE_12_DIR)/src/,$(RTL_SOURCES))
+
+.PHONY: equivalence-1.2 equivalence-1.2-bad
+
+$(RELEASE_12_DIR)/src/rtl/files.f:
+	rm -rf $(RELEASE_12_DIR)/src && mkdir -p $(RELEASE_12_DIR)/src
+	git archive $(RELEASE_12_COMMIT) rtl eco/egress_idle/rtl.patch | tar -x -C $(RELEASE_12_DIR)/src
+	cd $(RELEASE_12_DIR)/src && patch -p1 --no-backup-if-mismatch < eco/egress_idle/rtl.patch
+	sed -i "s/\.VALUE (8'h01)/.VALUE (8'h00)/" $(RELEASE_12_DIR)/src/rtl/baize_sgw.v
+	sed -i "s/BASE_REVISION = 8'h02;/BASE_REVISION = 8'h03;/" $(RELEASE_12_DIR)/src/rtl/sgw_ahb.v
+	grep -q "\.VALUE (8'h00)" $(RELEASE_12_DIR)/src/rtl/baize_sgw.v
+	grep -q "BASE_REVISION = 8'h03;" $(RELEASE_12_DIR)/src/rtl/sgw_ahb.v
+
+EQUIVALENCE_12_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_12_OUT ?= proof
+
+equivalence-1.2: $(RELEASE_12_DIR)/src/rtl/files.f $(SYNTH_NETLIST) tools/eqcheck/baize_sgw.yaml
+	$(call prove_equal,$(RELEASE_12_DIR)/$(EQUIVALENCE_12_OUT),$(EQUIVALENCE_12_NETLIST),$(RELEASE_12_SOURCES),$(SYNTH_DIR)/stages)
+
+equivalence-1.2-bad: $(RELEASE_12_DIR)/src/rtl/files.f $(SYNTH_NETLIST) tests/cases/proofs/changed_gate.py
+	python3 tests/cases/proofs/changed_gate.py $(SYNTH_NETLIST) $(RELEASE_12_DIR)/changed_gate.v 'u_ahb.rdata_q[9]'
+	! $(MAKE) --no-print-directory equivalence-1.2 EQUIVALENCE_12_NETLIST=$(RELEASE_12_DIR)/changed_gate.v EQUIVALENCE_12_OUT=bad
+	grep 'Verdict: .*(exit 1)' $(RELEASE_12_DIR)/bad/eqcheck.log
+	@echo "equivalence-1.2: fails on the netlist with one gate changed"

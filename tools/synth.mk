@@ -16,15 +16,6 @@ $(SYNTH_NETLIST): rtl/files.f $(RTL_SOURCES) constraints/func.sdc flow/grade.tcl
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
-# A patched copy of the sources, $(1) with rtl/files.f, constraints and build/grade below it, is
-# synthesized by the same script into $(2), as an ECO's reference netlist.
-define synthesize_copy
-mkdir -p $(2)
-cd $(1) && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(2)) > $(abspath $(2))/synth.log 2>&1 \
-	|| { tail -n 30 $(abspath $(2))/synth.log; exit 1; }
-grep -E 'FLOW-04[0-2]' $(2)/synth.log
-endef
-
 # One synthesis for each allowed lane count, each in its own folder
 synth-trials: rtl/files.f $(RTL_SOURCES) constraints/func.sdc flow/grade.tcl tools/synth.tcl
 	tclsh flow/grade.tcl
