@@ -67,7 +67,7 @@ foreach item $registers {
         set nearest [expr {min($nearest, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
     }
     if {$nearest > [lindex [dict get $worst $clock] 0]} {
-        dict set worst $clock [list $nearest [format "%s at %.1f, %.1f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+        dict set worst $clock [list $nearest [format "%s (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     }
     if {$clock eq "hclk" && ($x < [$zone xMin] || $x > [$zone xMax] || $y < [$zone yMin] || $y > [$zone yMax])} {
         lappend outside [$inst getName]
@@ -76,10 +76,10 @@ foreach item $registers {
 set faults {}
 foreach clock {core_clk hclk} {
     lassign [dict get $worst $clock] distance name
-    utl::info FLW 962 [format "%s: %d spare groups, farthest register %.1f um from one (%s)." $clock \
+    utl::info FLW 962 [format "%s: %d spare groups, farthest register %.1f um from one, %s." $clock \
         [llength [dict get $groups $clock]] [expr {$distance / double($dbu)}] $name]
     if {$distance > $reach} {
-        lappend faults [format "%s register %s %.1f um from a %s spare group" $clock $name [expr {$distance / double($dbu)}] $clock]
+        lappend faults [format "%s register %s is %.1f um from a %s spare group" $clock $name [expr {$distance / double($dbu)}] $clock]
     }
 }
 if {[llength $outside] > 0} {

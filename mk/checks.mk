@@ -142,6 +142,19 @@ check-floorplan-bad: $(CHECKS_DIR)/floorplan/moved_pin.def
 	grep '^FAIL  pins as in the pin table 1 differ {ing_valid ' $(CHECKS_DIR)/floorplan/moved_pin.log
 	@echo "floorplan check: fails on a placed layout with one pin moved"
 
+# SPARE GATE
+# The gate that stops the flow after global placement must fail on the placed layout with one hclk
+# register moved out of the hclk region and 1 mm from every hclk spare group.
+.PHONY: spare-gate-bad
+spare-gate-bad: tests/cases/spare_gate/far_register.tcl flow/spare_gate.tcl
+	@mkdir -p $(CHECKS_DIR)/spare_gate
+	! GOOD_DEF=$(RESULTS)/3_place.def SPARE_GATE=flow/spare_gate.tcl \
+		GATE_REACH=$$(sed -n 's/^export SPARE_REACH = //p' flow/config.mk) \
+		$(CHECK_RUN) $< > $(CHECKS_DIR)/spare_gate/far_register.log 2>&1
+	grep 'Spare gate at 220 um: hclk register u_ahb.address\\\[0\\\]\S* ([0-9.]*, [0-9.]*) is [0-9.]* um from a hclk spare group; 1 hclk registers outside the hclk region' \
+		$(CHECKS_DIR)/spare_gate/far_register.log
+	@echo "spare gate: fails on a placed layout with one hclk register moved 1 mm away"
+
 # SPARE QUERY
 # The spare groups nearest to a point (AT="x y" in um) or to an instance (NEAR=name), with their
 # free cells. It is a query for a metal fix, so it stays out of own-checks.

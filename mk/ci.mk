@@ -55,6 +55,6 @@ flow-gate-bad: $(CI_DIR)/flow_gate/moved_spare.def $(CI_DIR)/flow_gate/flipped_s
 	@grep -q '^FAIL  revision bits each with both ties within 5 um, one of them loaded 8 bits {bit 0 ties 18080 apart}' \
 		$(CI_DIR)/flow_gate-split_revision.log
 	@! $(MAKE) --no-print-directory flow-gate GATE_PARTS=spares GATE_DEF=$(CI_DIR)/flow_gate/core_clock_spares.def
-	@grep -q '^FAIL  every hclk register within 240 um of a hclk spare group 267 registers, 0 groups' \
+	@grep -q '^FAIL  every hclk register within 220 um of a hclk spare group 267 registers, 0 groups' \
 		$(CI_DIR)/flow_gate-core_clock_spares.log
 	@echo "flow gate: fails on the moved and on the flipped spare cell, on a revision bit's ties apart and with no hclk spare register"
