@@ -199,3 +199,35 @@ spares-near-bad: $(SPARES_DIR)/no_groups.def
 	@! $(MAKE) --no-print-directory spares-near SPARES_DEF=$< AT="100 30" NEAR=
 	@grep -q '^FAIL  no spare group in ' $(SPARES_DIR)/no_groups.log
 	@echo "spare query: fails on an unknown instance, a point in the notch, a malformed point and a layout without groups"
+
+# POWER BREAKDOWN
+# Splits the power of a sign-off folder by kind of cell and by unit. It reads the folder and runs
+# nothing of sign-off.
+POWER_SIGNOFF ?= build/signoff/baize_sgw
+POWER_OUT ?= build/power
+POWER_BAD := build/power/bad
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	$(call run_check,$(POWER_OUT)/breakdown.log, \
+		python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(POWER_OUT))
+
+# A sed script of tests/cases/power changes a copy of the power table, which sits beside links to
+# the report and the layout of POWER_SIGNOFF.
+$(POWER_BAD)/%/power/instances.tsv: tests/cases/power/%.sed FORCE
+	@mkdir -p $(dir $@)
+	ln -sfn $(abspath $(POWER_SIGNOFF))/report.json $(POWER_BAD)/$*/report.json
+	ln -sfn $(abspath $(POWER_SIGNOFF))/layout $(POWER_BAD)/$*/layout
+	sed -f $< $(POWER_SIGNOFF)/power/instances.tsv > $@
+	@! cmp -s $(POWER_SIGNOFF)/power/instances.tsv $@ || { echo "FAIL  $< changes nothing in $(POWER_SIGNOFF)/power/instances.tsv"; exit 1; }
+
+# One register's total changed must fail on that row and on the sum, and a folder without a power
+# table must fail on the missing file.
+power-breakdown-bad: $(POWER_BAD)/changed_total/power/instances.tsv
+	@! $(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(POWER_BAD)/changed_total POWER_OUT=$(POWER_BAD)/changed_total/out
+	@grep -q '^FAIL  u_regs\.\S* (sg13g2_sdfrbp_1): internal, switching and leakage add up to .* its total is 0.5 mW$$' \
+		$(POWER_BAD)/changed_total/out/breakdown.log
+	@grep -q "^FAIL  total power of the instances is .* report.json's power_mw is" $(POWER_BAD)/changed_total/out/breakdown.log
+	@! $(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(POWER_BAD)/no_run POWER_OUT=$(POWER_BAD)/no_run
+	@grep -q "^FAIL  can't read $(POWER_BAD)/no_run/power/instances.tsv" $(POWER_BAD)/no_run/breakdown.log
+	@echo "power breakdown: fails on one register's total changed and on a folder without a power table"
