@@ -87,6 +87,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS)
+# The chip's tree is balanced against release 1.2's mean latency (hand-off of release 1.2, slow
+# and fast corner, sign-off's figure). With its registers now beside the AHB pins, hclk came out
+# 43 to 61 ps early without a root buffer. A buffer beside the port and a stronger first inverter
+# of the tree bring it within 50 ps at every corner.
+export CLOCK_LATENCY = core_clk:2.072:0.950 hclk:0.856:0.394
+export CLOCK_ROOT_BUFFERS = hclk:sg13g2_buf_8
+export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -34,6 +34,82 @@ proc output_of {inst} {
     return NULL
 }
 
+# ROOT DELAY
+# The chip balances its own tree against the block's mean clock latency, which must stay within
+# 50 ps of release 1.2's at every corner. Each clock named in CLOCK_ROOT_BUFFERS gets those
+# buffers between its port and the tree, beside the port, where they also take the long wire
+# to the tree's root off the port's own driver.
+proc root_buffer {port master name} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+            default { $iterm connect [expr {[$iterm isInputSignal] ? $net : $output}] }
+        }
+    }
+}
+
+foreach item $::env(CLOCK_ROOT_BUFFERS) {
+    lassign [split $item :] clock master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 967 "CLOCK_ROOT_BUFFERS names $master_name, which is no cell of the kit."
+    }
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_root_${clock}_*]]
+    root_buffer $clock $master clock_root_${clock}_$count
+}
+
+# The tree's first cell after the port and its root buffers is resized as CLOCK_ROOT_CELLS names.
+foreach item $::env(CLOCK_ROOT_CELLS) {
+    lassign [split $item :] clock master_name
+    set net [[$block findBTerm $clock] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; $iterm getInst}]
+        if {[llength $loads] != 1} {
+            utl::error FLW 968 "The $clock root net [$net getName] has [llength $loads] loads, not one."
+        }
+        set root [lindex $loads 0]
+        if {![string match clock_root_* [$root getName]]} {
+            break
+        }
+        set net [[output_of $root] getNet]
+    }
+    set master [$db findMaster $master_name]
+    set old_name [[$root getMaster] getName]
+    if {$master eq "NULL" || [regsub {_\d+$} $old_name ""] ne [regsub {_\d+$} $master_name ""]} {
+        utl::error FLW 969 "CLOCK_ROOT_CELLS names $master_name for [$root getName], a $old_name."
+    }
+    $root swapMaster $master
+    utl::info FLW 970 "[$root getName] resized from $old_name to $master_name."
+}
+estimate_parasitics -placement
+foreach item $::env(CLOCK_LATENCY) {
+    lassign [split $item :] clock slow fast
+    utl::info FLW 966 [format "%s: mean latency %.3f ns at the slow corner by the placement's estimate, %.3f ns wanted." \
+        $clock [mean_clock_arrival $clock slow] $slow]
+}
+source $::env(FLOW_SDC)
+
 # CLOCK NETWORK
 # Each clock is followed from its port through buffers, inverters and clock gates. A net is a
 # trunk when it drives any of these, and a leaf when it drives registers and SRAMs alone.
