@@ -9,14 +9,17 @@ that first review, and rows S1 to S5 from the second, which took the plan as
 changed. Rows E1 to E5 come from the review of the change for release 1.1,
 which put spare cells and a metal revision field into the base layers, and
 rows F1 to F4 from the review of release 1.2, which adds the egress idle bit
-as a change of the metal layers alone. Each row gives the case that failed,
+as a change of the metal layers alone, and rows G1 to G5 from the review of
+release 1.3, a full-layer respin that takes the bit into the RTL and must drop
+into the chip that integrated release 1.2. Each row gives the case that failed,
 what the design now does, and the testbench run, flow run or check that
 covers it.
 
 Testbench runs are named by their ``+test`` value (random seeds 1 to 3,
-workload, ahb, tables, resets, sweep and banks), and all nine pass on the RTL.
-The patched testbench of release 1.2 adds the idle run (parts tail, enable and
-drain), and all ten pass on the patched RTL and on the ECO's routed netlist.
+workload, ahb, tables, resets, sweep, banks and idle, the last with parts
+tail, enable and drain), and all ten pass on the RTL. Release 1.2 added the
+idle run in a patched testbench, and release 1.3 takes it into ``tb/``. The
+egress unit's own testbench checks egress idle in every cycle.
 Flow runs are named by their run record. The project's own checks (floorplan
 check, flow gate, scan shift, reset X, clock slew, grade report, derates and
 TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
@@ -315,6 +318,71 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - CI runs lock, design, bench, coverage and mutants of the patched design
        as well as those of the base.
      - CI's function step, make eco-function
+
+   * - G1
+     - The chip balances its own tree against release 1.2's mean latency
+       (core_clk 2.072, 1.346 and 0.950 ns at the slow, typical and fast
+       corners). The respin builds the tree again on a new placement, and a
+       block 0.1 ns later costs the chip 0.1 ns of egress setup at the slow
+       corner and of ingress hold at the fast corner, which the port budgets,
+       counted from the block's own mean arrival, never show.
+     - serious
+     - Each clock's mean latency at each corner stays within 50 ps of release
+       1.2's, met by the root: hclk, whose registers now stand by its port,
+       gets a buffer beside the port. Latency leaves the list of what the
+       chip takes anew.
+     - the drop-in comparison of the hand-off sets, which measures each
+       clock at each corner and fails on a copy with one extra root buffer
+       (handoff-06-release)
+   * - G2
+     - The standalone SDC's port delays name a ``-reference_pin`` register
+       chosen on the layout. The respin's registers differ, so the SDC
+       differs as text, and a chip that kept release 1.2's SDC would point at
+       registers that no longer exist.
+     - serious
+     - The standalone SDC is compared with release 1.2's by content (clocks,
+       uncertainties, budgets, exceptions, case analysis, derates) with the
+       reference registers left out, and is among the views the chip takes
+       anew.
+     - the drop-in comparison, which fails on a copy with one budget moved,
+       and the hand-off's own check that each standalone SDC times the layout
+       as the repository's does (handoff-06-release)
+   * - G3
+     - Pins keep their rectangles, but a longer wire from an input pin to its
+       port buffer raises the pin's partial metal area, and the chip's wire
+       to it, clean against release 1.2's LEF, then breaks the cumulative
+       antenna ratio. A block drop of 0.16% on VDD likewise overruns the
+       1.85% that the integration notes leave to the chip's grid.
+     - serious
+     - The comparison holds each pin's gate and diffusion area (not smaller)
+       and partial metal area (not larger), and each rail's static drop at or
+       below release 1.2's, unless the integration notes name the pin or the
+       rail with both figures.
+     - the drop-in comparison, which fails on a LEF with one pin's gate area
+       halved (handoff-06-release)
+   * - G4
+     - The farthest hclk register was 238 um from an hclk spare group against
+       the reach of 240 um. A new placement can put an AHB register a few um
+       farther, and the flow gate then fails late, with no lever but another
+       placement.
+     - serious
+     - Both clocks are held to 220 um by a spare gate right after global
+       placement, before the chains and the tree are built, and the hclk
+       registers are held in the north strip, a zone of the 115 um spare
+       grid.
+     - the spare gate in make place, which fails on a layout with one hclk
+       register moved 1 mm, and the flow gate on the routed layout
+       (pnr-07-respin)
+   * - G5
+     - With release 1.2's ECO files gone from main, CI's bad-input checks of
+       that ECO have no edit, no list of changed nets and none of the spare
+       nets they refer to, so CI fails on every landing, and a made-up edit
+       to feed them would be a demonstration.
+     - serious
+     - The metal-only ECO's scripts and their checks leave main with the
+       ECO, kept at release 1.2's commit, and come back parameterized with
+       the next real metal fix.
+     - CI dry run of the release 1.3 landing (release-1.3)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the

@@ -630,6 +630,10 @@ answers while core_clk is stopped or in reset.
      - 0x02
      - 0x01
      - 0x5347_0201
+   * - 1.3
+     - 0x03
+     - 0x00
+     - 0x5347_0300
 
 Each metal_revision bit has one tie-high and one tie-low cell in the base
 layers. The bit's loads connect to one of them and the other's output is
