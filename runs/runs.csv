@@ -86,3 +86,4 @@ release-1.2,2026-12-26,4a01562,signoff,0.277,0.000,0.044,3,0,108345,2033478,make
 handoff-05-release,2026-12-26,b111325,handoff,0.277,0.000,0.044,,,,,make handoff-eco on the release 1.2 layout: 26 files; GDS and DEF equal to sign-off's; views held to the block at 259 and 257 ports; SDC exact in the open timer; every bad input refused; pins identical to 1.1
 ci-dry-13,2026-12-26,35ade2f,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 932 s, with the function checks of the base and the patched design, the ECO on CI's own layout, its netlist EQUIVALENT to the patched RTL and eco-checks-bad
 drc-extra-1.2,2026-12-26,4a01562,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.2 GDS b0e38324: 862 rules; 0 markers; 3739 s
+synth-04-release-1.2-proof,2026-12-26,f457821,equivalence,,,,,,86015,,make equivalence-1.2: synthesized netlist of rtl/ EQUIVALENT to release 1.2's patched RTL with base revision 0x03 and metal revision 0x00 in 10 s; make equivalence-1.2-bad NOT-EQUIVALENT in 258 s on one gate swapped
