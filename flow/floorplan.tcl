@@ -259,7 +259,7 @@ foreach line [split [read $table] "\n"] {
     }
     lassign [split $line ,] name direction layer x0 y0 x1 y1
     if {[$block findBTerm $name] eq "NULL"} {
-        utl::error FLW 905 "The pin table names $name, which is no port of the netlist."
+        utl::error FLW 908 "The pin table names $name, which is no port of the netlist."
     }
     place_pin -pin_name $name -layer $layer \
         -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
@@ -272,4 +272,4 @@ foreach port [get_ports *] {
         utl::error FLW 904 "Port [get_name $port] has no row in the pin table."
     }
 }
-utl::info FLW 906 "[llength $placed] pins placed from the pin table."
+utl::info FLW 909 "[llength $placed] pins placed from the pin table."

@@ -34,7 +34,7 @@ proc gate_centre {inst} {
 # HCLK REGION
 set region [$block findRegion hclk_registers]
 if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
-    utl::error FLW 960 "No hclk register region with one box."
+    utl::error FLW 976 "No hclk register region with one box."
 }
 set zone [lindex [$region getBoundaries] 0]
 
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     }
     set clock [gate_clock [[$inst findITerm CLK] getNet]]
     if {$clock ni {core_clk hclk}} {
-        utl::error FLW 961 "Register [$inst getName] has no clock port behind it."
+        utl::error FLW 977 "Register [$inst getName] has no clock port behind it."
     }
     if {[string match eco_spare_*_flop_* [$inst getName]]} {
         dict lappend groups $clock [gate_centre $inst]
@@ -76,7 +76,7 @@ foreach item $registers {
 set faults {}
 foreach clock {core_clk hclk} {
     lassign [dict get $worst $clock] distance name
-    utl::info FLW 962 [format "%s: %d spare groups, farthest register %.1f um from one, %s." $clock \
+    utl::info FLW 978 [format "%s: %d spare groups, farthest register %.1f um from one, %s." $clock \
         [llength [dict get $groups $clock]] [expr {$distance / double($dbu)}] $name]
     if {$distance > $reach} {
         lappend faults [format "%s register %s is %.1f um from a %s spare group" $clock $name [expr {$distance / double($dbu)}] $clock]
@@ -86,5 +86,5 @@ if {[llength $outside] > 0} {
     lappend faults "[llength $outside] hclk registers outside the hclk region ([lrange $outside 0 2])"
 }
 if {[llength $faults] > 0} {
-    utl::error FLW 963 "Spare gate at $::env(SPARE_REACH) um: [join $faults {; }]."
+    utl::error FLW 979 "Spare gate at $::env(SPARE_REACH) um: [join $faults {; }]."
 }
