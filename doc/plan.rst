@@ -503,6 +503,22 @@ the trunk layers, or narrower than the rule, as pin access when it is at most
 net, or when the router marked it as a taper of the rule. Every longer piece
 is an exception.
 
+The chip balances its own tree against the block's mean clock latency, so
+from release 1.3 each clock keeps release 1.2's within 50 ps at every corner
+(core_clk 2.072, 1.346 and 0.950 ns, hclk 0.856, 0.557 and 0.394 ns at the
+slow, typical and fast corners, sign-off's figure with the driven port). The
+difference is made up at the root, which the tree builder does not balance
+against anything else. core_clk needs nothing. hclk, whose registers now
+stand beside the AHB pins instead of up to 1.3 mm away, came out 43 to 61 ps
+early, and gets an ``sg13g2_buf_8`` beside its port and an ``sg13g2_inv_16``
+as the tree's first inverter (``CLOCK_ROOT_BUFFERS``, ``CLOCK_ROOT_CELLS``).
+The buffer beside the port drives the long wire to the tree in place of the
+chip's driver, which costs less delay than the same buffer at the tree's root
+(+75 ps at the slow corner there). The delay that cells add falls by half
+from the slow to the fast corner, while the latency to make up grew from the
+slow corner to the fast one, so the pick balances the slow corner's excess
+against the fast corner's shortfall.
+
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
 
@@ -712,7 +728,7 @@ Floorplan
 
 .. figure:: layout.png
 
-   The routed layout of release 1.1, SRAMs in green and the spare groups in cyan.
+   The routed layout of release 1.3, SRAMs in green and the spare groups in cyan.
 
 Outline
 ~~~~~~~
@@ -819,7 +835,14 @@ dropped, so the placer spreads the lanes along the strip.
 Pins
 ~~~~
 
-No pins are placed on the notch's edges.
+No pins are placed on the notch's edges. From release 1.3 every signal pin
+keeps the place, layer and size that it has in release 1.2's layout, whose
+pins are release 1.1's, so that the block drops into the chip that integrated
+release 1.2. The floorplan places each pin from ``flow/pins.csv``, which
+``scripts/pin_table.py`` writes from a routed DEF (``make pin-table
+RELEASED_DEF=path``), and the floorplan check compares every pin with its
+row. The windows below are those in which the pin placer put them in release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1071,7 +1094,14 @@ grade's late derate of 1.05 x 1.06 = 1.113.
 
 At 240 um the NAND2's output transition is about 0.3 ns, well inside the
 0.9 ns limit, so the delay binds. Every register must lie within 240 um of a
-group, counted as the Manhattan distance between centres (``SPARE_REACH``).
+group, counted as the Manhattan distance between centres.
+
+The flow holds 220 um (``SPARE_REACH``), which leaves 20 um for the moves of
+detailed placement and repair. A spare gate right after global placement,
+before the chains, the reset trees and the clock tree are built, stops the
+flow where a register lies farther than that from a group of its own clock or
+an hclk register lies outside the hclk region, and the flow gate holds the
+routed layout to the same figure.
 
 Placement of the groups
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1084,16 +1114,22 @@ leg's columns, the ingress receiver west of the ingress pair, and the egress
 transmitter in the corner below the egress pair. Lane control is spread over
 the lanes' datapath in the south strip, which has the 160 um grid. Each grid
 point is moved to the nearest free place within half its pitch, out of the
-column mouths and the pinless gap.
+column mouths. The pinless gap before the routing table takes groups too,
+because placement puts registers there that no group outside the gap reaches
+(316 um in the first placement of release 1.3). No fixed cell may stand under
+a blockage, even a partial one, so the gap's blockage is cut into pieces
+around its groups.
 
-Every spare register starts on core_clk. Where the hclk registers land is known
-only after global placement, which puts most of the AHB slave and crossing east
-of the routing table rather than in the north strip. At that point the group
+The hclk registers are held by a region in the north strip over the west
+leg's columns, beside the AHB pins and inside the zone of the 115 um grid. In
+releases 1.0 to 1.2 placement put most of them east of the routing table and
+some as far as the lanes, and the farthest was 238 um from an hclk group.
+Every spare register starts on core_clk. After global placement the group
 nearest to each hclk register moves to hclk and ``ahb_hresetn``, those nearest
 to the most hclk registers first, as long as every core_clk register keeps a
-core_clk group within 220 um (the reach less 20 um for detailed placement and
-repair). The chains, the reset trees and the clock tree are built after this
-step.
+core_clk group within 200 um (the flow's 220 um less 20 um). The spare gate
+then runs, and the chains, the reset trees and the clock tree are built after
+it.
 
 The cells are FIRM from their insertion and ``dont_touch`` through every
 repair, resizing, detailed placement, mirroring, fill and ECO step. The
@@ -1106,21 +1142,29 @@ change of a bit is a wire of a few microns. The tie stage and the floorplan chec
 leave both kinds of ties alone. The flow gate compares every ``eco_`` cell's
 master, place and orientation from placement to the final layout.
 
-On the routed layout of release 1.1 this gives:
+On the routed layouts this gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - Release 1.3
    * - groups
      - 207 (199 core_clk, 8 hclk)
+     - 215 (197 core_clk, 18 hclk), 9 of them in the gap
    * - spare cells
      - 1,863, of 0.030 mm2
+     - 1,935, of 0.031 mm2
    * - share of the standard-cell area
      - 1.5% (0.49% of the L)
-   * - farthest register from a group of its clock
-     - 219 um on core_clk and 238 um on hclk, against 240 um
+     - 1.5% (0.51% of the L)
+   * - farthest register from a group of its clock, after global placement
+     - not measured
+     - 197.4 um on core_clk, 150.7 um on hclk
+   * - the same on the routed layout
+     - 219 um on core_clk, 238 um on hclk
+     - 186.8 um on core_clk, 157.2 um on hclk
 
 Layout flow
 -----------
@@ -1137,17 +1181,19 @@ insertion.
      - What the project adds to the open flow
    * - floorplan
      - revision ties kept, L outline at the fixed die, SRAM places, capture
-       fences, channel mouths, pin windows, scan flop swap, power grid, spare
-       groups
+       fences, the hclk region, channel mouths, pins from the pin table, scan
+       flop swap, power grid, spare groups
    * - placement
      - timing- and routability-driven global placement at a density of 0.68,
-       then the spare registers' clocks, chain stitching, shared tie cells,
+       then the spare registers' clocks, the spare gate, chain stitching,
+       shared tie cells,
        the reset tree, the port
        buffers and the trees of ``ahb_hresetn`` and ``scan_en``, then repair
        and detailed placement
    * - clock tree
-     - register trees, SRAM branches, trunk rule and trunk layers, then setup
-       repair and hold repair to 0.03 ns (0.1 ns at the SRAM inputs)
+     - register trees, the hclk root buffer and root inverter, SRAM branches,
+       trunk rule and trunk layers, then setup repair and hold repair to
+       0.03 ns (0.1 ns at the SRAM inputs)
    * - routing
      - a reserve of 0.3 of the tracks on Metal2 and Metal3 and 0.15 above,
        repair, a full global route of the repaired netlist, antenna repair
@@ -1179,7 +1225,9 @@ and that corner's own derates, and repairs only what misses there. Design
 rules are repaired first, because sign-off's extraction read a slew of
 0.925 ns on a scan path into a capture flop that the flow's estimate had
 passed. On the layout of release 1.1 it added two buffers and resized one
-cell, and timing needed nothing.
+cell, and timing needed nothing. On release 1.3's it found one hold miss of
+1 ps at the fast corner and added 311 hold buffers, after which hold read
++0.060 ns.
 
 The repairs after global routing are routed incrementally, which left a few
 gcell edges over the reserve, so the repaired netlist is routed globally once
@@ -1187,7 +1235,9 @@ more before detailed routing. That route still ends over the reserve on a
 few gcell edges with free tracks left: one track on one edge at the west
 corner of image bank 0 in release 1.0, and three tracks on three edges in
 release 1.1 (that corner, the inside corner under the image pair and the south
-end of the image pair's channel). Another placement seed of release 1.0 ended
+end of the image pair's channel), and three on three edges in release 1.3, at
+the top of the channel between the routing table and image bank 3. Another
+placement seed of release 1.0 ended
 15 tracks over on as many edges at the inside corner under image bank 0. The west leg's traffic fills its
 gaps close to the reserve. Detailed routing closes without violations.
 
@@ -1196,9 +1246,11 @@ Release 1.2 change
 
 Release 1.2 adds LANE_STATUS bit 17, egress idle (Baize-SGW interface,
 section Register map), as a change of the metal layers alone on the base
-layers of release 1.1. The RTL, constraints, synthesis and layout scripts of
-1.1 stay as they are, so make still builds 1.1's layout from them. The change
-stands in ``eco/egress_idle/``: the RTL and testbench changes as patches that
+layers of release 1.1. This section describes release 1.2 as its commit
+(``4a01562``) holds it. Release 1.3 takes the bit into the RTL, and the ECO's
+files left the main line with it. At release 1.2 the RTL, constraints,
+synthesis and layout scripts of 1.1 stay as they are, so make still builds
+1.1's layout from them. The change stands in ``eco/egress_idle/``: the RTL and testbench changes as patches that
 make applies to a copy in ``build/egress_idle/src/``, and the scripts that
 rewire the layout. The patched copy is synthesized again by the same script,
 and that netlist is the reference for sign-off's ``equiv`` check.
@@ -1335,6 +1387,77 @@ minute.
      -
      - 119
 
+Release 1.3 change
+------------------
+
+Release 1.3 is the next set of base layers. It takes the egress idle bit of
+release 1.2 into the RTL, gives the base layers the whole spare provision
+again, and drops into the chip that integrated release 1.2 with no change at
+the chip's level. The function is release 1.2's, and so are the die, the
+macro places, the power grid and the TopMetal1 supply pins, which come from
+unchanged scripts.
+
+* ``rtl/`` is release 1.2's patched RTL with ID 0x5347_0300 (base revision
+  0x03, metal revision 0x00). Its synthesized netlist is proved equal to
+  release 1.2's patched RTL with those two constants set
+  (synth-04-release-1.2-proof). The idle run joins ``tb/``, and the egress
+  unit gets a testbench of its own that checks the bit in every cycle.
+* Every signal pin is placed from the pin table of release 1.2's layout
+  (section Pins), no longer by the pin placer.
+* The hclk registers are held in the north strip, the gap before the routing
+  table takes spare groups, and a spare gate holds every register to 220 um
+  from global placement on (section Spare cells).
+* hclk gets a root buffer beside its port and a stronger first inverter, so
+  that both clocks keep release 1.2's mean latency within 50 ps (section
+  Clock tree).
+
+The 53 spare cells that release 1.2 used are free again, and the metal
+revision ties read 0x00. The ECO files of release 1.2 left the main line,
+because they act only on its edit and its nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, slow corner
+     - +0.277 ns
+     - +0.053 ns, at descriptor bank 2's read path
+   * - hold slack, fast corner
+     - +0.044 ns
+     - +0.060 ns
+   * - core_clk mean latency, slow, typical and fast
+     - 2.072, 1.346, 0.950 ns
+     - 2.062, 1.337, 0.935 ns
+   * - hclk mean latency, slow, typical and fast
+     - 0.856, 0.557, 0.394 ns
+     - 0.899, 0.566, 0.381 ns
+   * - farthest register from a spare group, core_clk and hclk
+     - 219 um, 238 um
+     - 187 um, 157 um
+   * - static IR drop, VDD and VSS
+     - 0.149%, 0.132%
+     - 0.519%, 0.471%
+   * - global routing over the reserve
+     - 3 tracks on 3 edges
+     - 3 tracks on 3 edges
+   * - synthesized cells, sign-off's count
+     - 86,109 (base layers)
+     - 86,002
+   * - power on the workload, typical corner
+     - 103.7 mW
+     - 103.4 mW
+
+Setup slack fell because descriptor bank 2's SRAM clock arrives only 0.37 ns
+ahead of the register leaves by the placement's estimate, against the aim of
+0.8 ns, and the read path into its capture flops has the least slack. The
+static drop and the routing overflow both sit in the top rows of the channel
+between the routing table and image bank 3, just under the hclk region, where
+the hclk tree's leaf buffers, the ``scan_en`` tree and the AHB and crossing
+wires now crowd. Both stay within the specification's limits, and the drop is
+a change that the chip must check (Baize-SGW integration notes).
+
 Sign-off
 --------
 
@@ -1344,13 +1467,8 @@ one level, so sign-off times the whole block flat on the routed database and no
 flat-timing script is needed.
 
 The whole sign-off passes on the routed layout of the release, built from a
-clean checkout (release-1.1). The ECO layout of release 1.2 passes the same
-checks in its own configuration, ``signoff/baize_sgw_egress_idle.toml``, which
-names the patched RTL, its synthesized netlist and the ECO layout, and adds a
-``[frozen]`` table against 1.1's final layout: base layers, ports, pins,
-outline and clock tree kept, TopMetal1 and TopVia1 unchanged, no cell added,
-removed, moved or resized, and as many nets routed again as the ECO changed
-(release-1.2). Its figures below equal 1.1's to the digits shown.
+clean checkout (release-1.3). Releases 1.1 and 1.2 passed it at their own
+commits (release-1.1, release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -1358,15 +1476,15 @@ removed, moved or resized, and as many nets routed again as the ECO changed
    * - Figure
      - Result
    * - setup slack, slow corner
-     - +0.277 ns
+     - +0.053 ns
    * - hold slack, fast and slow corners
-     - +0.044 ns, +0.231 ns
+     - +0.060 ns, +0.210 ns
    * - clock latency of core_clk, slow corner
-     - 2.071 ns
+     - 2.062 ns
    * - clock pin slew, typical corner
-     - 125 ps
+     - 123 ps
    * - static IR drop
-     - 0.15%
+     - 0.52% on VDD, 0.47% on VSS
 
 The project's own checks cover what the sign-off command
 does not measure.
@@ -1374,13 +1492,15 @@ does not measure.
 * floorplan check on the placed layout: the L and its 3:2 box, the die at
   the outline of release 1.0, the notch, utilization over the L with the
   spare cells apart, shared tie cells, SRAM orientation, halos and channels,
-  pins, the chains and their balance, the ``scan_en`` tree, routing layers
-  and no TopMetal2
+  pins and every pin against the pin table, the chains and their balance,
+  the ``scan_en`` tree, routing layers and no TopMetal2
+* spare gate after global placement: every register within 220 um of a
+  spare group of its clock and every hclk register in the hclk region
 * flow gate on the routed layout: macros, legal placement, supply connection,
   routed nets, router violations and slack by the flow's extraction, and the
   spare and revision cells (master, place and orientation unchanged since
   placement, ties, open outputs, scan-only register outputs, each revision
-  bit's ties side by side, every register within 240 um of a group of its
+  bit's ties side by side, every register within 220 um of a group of its
   clock)
 * scan shift simulation through each chain of the layout's netlist
 * a four-state reset simulation of the RTL and the synthesized netlist, in
