@@ -287,20 +287,14 @@ $(HANDOFF_DIR)/notch.txt: $(HANDOFF_DIR)/$(DESIGN).gds scripts/handoff_notch.py
 
 # EQUIVALENCE
 # The routed netlist is proved equal to the RTL by the project's own target, which never starts
-# a synthesis or a layout from here. Only a proof is recorded. HANDOFF_PROOF is equivalence-eco
-# for the set of the ECO layout, whose netlist is proved against the patched RTL.
-HANDOFF_PROOF ?= equivalence
-HANDOFF_PATCHES = $(if $(filter equivalence-eco,$(HANDOFF_PROOF)), and the patches of eco/$(ECO_NAME) applied)
-
+# a synthesis or a layout from here. Only a proof is recorded.
 $(HANDOFF_DIR)/equivalence.txt: $(HANDOFF_DIR)/$(DESIGN).v
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$(if $(filter equivalence-eco,$(HANDOFF_PROOF)),cmp $< $(ECO_FINAL)/$(DESIGN).v)
-	$(MAKE) --no-print-directory $(HANDOFF_PROOF) EQUIVALENCE_NETLIST=$< -o $(SYNTH_NETLIST) \
-		-o $(ECO_SYNTH_NETLIST) -o $(ECO_FINAL)/$(DESIGN).def \
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< -o $(SYNTH_NETLIST) \
 		> $(HANDOFF_WORK)/logs/equivalence.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/logs/equivalence.log; echo "handoff: $< is not proved equal to the RTL"; exit 1; }
 	{ echo "$(DESIGN).v sha256 $$(sha256sum < $< | cut -d' ' -f1)"; \
-	  echo "proved equal to the RTL of commit $$(git log -1 --format=%h -- rtl) with $$(git status --porcelain -- rtl | wc -l) files of rtl/ changed in the working tree$(HANDOFF_PATCHES), by make $(HANDOFF_PROOF), exit 0"; } > $@.new
+	  echo "proved equal to the RTL of commit $$(git log -1 --format=%h -- rtl) with $$(git status --porcelain -- rtl | wc -l) files of rtl/ changed in the working tree, by make equivalence, exit 0"; } > $@.new
 	mv $@.new $@
 	@cat $@
 
