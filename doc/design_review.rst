@@ -317,7 +317,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - moderate
      - CI runs lock, design, bench, coverage and mutants of the patched design
        as well as those of the base.
-     - CI's function step, make eco-function
+     - CI's function step, make eco-function, at release 1.2's commit. From
+       release 1.3 the RTL holds the bit, and CI's function step runs on it.
 
    * - G1
      - The chip balances its own tree against release 1.2's mean latency
