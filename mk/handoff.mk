@@ -18,7 +18,7 @@ HANDOFF_GRADE := $(addprefix $(HANDOFF_DIR)/grade/,grade.tcl grade.sdc clock_tru
 HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
 	$(HANDOFF_DIR)/parasitics.txt $(HANDOFF_SDCS) $(HANDOFF_GRADE) $(HANDOFF_DIR)/grade_report.rst \
 	$(HANDOFF_DIR)/pins.csv $(HANDOFF_DIR)/notch.txt $(HANDOFF_DIR)/equivalence.txt $(HANDOFF_DIR)/figures.rst \
-	$(HANDOFF_DIR)/integration.rst
+	$(HANDOFF_DIR)/integration.rst $(HANDOFF_DIR)/drop_in_differences.rst
 
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
@@ -308,6 +308,9 @@ $(HANDOFF_DIR)/figures.rst: $(HANDOFF_BLOCKS) $(HANDOFF_FIGURES) $(HANDOFF_SDC_R
 $(HANDOFF_DIR)/integration.rst: doc/integration.rst
 	cp $< $@
 
+$(HANDOFF_DIR)/drop_in_differences.rst: doc/drop_in_differences.rst
+	cp $< $@
+
 # DROP-IN
 # A set of a new release must drop into the chip that integrated the base set with no change at
 # the chip's level. Both sets are read as they stand and neither is rebuilt, so build/handoff is
@@ -315,15 +318,21 @@ $(HANDOFF_DIR)/integration.rst: doc/integration.rst
 # content of a set's netlist, extraction and SDC, and kept in DROPIN_LATENCY.
 DROPIN_BASE ?= build/handoff-1.2
 DROPIN_NEW ?= build/handoff
-DROPIN_ACCEPTED ?= doc/integration.rst
+DROPIN_ACCEPTED ?= doc/drop_in_differences.rst
 DROPIN_WORK := build/handoff-work/dropin
 DROPIN_LATENCY := $(DROPIN_WORK)/latency
 dropin_compare = python3 scripts/dropin_compare.py --base $(strip $(1)) --new $(strip $(2)) --work $(strip $(3)) \
 	--accepted $(strip $(4)) --latency $(DROPIN_LATENCY) --sessions 2
 
-.PHONY: handoff-dropin handoff-dropin-bad
+.PHONY: handoff-dropin handoff-dropin-state handoff-dropin-bad
 
 handoff-dropin:
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED))
+
+# Writes every antenna figure and rail that moved the wrong way into DROPIN_ACCEPTED, which states
+# them as changes for the chip to check. Run it only once each difference has been read.
+handoff-dropin-state:
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED)) --state $(DROPIN_ACCEPTED) || true
 	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED))
 
 # Each bad copy of the new set, links but for the one file changed, must fail its own item and
@@ -347,11 +356,11 @@ handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_ga
 
 	rm $(DROPIN_BAD)/gate_area/$(DESIGN).lef
 	python3 tests/cases/dropin/half_gate_area.py $(DROPIN_BASE)/$(DESIGN).lef $(DROPIN_NEW)/$(DESIGN).lef \
-		$(DROPIN_BAD)/gate_area/$(DESIGN).lef 'ahb_haddr[0]' $(DROPIN_BAD)/accepted.rst
+		$(DROPIN_BAD)/gate_area/$(DESIGN).lef 'ahb_haddr[0]' $(DROPIN_BAD)/accepted.rst $(wildcard $(DROPIN_ACCEPTED))
 	@$(call dropin_bad_check,gate_area,antenna: 1 figure of 1 pin moved the wrong way .* first ahb_haddr\[0\] ANTENNAGATEAREA)
 	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/gate_area,$(DROPIN_BAD)/gate_area_accepted.work,$(DROPIN_BAD)/accepted.rst) \
 		> $(DROPIN_BAD)/gate_area_accepted.log 2>&1 || true
-	grep '^pass  antenna: .* but the 1 accepted' $(DROPIN_BAD)/gate_area_accepted.log
+	grep '^pass  antenna: .* but the [0-9]* accepted' $(DROPIN_BAD)/gate_area_accepted.log
 
 	rm $(DROPIN_BAD)/budget/constraints/func.sdc
 	sed -f tests/cases/dropin/ingress_budget.sed $(DROPIN_NEW)/constraints/func.sdc > $(DROPIN_BAD)/budget/constraints/func.sdc
