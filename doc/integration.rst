@@ -81,6 +81,10 @@ is removed from the folder.
    * - ``integration.rst``
      - this note
      -
+   * - ``drop_in_differences.rst``
+     - every pin antenna figure and rail drop that moved the wrong way
+       against the base set, with both values, for the chip to check
+     - ``scripts/dropin_compare.py --state`` (``make handoff-dropin-state``)
    * - ``SHA256SUMS``
      - checksums of all the above
      -
@@ -1025,8 +1029,8 @@ against the budgets counted from the mean clock arrival, and lists every port
 at every corner in ``liberty_ports.csv`` beside it.
 
 An antenna figure or an IR drop that moves the wrong way passes only when it is
-listed in a table of this section with the caption "Accepted drop-in
-differences", so that these notes state it for the chip. Its columns are Item
+listed in the table "Accepted drop-in differences" of the document Baize-SGW
+drop-in differences, which states it for the chip. Its columns are Item
 (``antenna`` or ``IR drop``), Pin or rail, Figure, Base and New. An antenna
 figure is named by its keyword, with the layer for metal and cut areas (for
 example ``ANTENNAPARTIALMETALAREA Metal3``), and an IR drop by ``drop`` with
@@ -1037,12 +1041,9 @@ file changed, and sees the comparison fail on each for its own reason
 (``tests/cases/checks.rst``). In development both sets were the release 1.2
 set (``DROPIN_NEW=build/handoff-1.2``), which passes against itself.
 
-On the release 1.3 set each copy fails its own item, and only that item, once
-the table below is in place. The target itself stops at the second step of
-the gate area case, which reads a table naming only the halved pin, so release
-1.3's own 927 antenna rows fail that run too. The same copy passes its antenna
-item against the table below with the halved pin's row added
-(handoff-06-release).
+On the release 1.3 set each copy fails its own item, and only that item, and
+the gate area copy passes its antenna item once the halved pin's row is added
+to a copy of the stated differences (handoff-06-release).
 
 Accepted drop-in differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,7 +1051,7 @@ Accepted drop-in differences
 Release 1.3 against release 1.2 (handoff-06-release) passed every item of
 the comparison but two, which the specification allows to be stated: the
 static IR drop of both rails and the antenna figures of the pins. Both are
-accepted by the table below, and the comparison then passes.
+stated in Baize-SGW drop-in differences, and the comparison then passes.
 
 The drop rose because the hclk tree's leaf buffers and the ``scan_en`` tree
 now crowd the top rows of the channel between the routing table and image
@@ -1087,4660 +1088,8 @@ For every pin in the table the chip must run its antenna check again on its
 own net to the pin, with the figures of release 1.3's LEF. A chip wire that
 was clean against release 1.2's figures may now break the cumulative ratio,
 most likely on the AHB inputs that lost their diode, where the chip may need a
-diode of its own. The rows are the comparison's own list of the figures that
-moved the wrong way, with both values as the two LEF files give them.
-
-.. list-table:: Accepted drop-in differences
-   :header-rows: 1
-
-   * - Item
-     - Pin or rail
-     - Figure
-     - Base
-     - New
-   * - antenna
-     - ``ahb_haddr[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 5.436900
-     - 20.892900
-   * - antenna
-     - ``ahb_haddr[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 24.642000
-     - 94.194000
-   * - antenna
-     - ``ahb_haddr[10]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[10]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 1.212900
-   * - antenna
-     - ``ahb_haddr[10]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 2.580900
-     - 32.652900
-   * - antenna
-     - ``ahb_haddr[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 5.634000
-   * - antenna
-     - ``ahb_haddr[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 11.790000
-     - 147.114000
-   * - antenna
-     - ``ahb_haddr[11]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[11]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 5.204000
-     - 27.927000
-   * - antenna
-     - ``ahb_haddr[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 23.778000
-     - 126.571500
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.283900
-     - 3.383900
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 48.958000
-     - 59.616900
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 1.402000
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 5.953500
-     - 15.403500
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 220.491000
-     - 268.452000
-   * - antenna
-     - ``ahb_haddr[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 6.489000
-   * - antenna
-     - ``ahb_haddr[13]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[13]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_haddr[13]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 20.822000
-   * - antenna
-     - ``ahb_haddr[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 94.239000
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.451900
-     - 2.207900
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 47.986000
-     - 50.712900
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 1.230000
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 6.709500
-     - 10.111500
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 216.117000
-     - 228.384000
-   * - antenna
-     - ``ahb_haddr[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 6.075000
-   * - antenna
-     - ``ahb_haddr[15]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[15]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_haddr[15]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 27.775000
-   * - antenna
-     - ``ahb_haddr[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 125.527500
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.619900
-     - 2.375900
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 13.752900
-     - 17.532900
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 16.570000
-     - 25.380000
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 7.465500
-     - 10.867500
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 62.064000
-     - 79.074000
-   * - antenna
-     - ``ahb_haddr[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 74.745000
-     - 114.930000
-   * - antenna
-     - ``ahb_haddr[2]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[2]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 5.016900
-     - 34.584900
-   * - antenna
-     - ``ahb_haddr[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 22.752000
-     - 155.808000
-   * - antenna
-     - ``ahb_haddr[3]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.443900
-     - 2.543900
-   * - antenna
-     - ``ahb_haddr[3]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.076900
-     - 32.028900
-   * - antenna
-     - ``ahb_haddr[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.173500
-     - 11.623500
-   * - antenna
-     - ``ahb_haddr[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.522000
-     - 144.306000
-   * - antenna
-     - ``ahb_haddr[4]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[4]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.871900
-     - 3.971900
-   * - antenna
-     - ``ahb_haddr[4]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 9.048900
-     - 48.444900
-   * - antenna
-     - ``ahb_haddr[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 8.599500
-     - 18.049500
-   * - antenna
-     - ``ahb_haddr[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 40.896000
-     - 218.178000
-   * - antenna
-     - ``ahb_haddr[5]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.162000
-     - 33.340000
-   * - antenna
-     - ``ahb_haddr[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.909000
-     - 150.390000
-   * - antenna
-     - ``ahb_haddr[6]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[6]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.364900
-     - 3.900900
-   * - antenna
-     - ``ahb_haddr[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 10.818000
-     - 17.730000
-   * - antenna
-     - ``ahb_haddr[7]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.779900
-     - 1.535900
-   * - antenna
-     - ``ahb_haddr[7]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 5.626000
-     - 11.644000
-   * - antenna
-     - ``ahb_haddr[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.685500
-     - 7.087500
-   * - antenna
-     - ``ahb_haddr[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 25.497000
-     - 52.758000
-   * - antenna
-     - ``ahb_haddr[8]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 2.580900
-     - 6.276900
-   * - antenna
-     - ``ahb_haddr[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 11.790000
-     - 28.422000
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.275900
-     - 0.359900
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.348900
-     - 24.252900
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 4.764900
-     - 27.948900
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.417500
-     - 1.795500
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 1.746000
-     - 109.314000
-   * - antenna
-     - ``ahb_haddr[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 21.618000
-     - 125.946000
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 3.849000
-     - 19.543900
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 23.268900
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 28.866000
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 17.500500
-     - 88.123500
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 104.886000
-   * - antenna
-     - ``ahb_hrdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 130.437000
-   * - antenna
-     - ``ahb_hrdata[11]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 37.734000
-     - 116.749000
-   * - antenna
-     - ``ahb_hrdata[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 170.343000
-     - 526.090500
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.139900
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 2.412900
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 118.350000
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 0.805500
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 11.034000
-   * - antenna
-     - ``ahb_hrdata[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 533.115000
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.020000
-     - 4.188900
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.874900
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 73.227000
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 4.770000
-     - 19.026000
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 4.293000
-   * - antenna
-     - ``ahb_hrdata[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 330.061500
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 49.788900
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 38.170000
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 224.226000
-   * - antenna
-     - ``ahb_hrdata[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 171.945000
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.275900
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.228900
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 102.586000
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 1.417500
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 1.206000
-   * - antenna
-     - ``ahb_hrdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 461.817000
-   * - antenna
-     - ``ahb_hrdata[16]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 27.446000
-     - 97.407000
-   * - antenna
-     - ``ahb_hrdata[16]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 124.407000
-     - 438.871500
-   * - antenna
-     - ``ahb_hrdata[17]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.252900
-     - 16.824900
-   * - antenna
-     - ``ahb_hrdata[17]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 42.230000
-     - 92.986000
-   * - antenna
-     - ``ahb_hrdata[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 1.314000
-     - 75.888000
-   * - antenna
-     - ``ahb_hrdata[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 190.935000
-     - 418.617000
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 3.000900
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 95.662000
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 13.680000
-   * - antenna
-     - ``ahb_hrdata[18]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 430.659000
-   * - antenna
-     - ``ahb_hrdata[19]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 12.408900
-   * - antenna
-     - ``ahb_hrdata[19]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 21.466000
-     - 110.554000
-   * - antenna
-     - ``ahb_hrdata[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 56.016000
-   * - antenna
-     - ``ahb_hrdata[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 96.777000
-     - 497.673000
-   * - antenna
-     - ``ahb_hrdata[1]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 0.480900
-   * - antenna
-     - ``ahb_hrdata[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 2.340000
-   * - antenna
-     - ``ahb_hrdata[20]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 38.462000
-     - 97.306000
-   * - antenna
-     - ``ahb_hrdata[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 173.979000
-     - 438.057000
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.567900
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 11.064900
-     - 57.012900
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 24.630000
-     - 107.800000
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 7.231500
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 49.968000
-     - 256.734000
-   * - antenna
-     - ``ahb_hrdata[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 111.375000
-     - 485.820000
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 5.856900
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 99.860000
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 26.532000
-   * - antenna
-     - ``ahb_hrdata[22]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 449.730000
-   * - antenna
-     - ``ahb_hrdata[23]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 35.328000
-     - 93.956000
-   * - antenna
-     - ``ahb_hrdata[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 160.056000
-     - 423.162000
-   * - antenna
-     - ``ahb_hrdata[24]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 0.895900
-   * - antenna
-     - ``ahb_hrdata[24]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 47.728000
-     - 176.598000
-   * - antenna
-     - ``ahb_hrdata[24]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 4.207500
-   * - antenna
-     - ``ahb_hrdata[24]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 215.496000
-     - 795.231000
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.391900
-     - 0.979900
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.266000
-     - 6.780900
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.312900
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 155.916000
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.939500
-     - 4.585500
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 10.377000
-     - 30.690000
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 1.584000
-   * - antenna
-     - ``ahb_hrdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 702.702000
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.252900
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 29.400900
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 116.648000
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 1.314000
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 132.480000
-   * - antenna
-     - ``ahb_hrdata[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 525.276000
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNADIFFAREA
-     - 1.413600
-     - 0.706800
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.475900
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.252900
-     - 3.900900
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 35.072000
-     - 90.864000
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 2.317500
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 1.314000
-     - 17.730000
-   * - antenna
-     - ``ahb_hrdata[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 159.264000
-     - 409.428000
-   * - antenna
-     - ``ahb_hrdata[28]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.444900
-     - 49.494900
-   * - antenna
-     - ``ahb_hrdata[28]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 41.868000
-     - 80.348000
-   * - antenna
-     - ``ahb_hrdata[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 2.178000
-     - 223.083000
-   * - antenna
-     - ``ahb_hrdata[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 189.486000
-     - 361.926000
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.139900
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.396900
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 105.658000
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 0.805500
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 1.962000
-   * - antenna
-     - ``ahb_hrdata[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 475.641000
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 51.828900
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 25.954000
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 233.406000
-   * - antenna
-     - ``ahb_hrdata[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 116.973000
-   * - antenna
-     - ``ahb_hrdata[30]``
-     - ANTENNADIFFAREA
-     - 5.654400
-     - 1.413600
-   * - antenna
-     - ``ahb_hrdata[30]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 42.920000
-     - 108.894000
-   * - antenna
-     - ``ahb_hrdata[30]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 193.500000
-     - 490.563000
-   * - antenna
-     - ``ahb_hrdata[31]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.156900
-     - 49.051900
-   * - antenna
-     - ``ahb_hrdata[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.882000
-     - 221.089500
-   * - antenna
-     - ``ahb_hrdata[3]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.732900
-     - 0.900900
-   * - antenna
-     - ``ahb_hrdata[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 3.474000
-     - 4.230000
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 51.564900
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 23.386000
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 232.218000
-   * - antenna
-     - ``ahb_hrdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 105.417000
-   * - antenna
-     - ``ahb_hrdata[5]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 7.464900
-     - 50.148900
-   * - antenna
-     - ``ahb_hrdata[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 33.768000
-     - 225.846000
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 26.028900
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 22.408000
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 117.306000
-   * - antenna
-     - ``ahb_hrdata[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 101.556000
-   * - antenna
-     - ``ahb_hrdata[7]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hrdata[7]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.730000
-     - 22.476900
-   * - antenna
-     - ``ahb_hrdata[7]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 63.308000
-   * - antenna
-     - ``ahb_hrdata[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 3.465000
-     - 101.322000
-   * - antenna
-     - ``ahb_hrdata[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 285.246000
-   * - antenna
-     - ``ahb_hrdata[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 18.372900
-     - 28.128900
-   * - antenna
-     - ``ahb_hrdata[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 82.854000
-     - 126.756000
-   * - antenna
-     - ``ahb_hrdata[9]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 32.751000
-     - 113.840000
-   * - antenna
-     - ``ahb_hrdata[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 147.919500
-     - 512.640000
-   * - antenna
-     - ``ahb_hready``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 7.284900
-     - 48.444900
-   * - antenna
-     - ``ahb_hready``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 32.958000
-     - 218.178000
-   * - antenna
-     - ``ahb_hreadyout``
-     - ANTENNADIFFAREA
-     - 1.413600
-     - 0.708600
-   * - antenna
-     - ``ahb_hreadyout``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 3.899900
-   * - antenna
-     - ``ahb_hreadyout``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 16.440900
-   * - antenna
-     - ``ahb_hreadyout``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 17.725500
-   * - antenna
-     - ``ahb_hreadyout``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 74.160000
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.156900
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 3.336900
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 25.750000
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.882000
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 15.192000
-   * - antenna
-     - ``ahb_hresetn``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 116.055000
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNADIFFAREA
-     - 1.413600
-     - 0.706800
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 3.499900
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 11.148900
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 85.882000
-     - 101.646000
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 15.925500
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 50.346000
-   * - antenna
-     - ``ahb_hresp``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 386.649000
-     - 457.947000
-   * - antenna
-     - ``ahb_hsel``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hsel``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 11.578000
-     - 20.668000
-   * - antenna
-     - ``ahb_hsel``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 52.281000
-     - 93.366000
-   * - antenna
-     - ``ahb_hsize[0]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hsize[0]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 2.039900
-     - 4.003900
-   * - antenna
-     - ``ahb_hsize[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 7.452900
-     - 48.696900
-   * - antenna
-     - ``ahb_hsize[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 9.355500
-     - 18.193500
-   * - antenna
-     - ``ahb_hsize[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 33.714000
-     - 219.312000
-   * - antenna
-     - ``ahb_hsize[1]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hsize[1]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 2.748900
-     - 17.532900
-   * - antenna
-     - ``ahb_hsize[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 12.546000
-     - 79.074000
-   * - antenna
-     - ``ahb_hsize[2]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_htrans[1]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_htrans[1]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 1.020900
-   * - antenna
-     - ``ahb_htrans[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 4.770000
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.391900
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 26.844900
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 9.048900
-     - 57.852900
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 1.939500
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 120.978000
-   * - antenna
-     - ``ahb_hwdata[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 40.896000
-     - 260.514000
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 0.828900
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 39.288900
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 3.906000
-   * - antenna
-     - ``ahb_hwdata[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 176.976000
-   * - antenna
-     - ``ahb_hwdata[11]``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[11]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.283900
-     - 1.903900
-   * - antenna
-     - ``ahb_hwdata[11]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 27.036900
-   * - antenna
-     - ``ahb_hwdata[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 5.953500
-     - 8.743500
-   * - antenna
-     - ``ahb_hwdata[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 121.842000
-   * - antenna
-     - ``ahb_hwdata[12]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 9.468900
-     - 15.432900
-   * - antenna
-     - ``ahb_hwdata[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 42.786000
-     - 69.624000
-   * - antenna
-     - ``ahb_hwdata[13]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 13.500900
-     - 54.924900
-   * - antenna
-     - ``ahb_hwdata[13]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 94.676000
-     - 99.450000
-   * - antenna
-     - ``ahb_hwdata[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 60.930000
-     - 247.338000
-   * - antenna
-     - ``ahb_hwdata[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 426.402000
-     - 448.065000
-   * - antenna
-     - ``ahb_hwdata[14]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[14]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 0.947900
-   * - antenna
-     - ``ahb_hwdata[14]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 0.348900
-   * - antenna
-     - ``ahb_hwdata[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 4.441500
-   * - antenna
-     - ``ahb_hwdata[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 1.746000
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.031900
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.020900
-     - 2.460900
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 1.488900
-     - 17.532900
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 52.255000
-     - 112.520000
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 4.819500
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 4.770000
-     - 11.250000
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 6.876000
-     - 79.074000
-   * - antenna
-     - ``ahb_hwdata[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 235.687500
-     - 506.700000
-   * - antenna
-     - ``ahb_hwdata[16]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[16]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[16]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 0.252900
-   * - antenna
-     - ``ahb_hwdata[16]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 1.314000
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.307900
-     - 2.711900
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.828900
-     - 1.212900
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 14.844900
-     - 40.212900
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.561500
-     - 12.379500
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 3.906000
-     - 5.634000
-   * - antenna
-     - ``ahb_hwdata[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 66.978000
-     - 181.134000
-   * - antenna
-     - ``ahb_hwdata[18]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[18]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[18]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 1.152900
-   * - antenna
-     - ``ahb_hwdata[18]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 5.364000
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.611900
-     - 2.575900
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.156900
-     - 0.348900
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 1.404900
-     - 32.316900
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.929500
-     - 11.767500
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.882000
-     - 1.746000
-   * - antenna
-     - ``ahb_hwdata[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 6.498000
-     - 145.602000
-   * - antenna
-     - ``ahb_hwdata[1]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[1]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.643900
-     - 2.743900
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 2.652900
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 25.512900
-     - 25.596900
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.073500
-     - 12.523500
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 12.114000
-   * - antenna
-     - ``ahb_hwdata[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 114.984000
-     - 115.362000
-   * - antenna
-     - ``ahb_hwdata[21]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[21]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.727900
-     - 1.483900
-   * - antenna
-     - ``ahb_hwdata[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.451500
-     - 6.853500
-   * - antenna
-     - ``ahb_hwdata[22]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[22]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[22]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.564900
-     - 29.628900
-   * - antenna
-     - ``ahb_hwdata[22]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 2.718000
-     - 133.506000
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.651900
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 3.420900
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 4.932900
-     - 17.532900
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 7.609500
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 15.570000
-   * - antenna
-     - ``ahb_hwdata[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 22.374000
-     - 79.074000
-   * - antenna
-     - ``ahb_hwdata[24]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[24]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.475900
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.156900
-     - 1.404900
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 30.922000
-     - 101.370000
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 2.317500
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.882000
-     - 6.498000
-   * - antenna
-     - ``ahb_hwdata[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 141.129000
-     - 456.705000
-   * - antenna
-     - ``ahb_hwdata[26]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[27]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[27]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 96.078000
-     - 118.276000
-   * - antenna
-     - ``ahb_hwdata[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 432.891000
-     - 532.602000
-   * - antenna
-     - ``ahb_hwdata[28]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[28]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 0.156900
-   * - antenna
-     - ``ahb_hwdata[28]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 108.718000
-     - 108.798000
-   * - antenna
-     - ``ahb_hwdata[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 0.882000
-   * - antenna
-     - ``ahb_hwdata[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 489.411000
-     - 491.211000
-   * - antenna
-     - ``ahb_hwdata[29]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.811900
-   * - antenna
-     - ``ahb_hwdata[29]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.636900
-     - 1.692900
-   * - antenna
-     - ``ahb_hwdata[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 3.829500
-   * - antenna
-     - ``ahb_hwdata[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 3.042000
-     - 7.794000
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 0.895900
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.444900
-     - 2.460900
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.564900
-     - 48.444900
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 4.207500
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 2.178000
-     - 11.250000
-   * - antenna
-     - ``ahb_hwdata[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 2.718000
-     - 218.178000
-   * - antenna
-     - ``ahb_hwdata[30]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[30]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.115900
-   * - antenna
-     - ``ahb_hwdata[30]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.252900
-     - 1.116900
-   * - antenna
-     - ``ahb_hwdata[30]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 5.197500
-   * - antenna
-     - ``ahb_hwdata[30]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 1.314000
-     - 5.202000
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.147900
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 2.364900
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 1.656900
-     - 3.478900
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 19.901000
-     - 26.894000
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 5.341500
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 10.818000
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 7.632000
-     - 16.011000
-   * - antenna
-     - ``ahb_hwdata[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 90.274500
-     - 122.283000
-   * - antenna
-     - ``ahb_hwdata[3]``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.475900
-     - 1.367900
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.612900
-     - 33.660900
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.144900
-     - 19.716900
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 17.207000
-     - 69.332000
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.317500
-     - 6.331500
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 16.434000
-     - 151.650000
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.828000
-     - 88.902000
-   * - antenna
-     - ``ahb_hwdata[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 78.151500
-     - 312.354000
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.559900
-     - 1.315900
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.156900
-     - 17.628900
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 40.476900
-     - 45.768900
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.695500
-     - 6.097500
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.882000
-     - 79.506000
-   * - antenna
-     - ``ahb_hwdata[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 182.322000
-     - 206.136000
-   * - antenna
-     - ``ahb_hwdata[6]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[6]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[6]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.396900
-     - 6.528900
-   * - antenna
-     - ``ahb_hwdata[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 1.962000
-     - 29.556000
-   * - antenna
-     - ``ahb_hwdata[7]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwdata[7]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 36.851000
-     - 94.388000
-   * - antenna
-     - ``ahb_hwdata[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 167.089500
-     - 425.106000
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.811900
-     - 2.239900
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.980900
-     - 104.964900
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.396900
-     - 60.432900
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.829500
-     - 10.255500
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.090000
-     - 472.518000
-   * - antenna
-     - ``ahb_hwdata[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 1.962000
-     - 272.124000
-   * - antenna
-     - ``ahb_hwdata[9]``
-     - ANTENNAGATEAREA
-     - 0.213200
-     - 0.180700
-   * - antenna
-     - ``ahb_hwrite``
-     - ANTENNADIFFAREA
-     - 2.015400
-     - 0.000000
-   * - antenna
-     - ``ahb_hwrite``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 2.328900
-     - 17.868900
-   * - antenna
-     - ``ahb_hwrite``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 10.656000
-     - 80.586000
-   * - antenna
-     - ``core_clk``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 6.712000
-     - 122.968000
-   * - antenna
-     - ``core_clk``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 15.462000
-     - 277.038000
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.213200
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 3.504900
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 22.810000
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 15.948000
-   * - antenna
-     - ``core_rst_n``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 102.825000
-   * - antenna
-     - ``egr_data[0]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 3.969000
-     - 5.970000
-   * - antenna
-     - ``egr_data[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 18.040500
-     - 27.045000
-   * - antenna
-     - ``egr_data[10]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.307900
-     - 1.231900
-   * - antenna
-     - ``egr_data[10]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 6.298000
-     - 6.394000
-   * - antenna
-     - ``egr_data[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.561500
-     - 5.719500
-   * - antenna
-     - ``egr_data[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 28.521000
-     - 28.953000
-   * - antenna
-     - ``egr_data[13]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[13]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.391900
-     - 2.459900
-   * - antenna
-     - ``egr_data[13]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.814000
-   * - antenna
-     - ``egr_data[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.939500
-     - 11.245500
-   * - antenna
-     - ``egr_data[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 3.843000
-   * - antenna
-     - ``egr_data[15]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.443900
-     - 3.077000
-   * - antenna
-     - ``egr_data[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.173500
-     - 14.026500
-   * - antenna
-     - ``egr_data[17]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 0.223900
-   * - antenna
-     - ``egr_data[17]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 5.338000
-   * - antenna
-     - ``egr_data[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 1.183500
-   * - antenna
-     - ``egr_data[17]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 24.201000
-   * - antenna
-     - ``egr_data[19]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.819900
-   * - antenna
-     - ``egr_data[19]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.882000
-     - 3.418000
-   * - antenna
-     - ``egr_data[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 8.365500
-   * - antenna
-     - ``egr_data[19]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 8.649000
-     - 15.561000
-   * - antenna
-     - ``egr_data[1]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 2.491900
-     - 5.205000
-   * - antenna
-     - ``egr_data[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 11.389500
-     - 23.602500
-   * - antenna
-     - ``egr_data[20]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.475900
-   * - antenna
-     - ``egr_data[20]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.554000
-     - 3.034000
-   * - antenna
-     - ``egr_data[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 2.317500
-   * - antenna
-     - ``egr_data[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 11.673000
-     - 13.833000
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 5.554900
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.982000
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 25.353000
-   * - antenna
-     - ``egr_data[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 4.599000
-   * - antenna
-     - ``egr_data[23]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[23]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 3.706000
-   * - antenna
-     - ``egr_data[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 16.857000
-   * - antenna
-     - ``egr_data[24]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.863900
-     - 2.562000
-   * - antenna
-     - ``egr_data[24]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 4.063500
-     - 11.709000
-   * - antenna
-     - ``egr_data[26]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.139900
-     - 1.147900
-   * - antenna
-     - ``egr_data[26]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 9.274000
-   * - antenna
-     - ``egr_data[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.805500
-     - 5.341500
-   * - antenna
-     - ``egr_data[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 41.913000
-   * - antenna
-     - ``egr_data[27]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.192775
-     - 5.481000
-   * - antenna
-     - ``egr_data[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.035000
-     - 24.844500
-   * - antenna
-     - ``egr_data[28]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 2.323900
-   * - antenna
-     - ``egr_data[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 10.633500
-   * - antenna
-     - ``egr_data[29]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.223900
-     - 2.827900
-   * - antenna
-     - ``egr_data[29]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.458000
-     - 3.610000
-   * - antenna
-     - ``egr_data[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.183500
-     - 12.901500
-   * - antenna
-     - ``egr_data[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 11.241000
-     - 16.425000
-   * - antenna
-     - ``egr_data[2]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[2]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 1.018000
-   * - antenna
-     - ``egr_data[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 4.761000
-   * - antenna
-     - ``egr_data[31]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[31]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 2.458000
-   * - antenna
-     - ``egr_data[31]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 11.241000
-   * - antenna
-     - ``egr_data[32]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[32]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 5.686000
-   * - antenna
-     - ``egr_data[32]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 25.767000
-   * - antenna
-     - ``egr_data[33]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.367900
-     - 6.155900
-   * - antenna
-     - ``egr_data[33]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 6.331500
-     - 27.877500
-   * - antenna
-     - ``egr_data[35]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.695900
-     - 4.074000
-   * - antenna
-     - ``egr_data[35]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.307500
-     - 18.513000
-   * - antenna
-     - ``egr_data[36]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.443900
-     - 0.559900
-   * - antenna
-     - ``egr_data[36]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.170000
-     - 6.490000
-   * - antenna
-     - ``egr_data[36]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.173500
-     - 2.695500
-   * - antenna
-     - ``egr_data[36]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.945000
-     - 29.385000
-   * - antenna
-     - ``egr_data[38]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.192775
-     - 3.847900
-   * - antenna
-     - ``egr_data[38]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.156900
-     - 3.130000
-   * - antenna
-     - ``egr_data[38]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.035000
-     - 17.491500
-   * - antenna
-     - ``egr_data[38]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.882000
-     - 14.265000
-   * - antenna
-     - ``egr_data[39]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 1.451900
-   * - antenna
-     - ``egr_data[39]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 7.546000
-   * - antenna
-     - ``egr_data[39]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 6.709500
-   * - antenna
-     - ``egr_data[39]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 34.137000
-   * - antenna
-     - ``egr_data[3]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[3]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 2.458000
-   * - antenna
-     - ``egr_data[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 11.241000
-   * - antenna
-     - ``egr_data[40]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 4.282000
-     - 4.954000
-   * - antenna
-     - ``egr_data[40]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 19.449000
-     - 22.473000
-   * - antenna
-     - ``egr_data[42]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.275900
-   * - antenna
-     - ``egr_data[42]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 0.346000
-   * - antenna
-     - ``egr_data[42]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 1.417500
-   * - antenna
-     - ``egr_data[42]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 1.737000
-   * - antenna
-     - ``egr_data[43]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 7.066000
-     - 9.934000
-   * - antenna
-     - ``egr_data[43]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 31.977000
-     - 44.883000
-   * - antenna
-     - ``egr_data[46]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.275900
-     - 6.155900
-   * - antenna
-     - ``egr_data[46]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.144900
-     - 8.794000
-   * - antenna
-     - ``egr_data[46]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.417500
-     - 27.877500
-   * - antenna
-     - ``egr_data[46]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.828000
-     - 39.753000
-   * - antenna
-     - ``egr_data[47]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.359900
-     - 2.491900
-   * - antenna
-     - ``egr_data[47]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.795500
-     - 11.389500
-   * - antenna
-     - ``egr_data[49]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[49]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.730000
-   * - antenna
-     - ``egr_data[49]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 3.465000
-   * - antenna
-     - ``egr_data[50]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[50]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 3.802000
-   * - antenna
-     - ``egr_data[50]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 17.289000
-   * - antenna
-     - ``egr_data[51]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 1.031900
-     - 1.483900
-   * - antenna
-     - ``egr_data[51]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 4.819500
-     - 6.853500
-   * - antenna
-     - ``egr_data[53]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.443900
-     - 3.213000
-   * - antenna
-     - ``egr_data[53]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.173500
-     - 14.638500
-   * - antenna
-     - ``egr_data[54]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.475900
-     - 3.077000
-   * - antenna
-     - ``egr_data[54]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.317500
-     - 14.026500
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 32.904900
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 22.518000
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 148.248000
-   * - antenna
-     - ``egr_data[56]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 101.871000
-   * - antenna
-     - ``egr_data[57]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.538000
-     - 5.050000
-   * - antenna
-     - ``egr_data[57]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 2.601000
-     - 22.905000
-   * - antenna
-     - ``egr_data[58]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 2.459900
-   * - antenna
-     - ``egr_data[58]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 11.245500
-   * - antenna
-     - ``egr_data[59]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[59]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 3.610000
-   * - antenna
-     - ``egr_data[59]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 16.425000
-   * - antenna
-     - ``egr_data[61]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.475900
-     - 2.954000
-   * - antenna
-     - ``egr_data[61]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.317500
-     - 13.473000
-   * - antenna
-     - ``egr_data[62]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.527900
-     - 3.213000
-   * - antenna
-     - ``egr_data[62]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.551500
-     - 14.638500
-   * - antenna
-     - ``egr_data[63]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[63]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 4.570000
-   * - antenna
-     - ``egr_data[63]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 20.745000
-   * - antenna
-     - ``egr_data[7]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.643900
-     - 2.321000
-   * - antenna
-     - ``egr_data[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 3.073500
-     - 10.624500
-   * - antenna
-     - ``egr_data[8]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_data[8]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 1.114000
-   * - antenna
-     - ``egr_data[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 5.193000
-   * - antenna
-     - ``egr_data[9]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.527900
-   * - antenna
-     - ``egr_data[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 2.551500
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.156900
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 41.100900
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 69.488000
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.882000
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 185.130000
-   * - antenna
-     - ``egr_first``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 313.056000
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAGATEAREA
-     - 0.314600
-     - 0.180700
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 2.748900
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 28.863000
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 12.546000
-   * - antenna
-     - ``egr_ready``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 130.783500
-   * - antenna
-     - ``egr_valid``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``egr_valid``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 1.882000
-   * - antenna
-     - ``egr_valid``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 8.649000
-   * - antenna
-     - ``hclk``
-     - ANTENNAGATEAREA
-     - 1.934400
-     - 0.725400
-   * - antenna
-     - ``hclk``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 5.032000
-     - 6.880000
-   * - antenna
-     - ``hclk``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.544000
-     - 35.232000
-   * - antenna
-     - ``hclk``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 11.682000
-     - 15.840000
-   * - antenna
-     - ``hclk``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 1.584000
-     - 80.352000
-   * - antenna
-     - ``ing_data[0]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 15.069000
-     - 21.213000
-   * - antenna
-     - ``ing_data[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 67.990500
-     - 95.638500
-   * - antenna
-     - ``ing_data[10]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[10]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 4.762000
-   * - antenna
-     - ``ing_data[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 21.609000
-   * - antenna
-     - ``ing_data[11]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[11]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 8.542000
-   * - antenna
-     - ``ing_data[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 38.619000
-   * - antenna
-     - ``ing_data[12]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 6.610000
-   * - antenna
-     - ``ing_data[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 29.925000
-   * - antenna
-     - ``ing_data[13]``
-     - ANTENNAGATEAREA
-     - 0.180700
-     - 0.109200
-   * - antenna
-     - ``ing_data[13]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[13]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 7.114000
-   * - antenna
-     - ``ing_data[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 32.193000
-   * - antenna
-     - ``ing_data[14]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[14]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 3.838000
-   * - antenna
-     - ``ing_data[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 17.451000
-   * - antenna
-     - ``ing_data[15]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[15]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 7.282000
-   * - antenna
-     - ``ing_data[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 32.949000
-   * - antenna
-     - ``ing_data[16]``
-     - ANTENNAGATEAREA
-     - 0.180700
-     - 0.109200
-   * - antenna
-     - ``ing_data[20]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[20]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 10.330000
-   * - antenna
-     - ``ing_data[20]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 46.665000
-   * - antenna
-     - ``ing_data[21]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.783900
-     - 4.221000
-   * - antenna
-     - ``ing_data[21]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 12.703500
-     - 19.174500
-   * - antenna
-     - ``ing_data[22]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 4.223900
-     - 5.853000
-   * - antenna
-     - ``ing_data[22]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 19.183500
-     - 26.518500
-   * - antenna
-     - ``ing_data[23]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.495900
-     - 5.565000
-   * - antenna
-     - ``ing_data[23]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 11.407500
-     - 25.222500
-   * - antenna
-     - ``ing_data[24]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.071900
-     - 5.181000
-   * - antenna
-     - ``ing_data[24]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 13.999500
-     - 23.494500
-   * - antenna
-     - ``ing_data[25]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.303900
-     - 6.237000
-   * - antenna
-     - ``ing_data[25]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 10.543500
-     - 28.246500
-   * - antenna
-     - ``ing_data[26]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.439900
-     - 6.813000
-   * - antenna
-     - ``ing_data[26]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 6.655500
-     - 30.838500
-   * - antenna
-     - ``ing_data[27]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.079900
-     - 3.069000
-   * - antenna
-     - ``ing_data[27]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.535500
-     - 13.990500
-   * - antenna
-     - ``ing_data[28]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.725000
-     - 29.925000
-   * - antenna
-     - ``ing_data[28]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 16.942500
-     - 134.842500
-   * - antenna
-     - ``ing_data[29]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[29]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.002900
-     - 5.663900
-   * - antenna
-     - ``ing_data[29]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 31.179000
-   * - antenna
-     - ``ing_data[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.531000
-     - 25.663500
-   * - antenna
-     - ``ing_data[29]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 140.665500
-   * - antenna
-     - ``ing_data[2]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 16.029000
-     - 24.093000
-   * - antenna
-     - ``ing_data[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 72.310500
-     - 108.598500
-   * - antenna
-     - ``ing_data[31]``
-     - ANTENNAGATEAREA
-     - 0.180700
-     - 0.109200
-   * - antenna
-     - ``ing_data[33]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.002900
-     - 2.205000
-   * - antenna
-     - ``ing_data[33]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.531000
-     - 10.102500
-   * - antenna
-     - ``ing_data[36]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 1.919900
-     - 2.205000
-   * - antenna
-     - ``ing_data[36]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 8.815500
-     - 10.102500
-   * - antenna
-     - ``ing_data[3]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[3]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 19.005000
-     - 28.207900
-   * - antenna
-     - ``ing_data[3]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``ing_data[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 85.702500
-     - 127.111500
-   * - antenna
-     - ``ing_data[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``ing_data[41]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 2.496900
-     - 8.458000
-   * - antenna
-     - ``ing_data[41]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 11.412000
-     - 38.241000
-   * - antenna
-     - ``ing_data[42]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 16.317000
-     - 25.341000
-   * - antenna
-     - ``ing_data[42]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 73.606500
-     - 114.214500
-   * - antenna
-     - ``ing_data[48]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[48]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 13.498000
-   * - antenna
-     - ``ing_data[48]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 60.921000
-   * - antenna
-     - ``ing_data[49]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.111900
-     - 3.743900
-   * - antenna
-     - ``ing_data[49]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 5.184900
-     - 10.306000
-   * - antenna
-     - ``ing_data[49]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.679500
-     - 17.023500
-   * - antenna
-     - ``ing_data[49]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 23.508000
-     - 46.557000
-   * - antenna
-     - ``ing_data[4]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 14.961000
-     - 24.465000
-   * - antenna
-     - ``ing_data[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 67.504500
-     - 110.272500
-   * - antenna
-     - ``ing_data[50]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 18.237000
-     - 24.765000
-   * - antenna
-     - ``ing_data[50]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 82.246500
-     - 111.622500
-   * - antenna
-     - ``ing_data[51]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[51]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 4.762000
-   * - antenna
-     - ``ing_data[51]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 21.609000
-   * - antenna
-     - ``ing_data[56]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[56]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 7.786000
-   * - antenna
-     - ``ing_data[56]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 35.217000
-   * - antenna
-     - ``ing_data[57]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.015900
-     - 2.111900
-   * - antenna
-     - ``ing_data[57]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 4.930000
-     - 21.646000
-   * - antenna
-     - ``ing_data[57]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.247500
-     - 9.679500
-   * - antenna
-     - ``ing_data[57]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 22.365000
-     - 97.587000
-   * - antenna
-     - ``ing_data[58]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 14.589000
-     - 25.437000
-   * - antenna
-     - ``ing_data[58]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 65.830500
-     - 114.646500
-   * - antenna
-     - ``ing_data[59]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[59]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 5.182000
-   * - antenna
-     - ``ing_data[59]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 23.499000
-   * - antenna
-     - ``ing_data[5]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 17.181000
-     - 18.525000
-   * - antenna
-     - ``ing_data[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 77.494500
-     - 83.542500
-   * - antenna
-     - ``ing_data[63]``
-     - ANTENNAGATEAREA
-     - 0.180700
-     - 0.109200
-   * - antenna
-     - ``ing_data[6]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 15.825000
-     - 24.849000
-   * - antenna
-     - ``ing_data[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 71.392500
-     - 112.000500
-   * - antenna
-     - ``ing_data[8]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``ing_data[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 3.502000
-   * - antenna
-     - ``ing_data[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 15.939000
-   * - antenna
-     - ``ing_first``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.002900
-     - 10.941000
-   * - antenna
-     - ``ing_first``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.531000
-     - 49.414500
-   * - antenna
-     - ``ing_last``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.167900
-     - 8.925000
-   * - antenna
-     - ``ing_last``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 14.431500
-     - 40.342500
-   * - antenna
-     - ``ing_ready``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.751900
-     - 12.093000
-   * - antenna
-     - ``ing_ready``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 3.559500
-     - 54.598500
-   * - antenna
-     - ``ing_valid``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.071900
-     - 16.989000
-   * - antenna
-     - ``ing_valid``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 13.999500
-     - 76.630500
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.730000
-     - 3.324900
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 62.768900
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 3.465000
-     - 15.138000
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 282.636000
-   * - antenna
-     - ``scan_en``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 1.116900
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.676900
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 5.202000
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 277.722000
-   * - antenna
-     - ``scan_in[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.527900
-     - 2.039900
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 59.037900
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.551500
-     - 9.355500
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 265.846500
-   * - antenna
-     - ``scan_in[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.055900
-     - 0.779900
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 60.668900
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 0.472500
-     - 3.685500
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 273.186000
-   * - antenna
-     - ``scan_in[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 3.994000
-     - 4.764900
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 62.096900
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 18.153000
-     - 21.618000
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 279.612000
-   * - antenna
-     - ``scan_in[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[13]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[13]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 3.617000
-     - 61.219900
-   * - antenna
-     - ``scan_in[13]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 16.456500
-     - 275.665500
-   * - antenna
-     - ``scan_in[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.172900
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 275.454000
-   * - antenna
-     - ``scan_in[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.508900
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 276.966000
-   * - antenna
-     - ``scan_in[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.256900
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 275.832000
-   * - antenna
-     - ``scan_in[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[2]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[2]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 4.530000
-     - 61.251900
-   * - antenna
-     - ``scan_in[2]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 20.565000
-     - 275.809500
-   * - antenna
-     - ``scan_in[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 62.096900
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 279.612000
-   * - antenna
-     - ``scan_in[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[4]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.559900
-     - 61.483900
-   * - antenna
-     - ``scan_in[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.695500
-     - 276.853500
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.252900
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.592900
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 1.314000
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 277.344000
-   * - antenna
-     - ``scan_in[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 62.096900
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 279.612000
-   * - antenna
-     - ``scan_in[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.256900
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 275.832000
-   * - antenna
-     - ``scan_in[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 61.256900
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 275.832000
-   * - antenna
-     - ``scan_in[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 62.096900
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 0.162000
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 279.612000
-   * - antenna
-     - ``scan_in[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 0.909000
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 24.588900
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 2.170000
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 110.826000
-   * - antenna
-     - ``scan_out[0]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 9.945000
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.307900
-     - 0.559900
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 18.036900
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 6.970000
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.561500
-     - 2.695500
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 81.342000
-   * - antenna
-     - ``scan_out[10]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 31.545000
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 17.028900
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 10.580000
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 76.806000
-   * - antenna
-     - ``scan_out[11]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 47.970000
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 16.692900
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 8.410000
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 75.294000
-   * - antenna
-     - ``scan_out[12]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 38.025000
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 8.004900
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 16.188900
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 3.310000
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 36.198000
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 73.026000
-   * - antenna
-     - ``scan_out[13]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 15.075000
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 39.708900
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 2.170000
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 178.866000
-   * - antenna
-     - ``scan_out[14]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 9.945000
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 57.768900
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 8.218000
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 260.136000
-   * - antenna
-     - ``scan_out[15]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 37.161000
-   * - antenna
-     - ``scan_out[1]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[1]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 56.060000
-   * - antenna
-     - ``scan_out[1]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 252.630000
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.443900
-     - 1.903900
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 12.156900
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 12.980000
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 2.173500
-     - 8.743500
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 54.882000
-   * - antenna
-     - ``scan_out[2]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 58.770000
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 2.076900
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 45.840900
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 13.486000
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 9.522000
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 206.460000
-   * - antenna
-     - ``scan_out[3]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 60.867000
-   * - antenna
-     - ``scan_out[4]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[4]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 55.052000
-   * - antenna
-     - ``scan_out[4]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 248.094000
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 50.124900
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 8.122000
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 225.738000
-   * - antenna
-     - ``scan_out[5]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 36.729000
-   * - antenna
-     - ``scan_out[6]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[6]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 70.424000
-   * - antenna
-     - ``scan_out[6]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 317.268000
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALAREA Metal2
-     - 0.359900
-     - 0.391900
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 19.548900
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 10.100000
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal2
-     - 1.795500
-     - 1.939500
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 88.146000
-   * - antenna
-     - ``scan_out[7]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 45.810000
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALCUTAREA Via2
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALCUTAREA Via4
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 0.000000
-     - 0.144900
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 22.656900
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 0.000000
-     - 1.882000
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 0.000000
-     - 0.828000
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 102.132000
-   * - antenna
-     - ``scan_out[8]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 0.000000
-     - 8.649000
-   * - antenna
-     - ``scan_out[9]``
-     - ANTENNAPARTIALCUTAREA Via3
-     - 0.000000
-     - 0.036100
-   * - antenna
-     - ``scan_out[9]``
-     - ANTENNAPARTIALMETALAREA Metal3
-     - 2.098000
-     - 9.933900
-   * - antenna
-     - ``scan_out[9]``
-     - ANTENNAPARTIALMETALAREA Metal4
-     - 0.000000
-     - 70.318000
-   * - antenna
-     - ``scan_out[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal3
-     - 9.621000
-     - 44.878500
-   * - antenna
-     - ``scan_out[9]``
-     - ANTENNAPARTIALMETALSIDEAREA Metal4
-     - 0.000000
-     - 316.611000
-   * - antenna
-     - ``test_mode``
-     - ANTENNAPARTIALMETALAREA Metal5
-     - 21.562000
-     - 26.650000
-   * - antenna
-     - ``test_mode``
-     - ANTENNAPARTIALMETALSIDEAREA Metal5
-     - 97.209000
-     - 120.105000
-   * - IR drop
-     - ``VDD``
-     - drop
-     - 0.149%
-     - 0.519%
-   * - IR drop
-     - ``VSS``
-     - drop
-     - 0.132%
-     - 0.471%
-
+diode of its own. Every figure that moved the wrong way, with both values as
+the two LEF files give them, and both rails' drop stand in the table of the
+document Baize-SGW drop-in differences (``doc/drop_in_differences.rst``),
+which ``make handoff-dropin-state`` writes from the comparison once each
+difference has been read, and which ``make handoff-dropin`` reads back.

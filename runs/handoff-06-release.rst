@@ -111,8 +111,10 @@ Accepted differences
 --------------------
 
 The specification lets pin antenna areas and the IR drop be stated rather than held, and only
-those two items failed. Both were accepted by the table "Accepted drop-in differences" at the
-end of the integration notes: 927 antenna rows, which are the comparison's own list with both
+those two items failed. Both were first accepted by a table at the end of the integration
+notes and then moved into a document of their own, Baize-SGW drop-in differences, which
+``make handoff-dropin-state`` writes from the comparison and the comparison reads back: 927
+antenna rows, which are the comparison's own list with both
 values as the two LEF files give them, and one row for each rail. The notes state what the
 chip must check for each: its antenna rules on every net to a listed pin with release 1.3's
 LEF, and its grid's drop against 1.48% on VDD and 1.53% on VSS.
@@ -147,19 +149,23 @@ After it, each copy failed its own item and no other::
     FAIL  antenna: 1 figure of 1 pin moved the wrong way and not accepted, first ahb_haddr[0] ANTENNAGATEAREA 0.090350 against 0.180700
     FAIL  standalone SDC: 1 difference, func.sdc, port delays (every corner): set_input_delay 3.1 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {ing_data[12]}]: 3.1 to 3.0 in the new set
 
-The target still stops at the gate area case's second step, which compares the same copy
-against a table of its own that names only the halved pin. Release 1.3's 927 real antenna
-rows then fail as well (``FAIL  antenna: 927 figures of 215 pins``), and the step's
-``but the 1 accepted`` is never printed. The target was left as it is. The budget case, which
-comes after it, was run by hand with the target's commands and gave the third line above. The
-gate area copy passed its antenna item against the notes' table with the halved pin's row
-added (``none moved the wrong way but the 928 accepted``, drop-in PASS).
+In those runs the target stopped at the gate area case's second step, which compared the
+same copy against a table of its own that named only the halved pin, so release 1.3's 927
+real antenna rows failed there too. The case now adds the halved pin's row to a copy of the
+stated differences, and ``make handoff-dropin-bad`` then passed, with the three lines above
+and::
+
+    pass  antenna: 2299 figures of 271 signal pins, none moved the wrong way but the 928 accepted
+    handoff-dropin: the comparison refuses a buffer at the core_clk root, a halved gate area and a moved ingress budget, and accepts the gate area once it is listed
 
 Not run
 -------
 
-``make handoff`` was not run again after the notes changed, so ``build/handoff/integration.rst``
-and ``SHA256SUMS`` still hold the notes as they stood at ``bff3792``, without the accepted
-table. The set also keeps an empty folder, ``build/grade`` inside it, that the removal of
-the stray files left behind. No antenna check or IR analysis of the chip was run, and no scan patterns were
+After the stated differences moved into their own document, ``make handoff`` ran once more.
+It copied the new notes and that document into the set, which now holds 27 files::
+
+    handoff: build/handoff holds 27 files of the layout in /work/main/build/baize_sgw/final, judged by build/signoff/baize_sgw
+
+The empty folder ``build/grade`` that the first removal of stray files left in the set was
+taken out by hand. No antenna check or IR analysis of the chip was run, and no scan patterns were
 generated for the new chains.
