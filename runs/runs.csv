@@ -89,3 +89,4 @@ drc-extra-1.2,2026-12-26,4a01562,drc,,,,,0,,,signoff drc with extra_rules = true
 synth-04-release-1.2-proof,2026-12-26,f457821,equivalence,,,,,,86015,,make equivalence-1.2: synthesized netlist of rtl/ EQUIVALENT to release 1.2's patched RTL with base revision 0x03 and metal revision 0x00 in 10 s; make equivalence-1.2-bad NOT-EQUIVALENT in 258 s on one gate swapped
 pnr-07-respin,2026-12-26,9d1cfb7,signoff,0.053,0.000,0.060,3,0,108851,2041915,release 1.3 layout on the main build: pins from release 1.2's table; hclk region; 215 spare groups (9 in the gap); spare gate 197.4/150.7 um after global placement (first run stopped at 315.8 um in the gap); hclk buf_8 beside the port and inv_16 first for latency within 50 ps of 1.2; ECO stage 311 hold buffers; whole sign-off with --record SIGNOFF PASS (29 checks); IR 0.519%/0.471%
 handoff-06-release,2026-12-26,9d1cfb7,handoff,0.053,0.000,0.060,,,,,make handoff on the release 1.3 layout: 26 files; GDS DEF and netlist equal to sign-off's; views held to the block at 259 and 257 ports; SDC exact in the open timer; every bad input refused; drop-in against 1.2 PASS once 927 antenna figures of 215 pins and the IR drop of both rails are stated in the integration notes; pins outline supply pins SDC latency (hclk +42.8 ps at most) and port budgets pass unaided; handoff-dropin-bad stops at the gate area case's own accepted table
+release-1.3,2026-12-26,9d1cfb7,signoff,0.053,0.000,0.060,3,0,108851,2041915,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record 16/16) and every own check in 1730 s; DEF 8f3d2d10 GDS 8749026a netlist 511d382c equal to the main build's; then --release SIGNOFF PASS in 1345 s
