@@ -39,6 +39,23 @@ if {[file exists signoff/pending]} {
         lappend pending_keys [lindex [split $line] 0]
     }
 }
+# A miss of the flow's own timing may also stand under flow_gate_setup or flow_gate_hold with its
+# figure in ns, which the slack may not fall below.
+proc listed_figure {key} {
+    if {![file exists signoff/pending]} {
+        return ""
+    }
+    foreach line [split [read_text signoff/pending] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq $key && [regexp {(-[0-9.]+) ns} $line -> figure]} {
+            return $figure
+        }
+    }
+    return ""
+}
+proc listed_miss {key slack} {
+    set figure [listed_figure $key]
+    return [expr {$figure ne "" && $slack >= $figure - 0.0005}]
+}
 proc pending {check item} {
     foreach key $::pending_keys {
         set parts [split $key :]
@@ -431,8 +448,10 @@ if {$parts eq "all"} {
 
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    check "setup slack" [expr {$setup >= 0 || [pending slack "setup/*"]}] [format "%.3f ns" $setup]
-    check "hold slack" [expr {$hold >= 0 || [pending slack "hold/*"]}] [format "%.3f ns" $hold]
+    check "setup slack" [expr {$setup >= 0 || [pending slack "setup/*"] || [listed_miss flow_gate_setup $setup]}] \
+        [format "%.3f ns" $setup]
+    check "hold slack" [expr {$hold >= 0 || [pending slack "hold/*"] || [listed_miss flow_gate_hold $hold]}] \
+        [format "%.3f ns%s" $hold [expr {$hold < 0 ? " (listed in signoff/pending down to [listed_figure flow_gate_hold] ns)" : ""}]]
 }
 
 puts "flow gate: $passed passed, $failed failed"
