@@ -154,6 +154,12 @@ Timing, drop and routing
      - 219 um, 238 um
      - 186.8 um, 157.2 um (flow gate)
 
+Before the ECO stage, which is the layout that CI builds, sign-off read hold +0.0002 ns
+(DEF ``4eae8a02``). The flow gate reads that layout with the flow's own extraction and found
+-0.001 ns at one endpoint at the fast corner, which failed the first CI dry run of the
+landing. The miss is listed in signoff/pending under ``flow_gate_hold`` with its figure, and
+the gate still fails below it.
+
 The worst setup paths are descriptor bank 2's reads into its capture flops::
 
     0.0533 u_descriptor_bank_2.u_macro -> u_descriptor_bank_2.capture[43]$_DFF_P_
