@@ -159,3 +159,16 @@ do not read. It stays open (pnr-07-respin).
 
 The kit's extra DRC rules are left out of a release at this size. They ran once on this GDS
 (drc-extra-1.3).
+
+CI dry run
+----------
+
+``.ci/run`` ran on a clean clone of ``c4cb843`` with an empty ``HOME`` and exited 0 after
+647 s: the proofs, sign-off's lock, design, bench, coverage and mutants checks, the egress
+unit's testbench (seeds 1 to 3) and its four broken copies, each failing, then the flow at
+full size to the streamed layout, the floorplan check with every pin against the pin table
+and its moved-pin case, the early sign-off, the flow gate (28 of 28, the hold miss of
+``flow_gate_hold`` listed) and the routed netlist EQUIVALENT to the RTL. The first dry run,
+at ``b2087b6``, stopped at the flow gate on that hold miss, before the row listed it
+(pnr-07-respin). Later commits change documents and records only.
+
