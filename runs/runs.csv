@@ -91,3 +91,4 @@ pnr-07-respin,2026-12-26,9d1cfb7,signoff,0.053,0.000,0.060,3,0,108851,2041915,re
 handoff-06-release,2026-12-26,9d1cfb7,handoff,0.053,0.000,0.060,,,,,make handoff on the release 1.3 layout: 26 files; GDS DEF and netlist equal to sign-off's; views held to the block at 259 and 257 ports; SDC exact in the open timer; every bad input refused; drop-in against 1.2 PASS once 927 antenna figures of 215 pins and the IR drop of both rails are stated in the integration notes; pins outline supply pins SDC latency (hclk +42.8 ps at most) and port budgets pass unaided; handoff-dropin-bad stops at the gate area case's own accepted table
 release-1.3,2026-12-26,9d1cfb7,signoff,0.053,0.000,0.060,3,0,108851,2041915,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record 16/16) and every own check in 1730 s; DEF 8f3d2d10 GDS 8749026a netlist 511d382c equal to the main build's; then --release SIGNOFF PASS in 1345 s
 ci-dry-14,2026-12-26,c4cb843,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 647 s with the function checks, the egress unit bench and its broken copies, the flow, the floorplan check with the pin table and its moved-pin case, the flow gate with the listed hold miss and EQUIVALENT; the run at b2087b6 had stopped at the flow gate on hold -0.001 ns
+drc-extra-1.3,2026-12-26,9d1cfb7,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.3 GDS 8749026a: 862 rules; 0 markers; 3769 s
