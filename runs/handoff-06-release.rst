@@ -67,8 +67,11 @@ figures of this set.
 Drop-in comparison
 ------------------
 
-``make handoff-dropin`` compared ``build/handoff`` with ``build/handoff-1.2`` in 58 s. Four
-items passed unaided and two failed:
+``make handoff-dropin`` compared ``build/handoff`` with ``build/handoff-1.2`` in 58 s. The
+base is release 1.2's set as handoff-05-release wrote it with ``make handoff-eco`` at
+``b111325`` (DEF ``f8874f82`` and GDS ``b0e38324``, the bytes of the 1.2 release), copied
+into ``build/handoff-1.2``, so it was not regenerated from ``4a01562``. Four items passed
+unaided and two failed:
 
 .. list-table::
    :header-rows: 1
