@@ -634,6 +634,10 @@ answers while core_clk is stopped or in reset.
      - 0x03
      - 0x00
      - 0x5347_0300
+   * - 1.4
+     - 0x04
+     - 0x00
+     - 0x5347_0400
 
 Each metal_revision bit has one tie-high and one tie-low cell in the base
 layers. The bit's loads connect to one of them and the other's output is
