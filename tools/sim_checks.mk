@@ -23,7 +23,7 @@ scan-shift: $(filter $(SIM_CHECKS_DIR)/%,$(SCAN_DEF))
 	@SCAN_DEF=$(SCAN_DEF) SCAN_WORK=$(SCAN_WORK) $(CHECK_RUN) \
 		scripts/scan_chains.tcl > $(SCAN_WORK)/chains.log 2>&1 \
 		|| { grep -E '^FAIL  ' $(SCAN_WORK)/chains.log || tail -n 20 $(SCAN_WORK)/chains.log; exit 1; }
-	@grep -E '^scan chains: chain' $(SCAN_WORK)/chains.log
+	@grep -E '^scan chains: (chain|[0-9]+ clock gates)' $(SCAN_WORK)/chains.log
 	@printf '%s\n' $(SIM_MODELS) $(SCAN_WORK)/baize_sgw.v tools/sim/scan_shift_tb.sv > $(SCAN_WORK)/files.f
 	@$(POPPY_RUN) -f $(SCAN_WORK)/files.f --top scan_shift_tb -nospecify +incdir+$(SCAN_WORK) \
 		--seed $(SCAN_SEED) > $(SCAN_WORK)/sim.log 2>&1; status=$$?; \
@@ -32,6 +32,21 @@ scan-shift: $(filter $(SIM_CHECKS_DIR)/%,$(SCAN_DEF))
 
 $(SIM_CHECKS_DIR)/scan/closed_gate.def: tests/cases/scan_shift/closed_gate.tcl
 	GOOD_DEF=$(SCAN_LAYOUT) BAD_DEF=$@ $(CHECK_RUN) $<
+
+# The layout with one clock gate's test enable tied low must fail in the chain trace, on that gate
+# and the tie, before any simulation.
+$(SIM_CHECKS_DIR)/scan/tied_gate.def: tests/cases/scan_shift/tied_gate.tcl FORCE
+	@mkdir -p $(dir $@)
+	GOOD_DEF=$(SCAN_LAYOUT) BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: scan-gates-bad
+scan-gates-bad: $(SIM_CHECKS_DIR)/scan/tied_gate.def
+	@rm -f $(SIM_CHECKS_DIR)/scan/tied_gate/chains.log
+	@! $(MAKE) --no-print-directory scan-shift SCAN_DEF=$<
+	@gate=$$(sed -n 's/^tied gate: //p' $<.log); \
+	test -n "$$gate" && grep -qxF "FAIL  clock gate $$gate has its test enable on net tied_gate_low from tied_gate_tielo (sg13g2_tielo), not on scan_en (1 of $$(grep -c ' sg13g2_slgcp_' $<) gates)" \
+		$(SIM_CHECKS_DIR)/scan/tied_gate/chains.log
+	@echo "scan chains: fail on a clock gate whose test enable is tied low"
 
 # RESET X
 # From X, both resets for their minimum lengths, then an idle period, on the RTL and on the
