@@ -14,6 +14,8 @@ ci-function: proofs
 	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory egress-bench
 	$(MAKE) --no-print-directory egress-bench-bad
+	$(MAKE) --no-print-directory power-window
+	$(MAKE) --no-print-directory power-window-bad
 
 # The floorplan check holds the pins to the pin table, and is seen to fail on a moved pin.
 ci-flow: final
