@@ -107,6 +107,78 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "scan chains: chain $chain, $length flops[expr {$inverted ? ", inverted" : ""}]"
 }
 
+# CLOCK GATES
+# Every clock gate takes its test enable from scan_en through the buffers of the scan_en tree, so
+# that shift holds it open. An inverter pair counts as a buffer.
+set scan_en [$block findBTerm scan_en]
+if {$scan_en eq "NULL" || [$scan_en getNet] eq "NULL"} {
+    fail "no scan_en port"
+}
+set enable_nets [dict create]
+set front [list [list [$scan_en getNet] 0]]
+while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+        lassign $entry net inverted
+        if {[dict exists $enable_nets [$net getName]]} {
+            continue
+        }
+        dict set enable_nets [$net getName] $inverted
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]
+                || ![regexp {^sg13g2_(buf|inv|dlygate\w*)_\d} [[$inst getMaster] getName] -> kind]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend next [list [$out getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+set gates 0
+set stray {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+        lappend stray [list [$inst getName] "no net"]
+        continue
+    }
+    if {[dict exists $enable_nets [$net getName]] && ![dict get $enable_nets [$net getName]]} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend drivers "port [$bterm getName]"
+    }
+    set where "net [$net getName] from [expr {[llength $drivers] > 0 ? [join $drivers ", "] : "no driver"}]"
+    if {[dict exists $enable_nets [$net getName]]} {
+        append where ", scan_en inverted"
+    }
+    lappend stray [list [$inst getName] $where]
+}
+if {$gates == 0} {
+    fail "no clock gate (sg13g2_slgcp_*) in $layout_def"
+}
+if {[llength $stray] > 0} {
+    lassign [lindex $stray 0] name where
+    fail "clock gate $name has its test enable on $where, not on scan_en ([llength $stray] of $gates gates)"
+}
+puts "scan chains: $gates clock gates, every test enable on scan_en"
+
 # OUTPUTS
 # The lengths go to the simulation as a SystemVerilog include, with the netlist of this layout.
 file mkdir $work
