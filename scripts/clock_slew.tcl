@@ -200,10 +200,47 @@ dict for {name entry} $tree_pins {
     }
 }
 
+# CLOCK GATES
+# The clock and gated clock pins of every clock gate must be among the pins measured, and its
+# enable, which is data, never.
+set gates 0
+set gate_pins 0
+set gate_worst 0.0
+set gate_worst_pin ""
+set unmeasured {}
+set clocked_enables {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
+    incr gates
+    set missing {}
+    foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        set measured [dict exists $tree_pins [get_full_name $pin]]
+        if {$port in {CLK GCLK}} {
+            if {$measured} {
+                incr gate_pins
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew] && $slew > $gate_worst} {
+                    set gate_worst $slew
+                    set gate_worst_pin [get_full_name $pin]
+                }
+            } else {
+                lappend missing $port
+            }
+        } elseif {$port eq "GATE" && $measured} {
+            lappend clocked_enables [get_full_name $pin]
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend unmeasured "[get_full_name $cell] ([join $missing " and "])"
+    }
+}
+
 puts "clock slew $mode $role: [dict size $tree_pins] pins, parasitics $parasitics"
 set masters [lsort -dictionary [dict keys $kinds]]
 puts "clock slew $mode $role: [join [lmap kind $masters {format "%s %d" $kind [dict get $kinds $kind]}] ", "]"
 puts [format "clock slew %s %s: worst %.3f ns at %s" $mode $role $worst $worst_pin]
+puts -nonewline "clock slew $mode $role: $gates clock gates, $gate_pins of their CLK and GCLK pins measured"
+puts [expr {$gate_pins > 0 ? [format ", worst %.3f ns at %s" $gate_worst $gate_worst_pin] : ""}]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
     lassign $entry slew name clock
     puts [format "FAIL  %.3f ns at %s (%s)" $slew $name $clock]
@@ -214,7 +251,13 @@ if {[llength $over] > 10} {
 if {[llength $unread] > 0} {
     puts "FAIL  no slew at [llength $unread] clock pins, first [lindex $unread 0]"
 }
-if {[llength $over] > 0 || [llength $unread] > 0} {
+if {[llength $unmeasured] > 0} {
+    puts "FAIL  CLK or GCLK not measured at [llength $unmeasured] of $gates clock gates, first [lindex $unmeasured 0]"
+}
+if {[llength $clocked_enables] > 0} {
+    puts "FAIL  GATE on the clock network at [llength $clocked_enables] of $gates clock gates, first [lindex $clocked_enables 0]"
+}
+if {[llength $over] > 0 || [llength $unread] > 0 || [llength $unmeasured] > 0 || [llength $clocked_enables] > 0} {
     exit 1
 }
 puts "pass  clock slew in $mode at the $role corner is within $limit ns"
