@@ -123,6 +123,11 @@ reason = "written before the acknowledge rises and held until the request falls,
 # POWER
 [power]
 workload = "test=workload"
+# Sustained traffic only: from the core_clk edge that takes the first ingress beat to one period
+# after the edge that takes the last egress beat, the 4,079 cycles that lane_ops_pct counts. The
+# run loads 844 table words over AHB before that. make power-window checks these times.
+from_ns = 107768.766
+to_ns = 139144.434
 
 # DECKS
 # The kit's extra rules run on one core a deck and take over an hour at this size. A release of
