@@ -32,7 +32,7 @@ SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 NET = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)|1'b([01])$")
 INSTANCE_LINE = re.compile(r"  ([A-Za-z_][A-Za-z0-9_]*) +(\\\S+|[A-Za-z_][A-Za-z0-9_$]*) +\($")
 PIN_LINE = re.compile(r"    \.([A-Za-z_][A-Za-z0-9_]*)\((.*)\),?$")
-DECLARATION_LINE = re.compile(r"  (input|output|wire) +(\[(\d+):(\d+)\] +)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*) *;$")
+DECLARATION_LINE = re.compile(r"  (input|output|wire) +(\[\d+:\d+\] +)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*) *;$")
 ASSIGN_LINE = re.compile(r"  assign +(\S+(?: \])?) *= *(\S+(?: \])?) *;$")
 
 
@@ -184,7 +184,6 @@ def read_netlist(path, models):
     text = read_text(path)
     lines = text.split("\n")
     cells = {}
-    ports = {}
     aliases = {}
     unread = []
     top = None
@@ -220,15 +219,7 @@ def read_netlist(path, models):
             top = found.group(1)
             in_header = not line.rstrip().endswith(");")
             continue
-        found = DECLARATION_LINE.match(line)
-        if found:
-            name = found.group(5).lstrip("\\")
-            if found.group(1) != "wire":
-                width = abs(int(found.group(3)) - int(found.group(4))) + 1 if found.group(2) else 1
-                low = min(int(found.group(3)), int(found.group(4))) if found.group(2) else 0
-                bits = [f"{name}[{low + bit}]" for bit in range(width)] if found.group(2) else [name]
-                for bit in bits:
-                    ports[bit] = found.group(1)
+        if DECLARATION_LINE.match(line):
             continue
         found = INSTANCE_LINE.match(line)
         if found:
@@ -257,7 +248,7 @@ def read_netlist(path, models):
             elif directions[pin] == "output":
                 for bit, net in enumerate(nets):
                     drivers[net] = (name, pin, bit)
-    return {"top": top, "cells": cells, "ports": ports, "aliases": aliases, "drivers": drivers, "unread": unread}
+    return {"cells": cells, "aliases": aliases, "drivers": drivers, "unread": unread}
 
 
 # RTL TOP
@@ -322,7 +313,6 @@ def group_name(instance):
 # STRUCTURE
 class Design:
     def __init__(self, netlist, functions):
-        self.netlist = netlist
         self.cells = netlist["cells"]
         self.drivers = netlist["drivers"]
         self.aliases = netlist["aliases"]
@@ -889,7 +879,7 @@ def write_report(args):
     text = ["Clock gating of the synthesized netlist", "=" * 39, "",
             f"``make gating-report`` writes this page with ``scripts/gating_report.py`` from the synthesized netlist "
             f"with sha256 {digest} and the workload run's power window, {start} to {end} ns "
-            f"({core_cycles:,} core_clk cycles).", "",
+            f"({core_cycles:,} {clocks[0]['net']} cycles).", "",
             "A register is gated when its clock pin is driven by a clock gate's output, through buffers and inverters "
             "if any, and ungated when it is driven by a clock port. RTL gates are those instantiated in the RTL, and "
             "synthesis gates those that synthesis inferred from load conditions. A gate's duty is the share of its "
