@@ -313,16 +313,20 @@ $(HANDOFF_DIR)/drop_in_differences.rst: doc/drop_in_differences.rst
 
 # DROP-IN
 # A set of a new release must drop into the chip that integrated the base set with no change at
-# the chip's level. Both sets are read as they stand and neither is rebuilt, so build/handoff is
-# compared only after make handoff has written it. Clock arrivals are measured once for each
-# content of a set's netlist, extraction and SDC, and kept in DROPIN_LATENCY.
-DROPIN_BASE ?= build/handoff-1.2
+# the chip's level. The chip's own clock tree is balanced on release 1.2's latency, so the clock
+# insertion delay is held to DROPIN_LATENCY_BASE and every other item to DROPIN_BASE. The sets are
+# read as they stand and none is rebuilt, so build/handoff is compared only after make handoff has
+# written it. Clock arrivals are measured once for each content of a set's netlist, extraction and
+# SDC, and kept in DROPIN_LATENCY.
+DROPIN_BASE ?= build/handoff-1.3
+DROPIN_LATENCY_BASE ?= build/handoff-1.2
 DROPIN_NEW ?= build/handoff
 DROPIN_ACCEPTED ?= doc/drop_in_differences.rst
 DROPIN_WORK := build/handoff-work/dropin
 DROPIN_LATENCY := $(DROPIN_WORK)/latency
 dropin_compare = python3 scripts/dropin_compare.py --base $(strip $(1)) --new $(strip $(2)) --work $(strip $(3)) \
-	--accepted $(strip $(4)) --latency $(DROPIN_LATENCY) --sessions 2
+	--accepted $(strip $(4)) --latency-base $(strip $(or $(5),$(DROPIN_LATENCY_BASE))) \
+	--latency $(DROPIN_LATENCY) --sessions 2
 
 .PHONY: handoff-dropin handoff-dropin-state handoff-dropin-bad
 
@@ -335,35 +339,53 @@ handoff-dropin-state:
 	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED)) --state $(DROPIN_ACCEPTED) || true
 	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_NEW),$(DROPIN_WORK),$(DROPIN_ACCEPTED))
 
-# Each bad copy of the new set, links but for the one file changed, must fail its own item and
-# name what changed: a buffer at the core_clk root with the extraction left as it was, one pin's
-# gate area halved, and one ingress budget moved. The copy with the halved gate area must pass
-# its antenna item once a table names the pin with both figures.
+# Each bad copy, links but for the one file changed, must fail its own item and name what changed.
+# Copies of the new set: a buffer at the core_clk root with the extraction left as it was, one
+# pin's gate area halved, and one ingress budget moved. The copy with the halved gate area must
+# pass its antenna item once a table names the pin with both figures. A latency base that does not
+# exist must fail the clock insertion delay.
+#
+# The hclk copy is made from the base set itself, because its point is the second base. With the
+# first buffer of the hclk tree one size smaller, hclk at the slow corner stays within 50 ps of
+# release 1.3 but not of release 1.2's 0.856 ns, so it must fail against DROPIN_LATENCY_BASE and
+# pass against DROPIN_BASE.
 DROPIN_BAD := build/handoff-work/dropin-bad
-DROPIN_CASES := root_buffer gate_area budget
-dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED)) \
+DROPIN_CASES := root_buffer gate_area budget no_latency_base
+dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED),$(3)) \
 	> $(DROPIN_BAD)/$(1).log 2>&1; status=$$?; \
 	grep '^FAIL  ' $(DROPIN_BAD)/$(1).log || tail -n 20 $(DROPIN_BAD)/$(1).log; \
 	test $$status -ne 0 && grep -q '^FAIL  $(2)' $(DROPIN_BAD)/$(1).log
 
-handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_gate_area.py tests/cases/dropin/ingress_budget.sed
+handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_gate_area.py tests/cases/dropin/ingress_budget.sed \
+		tests/cases/dropin/hclk_buffer.sed
 	@rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
 	$(foreach case,$(DROPIN_CASES),cp -rs $(abspath $(DROPIN_NEW))/. $(DROPIN_BAD)/$(case) &&) true
+	mkdir $(DROPIN_BAD)/hclk_buffer && cp -rs $(abspath $(DROPIN_BASE))/. $(DROPIN_BAD)/hclk_buffer
 
 	rm $(DROPIN_BAD)/root_buffer/$(DESIGN).v
 	python3 tests/cases/dropin/root_buffer.py $(DROPIN_NEW)/$(DESIGN).v $(DROPIN_BAD)/root_buffer/$(DESIGN).v core_clk sg13g2_buf_8
-	@$(call dropin_bad_check,root_buffer,clock insertion delay: .* beyond 50 ps of the base: .*core_clk at slow_1p08V_125C)
+	@$(call dropin_bad_check,root_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE): .* beyond 50 ps: .*core_clk at slow_1p08V_125C)
+
+	rm $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
+	sed -f tests/cases/dropin/hclk_buffer.sed $(DROPIN_BASE)/$(DESIGN).v > $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
+	! cmp -s $(DROPIN_BASE)/$(DESIGN).v $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
+	@$(call dropin_bad_check,hclk_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE): 1 of 6 beyond 50 ps: hclk at slow_1p08V_125C [0-9.]* ns against 0.856 ns)
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/hclk_buffer,$(DROPIN_BAD)/hclk_buffer_own.work,$(DROPIN_ACCEPTED),$(DROPIN_BASE)) \
+		> $(DROPIN_BAD)/hclk_buffer_own.log 2>&1 || true
+	grep '^pass  clock insertion delay against $(DROPIN_BASE): ' $(DROPIN_BAD)/hclk_buffer_own.log
 
 	rm $(DROPIN_BAD)/gate_area/$(DESIGN).lef
 	python3 tests/cases/dropin/half_gate_area.py $(DROPIN_BASE)/$(DESIGN).lef $(DROPIN_NEW)/$(DESIGN).lef \
 		$(DROPIN_BAD)/gate_area/$(DESIGN).lef 'ahb_haddr[0]' $(DROPIN_BAD)/accepted.rst $(wildcard $(DROPIN_ACCEPTED))
-	@$(call dropin_bad_check,gate_area,antenna: 1 figure of 1 pin moved the wrong way .* first ahb_haddr\[0\] ANTENNAGATEAREA)
+	@$(call dropin_bad_check,gate_area,antenna against $(DROPIN_BASE): 1 figure of 1 pin moved the wrong way .* first ahb_haddr\[0\] ANTENNAGATEAREA)
 	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/gate_area,$(DROPIN_BAD)/gate_area_accepted.work,$(DROPIN_BAD)/accepted.rst) \
 		> $(DROPIN_BAD)/gate_area_accepted.log 2>&1 || true
-	grep '^pass  antenna: .* but the [0-9]* accepted' $(DROPIN_BAD)/gate_area_accepted.log
+	grep '^pass  antenna against $(DROPIN_BASE): .* but the [0-9]* accepted' $(DROPIN_BAD)/gate_area_accepted.log
 
 	rm $(DROPIN_BAD)/budget/constraints/func.sdc
 	sed -f tests/cases/dropin/ingress_budget.sed $(DROPIN_NEW)/constraints/func.sdc > $(DROPIN_BAD)/budget/constraints/func.sdc
 	! cmp -s $(DROPIN_NEW)/constraints/func.sdc $(DROPIN_BAD)/budget/constraints/func.sdc
-	@$(call dropin_bad_check,budget,standalone SDC: 1 difference.*ing_data\[12\].*: 3.1 to 3.0 in the new set)
-	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a halved gate area and a moved ingress budget, and accepts the gate area once it is listed"
+	@$(call dropin_bad_check,budget,standalone SDC against $(DROPIN_BASE): 1 difference.*ing_data\[12\].*: 3.1 to 3.0 in the new set)
+
+	@$(call dropin_bad_check,no_latency_base,clock insertion delay against $(DROPIN_BAD)/missing: can.t read,$(DROPIN_BAD)/missing)
+	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a smaller first buffer of the hclk tree against $(DROPIN_LATENCY_BASE), a halved gate area, a moved ingress budget and a missing latency base, and accepts the gate area once it is listed and the hclk copy against $(DROPIN_BASE)"

@@ -367,11 +367,12 @@ def item_pins(base_set, new_set, report):
     report.section(lines)
     signal = sum(1 for pin in base_def["pins"].values() if not supply(pin))
     if differences:
-        report.verdict(False, f"outline and pins: {counted(len(differences), 'difference')}, first {differences[0]}")
+        report.verdict(False, "outline and pins", f"{counted(len(differences), 'difference')}, first {differences[0]}",
+                       base_set)
     else:
-        report.verdict(True, f"outline and pins: DEF DIEAREA, LEF SIZE and OBS, {signal} signal pins and the supply "
-                             f"pins {', '.join(sorted(name for name, pin in base_def['pins'].items() if supply(pin)))} "
-                             "identical in the DEF and the LEF")
+        report.verdict(True, "outline and pins", f"DEF DIEAREA, LEF SIZE and OBS, {signal} signal pins and the supply "
+                       f"pins {', '.join(sorted(name for name, pin in base_def['pins'].items() if supply(pin)))} "
+                       "identical in the DEF and the LEF", base_set)
 
 
 # CLOCK INSERTION DELAY
@@ -466,9 +467,9 @@ def clock_figures(set_folder):
     return signoff, sharp
 
 
-def item_latency(base_set, new_set, sessions, report):
-    measured = sessions.measure_all(sorted({base_set, new_set}))
-    base_signoff, _ = clock_figures(base_set)
+def item_latency(latency_base, new_set, sessions, report):
+    measured = sessions.measure_all(sorted({latency_base, new_set}))
+    base_signoff, _ = clock_figures(latency_base)
     new_signoff, _ = clock_figures(new_set)
 
     rows = []
@@ -477,7 +478,7 @@ def item_latency(base_set, new_set, sessions, report):
     over = []
     for clock in PERIODS:
         for corner in CORNERS:
-            base = measured[base_set, corner]["clocks"][clock]["mean"]
+            base = measured[latency_base, corner]["clocks"][clock]["mean"]
             new = measured[new_set, corner]["clocks"][clock]["mean"]
             gap = base - base_signoff[corner, clock]
             gaps.append((abs(gap), clock, corner, gap))
@@ -491,7 +492,7 @@ def item_latency(base_set, new_set, sessions, report):
     lead_rows = []
     for corner in CORNERS:
         cells = [corner]
-        for folder in (base_set, new_set):
+        for folder in (latency_base, new_set):
             entry = measured[folder, corner]
             mean = entry["clocks"]["core_clk"]["mean"]
             leads = [mean - latency for _, latency in entry["srams"].get("core_clk", [])]
@@ -499,34 +500,37 @@ def item_latency(base_set, new_set, sessions, report):
                 raise Unreadable(f"the timing session of {folder} at {corner} found no SRAM clock pin on core_clk")
             cells.append(f"{min(leads):.3f} to {max(leads):.3f} ({len(leads)} SRAMs)")
         lead_rows.append(cells)
-        print(f"sram lead: core_clk at {corner}, base {cells[1]}, new {cells[2]}")
+        print(f"sram lead: core_clk at {corner}, latency base {cells[1]}, new {cells[2]}")
 
     lines = ["Clock insertion delay", "---------------------", "",
-             "Mean clock arrival over the register clock pins of each clock, midway between early and late, "
-             "with the SDC's driving cell on the clock port, in one open-timer session for each set and corner "
-             "on the set's netlist, extraction and func SDC. Sign-off's figure is the one in each set's "
+             f"Each clock is held to the set in ``{latency_base}`` (the latency base). Mean clock arrival over "
+             "the register clock pins of each clock, midway between early and late, with the SDC's driving cell "
+             "on the clock port, in one open-timer session for each set and corner on the set's netlist, "
+             "extraction and func SDC. Sign-off's figure is the one in each set's "
              "figures.rst, and the gap to it is given in picoseconds. That file gives it to 1 ps, so a gap below "
              "0.5 ps is its rounding.", ""]
     lines += rst_table("Mean clock arrival (ns)",
-                       ["Clock", "Corner", "Base", "New", "Difference", "Base's sign-off figure", "New's sign-off figure"], rows)
+                       ["Clock", "Corner", "Latency base", "New", "Difference", "Latency base's sign-off figure",
+                        "New's sign-off figure"], rows)
     lines += rst_table("SRAM clock pins ahead of the core_clk register mean (ns, listed only)",
-                       ["Corner", "Base", "New"], lead_rows)
+                       ["Corner", "Latency base", "New"], lead_rows)
     report.section(lines)
 
     largest = max(gaps)
     if largest[0] > REPRODUCED_NS:
-        report.verdict(False, f"clock arrival of the base misses its figures.rst by {largest[3] * 1000:+.1f} ps "
-                              f"({largest[1]} at {largest[2]}), more than {REPRODUCED_NS * 1000:.0f} ps")
+        report.verdict(False, "latency base", f"{latency_base} misses its figures.rst by {largest[3] * 1000:+.1f} ps "
+                       f"({largest[1]} at {largest[2]}), more than {REPRODUCED_NS * 1000:.0f} ps")
     else:
-        report.verdict(True, f"clock arrival of the base reproduces its figures.rst within {REPRODUCED_NS * 1000:.0f} ps at "
-                             f"every corner (largest gap {largest[3] * 1000:+.1f} ps, {largest[1]} at {largest[2]})")
+        report.verdict(True, "latency base", f"{latency_base} reproduces its figures.rst within "
+                       f"{REPRODUCED_NS * 1000:.0f} ps at every corner (largest gap {largest[3] * 1000:+.1f} ps, "
+                       f"{largest[1]} at {largest[2]})")
     if over:
-        report.verdict(False, f"clock insertion delay: {len(over)} of {len(moved)} beyond {LATENCY_NS * 1000:.0f} ps "
-                              f"of the base: {'; '.join(over)}")
+        report.verdict(False, "clock insertion delay", f"{len(over)} of {len(moved)} beyond {LATENCY_NS * 1000:.0f} ps: "
+                       f"{'; '.join(over)}", latency_base)
     else:
         worst = max(moved)
-        report.verdict(True, f"clock insertion delay: every clock at every corner within {LATENCY_NS * 1000:.0f} ps of "
-                             f"the base (largest change {worst[0] * 1000:.1f} ps, {worst[1]} at {worst[2]})")
+        report.verdict(True, "clock insertion delay", f"every clock at every corner within {LATENCY_NS * 1000:.0f} ps "
+                       f"(largest change {worst[0] * 1000:.1f} ps, {worst[1]} at {worst[2]})", latency_base)
 
 
 # CONSTRAINTS
@@ -689,10 +693,10 @@ def item_sdc(base_set, new_set, report):
         lines.append("")
     report.section(lines)
     if named:
-        report.verdict(False, f"standalone SDC: {counted(len(named), 'difference')}, {'; '.join(named[:3])}")
+        report.verdict(False, "standalone SDC", f"{counted(len(named), 'difference')}, {'; '.join(named[:3])}", base_set)
     else:
-        report.verdict(True, f"standalone SDC: {', '.join(mode + '.sdc' for mode in MODES)} equal in content at every "
-                             "corner, reference registers left out")
+        report.verdict(True, "standalone SDC", f"{', '.join(mode + '.sdc' for mode in MODES)} equal in content at every "
+                       "corner, reference registers left out", base_set)
 
 
 # ACCEPTED DIFFERENCES
@@ -782,11 +786,11 @@ def item_antenna(base_set, new_set, entries, report):
     if refused:
         name, figure, before, after, _ = refused[0]
         pins = len({entry[0] for entry in refused})
-        report.verdict(False, f"antenna: {counted(len(refused), 'figure')} of {counted(pins, 'pin')} moved the wrong way "
-                              f"and not accepted, first {name} {figure} {after:.6f} against {before:.6f}")
+        report.verdict(False, "antenna", f"{counted(len(refused), 'figure')} of {counted(pins, 'pin')} moved the wrong "
+                       f"way and not accepted, first {name} {figure} {after:.6f} against {before:.6f}", base_set)
     else:
-        report.verdict(True, f"antenna: {figures} figures of {pins} signal pins, none moved the wrong way"
-                             + (f" but the {len(failing)} accepted" if failing else ""))
+        report.verdict(True, "antenna", f"{figures} figures of {pins} signal pins, none moved the wrong way"
+                       + (f" but the {len(failing)} accepted" if failing else ""), base_set)
 
 
 # IR DROP
@@ -820,9 +824,9 @@ def item_ir(base_set, new_set, entries, report):
     report.section(["Static IR drop", "--------------", ""] +
                    rst_table("Static IR drop, sign-off's figure", ["Rail", "Base", "New", "Difference", "Result"], rows))
     if refused:
-        report.verdict(False, f"static IR drop above the base and not accepted: {'; '.join(refused)}")
+        report.verdict(False, "static IR drop", f"above the base and not accepted: {'; '.join(refused)}", base_set)
     else:
-        report.verdict(True, f"static IR drop of {', '.join(sorted(base))} at or below the base, or accepted")
+        report.verdict(True, "static IR drop", f"{', '.join(sorted(base))} at or below the base, or accepted", base_set)
 
 
 # LIBERTY
@@ -1104,11 +1108,11 @@ def item_liberty(base_set, new_set, work, report):
     if compared == 0:
         raise Unreadable("no port of the func views has a budgeted arc")
     if problems:
-        report.verdict(False, f"Liberty port timing: {counted(len(problems), 'problem')}, first {problems[0]}")
+        report.verdict(False, "Liberty port timing", f"{counted(len(problems), 'problem')}, first {problems[0]}", base_set)
     else:
         least = min(worst.values())
-        report.verdict(True, f"Liberty port timing: {compared} port figures of the func views within their budgets in "
-                             f"both sets (least margin {least[0]:.4f} ns, {least[1]} at {least[2]})")
+        report.verdict(True, "Liberty port timing", f"{compared} port figures of the func views within their budgets "
+                       f"in both sets (least margin {least[0]:.4f} ns, {least[1]} at {least[2]})", base_set)
 
 
 # REPORT
@@ -1120,8 +1124,8 @@ class Report:
     def section(self, lines):
         self.lines += lines
 
-    def verdict(self, passed, text):
-        line = f"{'pass' if passed else 'FAIL'}  {text}"
+    def verdict(self, passed, item, text, base=None):
+        line = f"{'pass' if passed else 'FAIL'}  {item}{' against ' + base if base else ''}: {text}"
         self.verdicts.append(line)
         print(line, flush=True)
 
@@ -1130,7 +1134,8 @@ def write_state(path, base_set, new_set):
     title = "Baize-SGW drop-in differences"
     text = [title, "=" * len(title), "",
             f"Generated by ``scripts/dropin_compare.py --state`` from the comparison of the hand-off set in "
-            f"``{new_set}`` with the base set in ``{base_set}``. Each row is a figure that moved the wrong way, "
+            f"``{new_set}`` with the base set in ``{base_set}``, which gives the antenna figures and the IR drop. "
+            "Each row is a figure that moved the wrong way, "
             "with both values, and is a change that the chip must check (Baize-SGW integration notes, section "
             "Accepted drop-in differences). The comparison reads the table back and passes these rows alone.", ""]
     text += rst_table(ACCEPTED_CAPTION, ["Item", "Pin or rail", "Figure", "Base", "New"], WRONG_WAY)
@@ -1143,6 +1148,7 @@ def write_state(path, base_set, new_set):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
+    parser.add_argument("--latency-base", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--accepted", required=True)
@@ -1152,33 +1158,37 @@ def main():
     arguments = parser.parse_args()
 
     base_set, new_set = os.path.normpath(arguments.base), os.path.normpath(arguments.new)
+    latency_base = os.path.normpath(arguments.latency_base)
+    print(f"drop-in: {new_set} against {base_set}, clock insertion delay against {latency_base}", flush=True)
     report = Report()
     entries = []
+    sessions = Sessions(arguments.latency, arguments.sessions)
     items = [
-        ("outline and pins", lambda: item_pins(base_set, new_set, report)),
-        ("clock insertion delay", lambda: item_latency(base_set, new_set, Sessions(arguments.latency, arguments.sessions), report)),
-        ("standalone SDC", lambda: item_sdc(base_set, new_set, report)),
-        ("accepted differences", lambda: entries.extend(read_accepted(arguments.accepted))),
-        ("antenna", lambda: item_antenna(base_set, new_set, entries, report)),
-        ("static IR drop", lambda: item_ir(base_set, new_set, entries, report)),
-        ("Liberty port timing", lambda: item_liberty(base_set, new_set, arguments.work, report)),
+        ("outline and pins", base_set, lambda: item_pins(base_set, new_set, report)),
+        ("clock insertion delay", latency_base, lambda: item_latency(latency_base, new_set, sessions, report)),
+        ("standalone SDC", base_set, lambda: item_sdc(base_set, new_set, report)),
+        ("accepted differences", None, lambda: entries.extend(read_accepted(arguments.accepted))),
+        ("antenna", base_set, lambda: item_antenna(base_set, new_set, entries, report)),
+        ("static IR drop", base_set, lambda: item_ir(base_set, new_set, entries, report)),
+        ("Liberty port timing", base_set, lambda: item_liberty(base_set, new_set, arguments.work, report)),
     ]
-    for name, run in items:
+    for name, base, run in items:
         try:
             run()
         except Unreadable as error:
-            report.verdict(False, f"{name}: {error}")
+            report.verdict(False, name, str(error), base)
         except Exception as error:
             traceback.print_exc()
-            report.verdict(False, f"{name}: the comparison stopped on {type(error).__name__}: {error}")
+            report.verdict(False, name, f"the comparison stopped on {type(error).__name__}: {error}", base)
 
     unused = [entry for entry in entries if not entry.get("used")]
     passed = all(line.startswith("pass") for line in report.verdicts)
     verdict = f"drop-in: {'PASS' if passed else 'FAIL'}"
     title = "Drop-in comparison"
     text = [title, "=" * len(title), "",
-            f"The hand-off set in ``{new_set}`` against the base set in ``{base_set}``, by "
-            "``scripts/dropin_compare.py``. Accepted differences are read from "
+            f"The hand-off set in ``{new_set}`` against the base set in ``{base_set}``, and its clock insertion "
+            f"delay against the latency base in ``{latency_base}``, by ``scripts/dropin_compare.py``. Accepted "
+            "differences are read from "
             f"``{arguments.accepted}``.", ""] + report.lines
     if unused:
         text += [f"Accepted but not found: {', '.join(entry['name'] + ' ' + entry['figure'] for entry in unused)}.", ""]
