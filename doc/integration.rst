@@ -979,54 +979,71 @@ Open points
 Drop-in comparison
 ------------------
 
-Release 1.3 is a respin of every layer that must drop into the chip built
-around release 1.2 with no change at the chip's level. ``make handoff-dropin``
-compares a new set (``DROPIN_NEW``, by default ``build/handoff``) with a base
-set (``DROPIN_BASE``, by default ``build/handoff-1.2``), writes
-``build/handoff-work/dropin/dropin.rst`` and prints one line for each item,
-ending in ``drop-in: PASS`` or ``drop-in: FAIL``. It reads both sets as they
-stand and never rebuilds either. A missing file or a figure that it can't read
-fails the item. It passes only when every item below holds.
+Release 1.4 must drop into the chip built around release 1.3 with no change at
+the chip's level. The chip's own clock tree, however, is balanced on release
+1.2's latency, so the comparison takes two base sets. ``make handoff-dropin``
+compares a new set (``DROPIN_NEW``, by default ``build/handoff``) with the base
+set (``DROPIN_BASE``, by default ``build/handoff-1.3``) and holds its clock
+insertion delay to the latency base (``DROPIN_LATENCY_BASE``, by default
+``build/handoff-1.2``). It writes ``build/handoff-work/dropin/dropin.rst`` and
+prints one line for each item, naming the base that the item was compared
+against, and ends in ``drop-in: PASS`` or ``drop-in: FAIL``. It reads every set
+as it stands and never rebuilds one. A missing file or a figure that it can't
+read fails the item, in either base. It passes only when every item below
+holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Base
      - Held to
    * - Outline and pins
+     - base set
      - DEF DIEAREA, the abstract's SIZE and OBS, and every signal and supply
        pin (name, direction, use, layer and rectangles) identical in the DEF
        and in the abstract
    * - Clock insertion delay
+     - latency base
      - the mean register clock arrival of ``core_clk`` and ``hclk`` within
-       50 ps of the base's at each corner
+       50 ps of the latency base's at each corner
    * - Standalone SDC
+     - base set
      - each mode's SDC equal in content at every corner, command by command,
        with the reference registers of the port delays left out
    * - Antenna
+     - base set
      - no signal pin's gate or diffusion area smaller, and no partial metal,
        side or cut area larger on any layer
    * - Static IR drop
+     - base set
      - each rail's drop in ``figures.rst`` at or below the base's
    * - Liberty port timing
+     - base set
      - every port of each func view within the specification's port budgets,
-       in both sets
+       in the new set and in the base set
+
+``build/handoff-1.3`` is a copy of release 1.3's set that matches its own
+``SHA256SUMS``, and ``build/handoff-1.2`` is release 1.2's set (section
+Hand-off set).
 
 We measure the clock arrival ourselves in the open timer, in one session for
 each set and corner with only that corner's Liberty loaded, on the set's
 netlist, extraction and func SDC. It is taken as sign-off takes it: the mean
 over the register clock pins, midway between early and late arrival, with the
-SDC's driving cell on the clock port. The base's figure must first reproduce
-its ``figures.rst`` within 5 ps at every corner. On the release 1.2 set it
-equals sign-off's own figures to 1 fs, although the netlist lacks the antenna
-diodes that the extraction names. The SRAM clock pins' lead on the registers
-is listed but not held to a limit.
+SDC's driving cell on the clock port. The latency base's figure must first
+reproduce its ``figures.rst`` within 5 ps at every corner. On the release 1.2
+set it gives release 1.2's figures of section Release 1.3 against release 1.2
+(at most 0.4 ps from ``figures.rst``, which rounds to 1 ps), although the
+netlist lacks the antenna diodes that the extraction names. The SRAM clock
+pins' lead on the registers is listed but not held to a limit.
 
 The port timing is read from the views at zero clock and data transition and,
 at the outputs, at the SDC's load. The report derives, from how the views are
 written, the inequality that each setup, hold and clock to output must meet
 against the budgets counted from the mean clock arrival, and lists every port
-at every corner in ``liberty_ports.csv`` beside it.
+at every corner in ``liberty_ports.csv`` beside it. The mean clock arrival of
+each set is the one in its own ``figures.rst``.
 
 An antenna figure or an IR drop that moves the wrong way passes only when it is
 listed in the table "Accepted drop-in differences" of the document Baize-SGW
@@ -1034,16 +1051,28 @@ drop-in differences, which states it for the chip. Its columns are Item
 (``antenna`` or ``IR drop``), Pin or rail, Figure, Base and New. An antenna
 figure is named by its keyword, with the layer for metal and cut areas (for
 example ``ANTENNAPARTIALMETALAREA Metal3``), and an IR drop by ``drop`` with
-both shares in percent. Both values must equal those of the sets.
+both shares in percent. Both values must equal those of the sets, and Base is
+the base set's. The table that the set of release 1.3 carries was stated
+against release 1.2, so it is written anew on the set of release 1.4.
 
-``make handoff-dropin-bad`` makes three copies of the new set, each with one
-file changed, and sees the comparison fail on each for its own reason
-(``tests/cases/checks.rst``). In development both sets were the release 1.2
-set (``DROPIN_NEW=build/handoff-1.2``), which passes against itself.
+``make handoff-dropin-bad`` sees the comparison fail on bad inputs, each for
+its own reason (``tests/cases/checks.rst``):
 
-On the release 1.3 set each copy fails its own item, and only that item, and
-the gate area copy passes its antenna item once the halved pin's row is added
-to a copy of the stated differences (handoff-06-release).
+* three copies of the new set with one file changed: a buffer at the
+  ``core_clk`` root, one pin's gate area halved and one ingress budget moved
+* a copy of the base set whose first ``hclk`` tree buffer is one size smaller
+  (``sg13g2_buf_8`` for ``sg13g2_buf_16``), which fails against the latency
+  base and passes when the base set is also the latency base
+* a copy of the new set compared with a latency base that does not exist
+
+The ``hclk`` copy is the case for the second base. Its ``hclk`` reads
+0.929 ns at the slow corner, 29.6 ps above release 1.3 and 72.4 ps above
+release 1.2's 0.856 ns. Until the set of release 1.4 exists, release 1.3's own
+set stands in as the new set (``DROPIN_NEW=build/handoff-1.3``). It passes
+against both bases, with ``hclk`` at the slow corner 42.8 ps above release
+1.2, and each bad input fails its own item and only that item. The gate area
+copy passes its antenna item once the halved pin's row is added to a copy of
+the stated differences.
 
 Accepted drop-in differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
