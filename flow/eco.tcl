@@ -64,12 +64,169 @@ with_output_to_variable design_rules {report_check_types -max_slew -max_capacita
 if {[string match *VIOLATED* $design_rules]} {
     repair_design -verbose
 }
-if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+
+# ENDPOINTS THAT MISS
+proc worst_at {pin delay scenes} {
+    set worst {}
+    foreach scene $scenes {
+        set path [find_timing_paths -path_delay $delay -to $pin -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $path] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $path 0] slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $scene]
+        }
+    }
+    return $worst
+}
+
+proc missed_ends {delay margin scenes} {
+    set ends [dict create]
+    foreach scene $scenes {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {$slack < $margin && (![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1])} {
+                dict set ends $name [list $pin $slack $scene]
+            }
+        }
+    }
+    return $ends
+}
+
+set repairs {}
+
+# SETUP
+# The repair works on the ends under the margin alone, so its cells are counted on their paths.
+set setup_misses [missed_ends max $::env(ECO_SETUP_MARGIN) $scenes]
+utl::info FLW 980 "ECO: endpoints that miss setup: [dict size $setup_misses]."
+if {[dict size $setup_misses] > 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
-if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells on each repaired path
+dict for {name miss} $setup_misses {
+    lassign $miss pin slack scene
+    lassign [worst_at $pin max $scenes] after after_scene
+    set path [find_timing_paths -path_delay max -to $pin -scenes $after_scene -group_path_count 1 -endpoint_path_count 1]
+    set cells [dict create]
+    foreach point [get_property [lindex $path 0] points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+        set inst_name [$inst getName]
+        if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [[$inst getMaster] getName]} {
+            dict set cells $inst_name 1
+        }
+    }
+    if {$after < $::env(ECO_SETUP_MARGIN)} {
+        utl::warn FLW 986 [format "Setup at %s still misses by %.4f ns." $name [expr {$::env(ECO_SETUP_MARGIN) - $after}]]
+    }
+    lappend repairs [list $name $scene setup $slack $after [dict size $cells]]
 }
+
+# HOLD
+# The hold repair pads every end that meets hold narrowly once one end misses. On the route of
+# release 1.3 that was 311 buffers at 230 ends for one end 1.2 ps short, so each end that misses
+# gets delay cells on its own input instead. It takes the least delay that mends the end in every
+# scene and leaves setup there no worse than the setup margin, or than it was.
+proc delay_cell {load cell} {
+    set owner [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    set failed [catch {insert_buffer -buffer_cell $cell -load_pins $load -buffer_name eco_hold -net_name eco_hold_net} inst]
+    $owner setDoNotTouch $kept
+    if {$failed} {
+        return {}
+    }
+    return $inst
+}
+
+proc remove_delay_cell {inst load} {
+    set owner [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    remove_buffers $inst
+    $owner setDoNotTouch $kept
+}
+
+set hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_misses [missed_ends min $::env(ECO_HOLD_MARGIN) $scenes]
+utl::info FLW 980 "ECO: endpoints that miss hold: [dict size $hold_misses]."
+dict for {name miss} $hold_misses {
+    lassign $miss pin slack scene
+
+    # An output port keeps its own buffer beside the pin, so the delay goes before that buffer.
+    set load $pin
+    if {[get_property $pin is_port]} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+
+    # Setup floor
+    set setup_floor $::env(ECO_SETUP_MARGIN)
+    set setup_before [worst_at $pin max $scenes]
+    if {$setup_before ne "" && [lindex $setup_before 0] < $setup_floor} {
+        set setup_floor [lindex $setup_before 0]
+    }
+
+    # The cell grows through the list before a second one is put in series.
+    set added 0
+    set inst {}
+    set step 0
+    while {[llength $load] == 1 && [lindex [worst_at $pin min $scenes] 0] < $::env(ECO_HOLD_MARGIN) && $added < 4} {
+        if {$inst eq "" || $step == [llength $hold_cells] - 1} {
+            set step 0
+            set inst [delay_cell $load [lindex $hold_cells 0]]
+            if {$inst eq ""} {
+                break
+            }
+            incr added
+        } else {
+            incr step
+            replace_cell $inst [lindex $hold_cells $step]
+        }
+        set setup [worst_at $pin max $scenes]
+        if {$setup ne "" && [lindex $setup 0] < $setup_floor} {
+            if {$step > 0} {
+                replace_cell $inst [lindex $hold_cells [expr {$step - 1}]]
+            } else {
+                remove_delay_cell $inst $load
+                incr added -1
+            }
+            break
+        }
+    }
+
+    set after [lindex [worst_at $pin min $scenes] 0]
+    if {$after < $::env(ECO_HOLD_MARGIN)} {
+        utl::warn FLW 985 [format "Hold at %s still misses by %.4f ns." $name [expr {$::env(ECO_HOLD_MARGIN) - $after}]]
+    }
+    lappend repairs [list $name $scene hold $slack $after $added]
+}
+
+# REPAIR TABLE
+set table [list [format "%-11s %-5s %9s %9s %5s  %s" scene check before after cells endpoint]]
+foreach repair $repairs {
+    lassign $repair name scene check slack after cells
+    lappend table [format "%-11s %-5s %9.4f %9.4f %5d  %s" $scene $check $slack $after $cells $name]
+}
+if {[llength $repairs] > 0} {
+    utl::info FLW 983 [lindex $table 0]
+    foreach line [lrange $table 1 end] {
+        utl::info FLW 984 $line
+    }
+}
+set report [open $::env(REPORTS_DIR)/5_4_eco_endpoints.rpt w]
+puts $report "Endpoints repaired by the ECO (slack in ns, the worst over the scenes; cells new or resized on the path)"
+puts $report [join $table \n]
+close $report
 
 # Setup repair may take out a port's buffer as one that does not pay. Each port that meets a
 # logic cell, antenna diodes aside, gets one back, at the port.
