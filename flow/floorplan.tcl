@@ -213,7 +213,10 @@ dict for {role inst} $sram {
 # which a free placement of the crossing's registers near the core side did not.
 set hclk_registers [lmap cell [all_registers -clock hclk -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
 fence hclk_registers [list [list $core_x0 $column_top $inner_x $core_y1]] $hclk_registers
-utl::info FLW 907 [format "%d hclk registers held north of y %.1f um." [llength $hclk_registers] $column_top]
+source [file join [file dirname [info script]] hclk_group.tcl]
+set joined [join_hclk_region]
+utl::info FLW 907 [format "%d hclk registers and %d gates and buffers that serve them alone held north of y %.1f um." \
+    [llength $hclk_registers] $joined $column_top]
 
 # KEEP-OUTS
 # Rows stop a halo short of every SRAM, and pieces of row too narrow for useful logic go too.

@@ -15,6 +15,8 @@ source $flow_dir/ties.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/port_buffers.tcl
 source $flow_dir/port_trees.tcl
+source $flow_dir/hclk_group.tcl
+utl::info FLW 956 "[join_hclk_region] buffers of the hclk registers join their region."
 
 foreach name $spare_flops {
     [[ord::get_db_block] findInst $name] setDoNotTouch 1

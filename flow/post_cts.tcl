@@ -34,6 +34,159 @@ proc output_of {inst} {
     return NULL
 }
 
+# GATES AT THE LEAF LEVEL
+# The builder hangs every gate below a leaf driver, as it does a register. Each gate is raised to
+# that driver's input, beside the leaf drivers, so that its registers see no more cells than the
+# ungated ones. A net that then drives more than a leaf cluster, less one load kept for an SRAM
+# clock branch, is shared out over copies of its driver.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set room [expr {$::env(CTS_CLUSTER_SIZE) - 1}]
+
+# Each gate goes up one buffer, or a pair of inverters to keep its polarity, and a tree cell left
+# without loads goes.
+set raised 0
+set kept 0
+set removed 0
+set grown {}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        set leaf [driver_of [[$inst findITerm CLK] getNet]]
+        if {$leaf ne "NULL"} {
+            dict lappend leaves [$leaf getName] $inst
+        }
+    }
+}
+dict for {name gates} $leaves {
+    set leaf [$block findInst $name]
+    set crossed [list $leaf]
+    if {[string match sg13g2_inv_* [[$leaf getMaster] getName]]} {
+        set upper_cell [driver_of [[input_of $leaf] getNet]]
+        if {$upper_cell eq "NULL" || ![string match sg13g2_inv_* [[$upper_cell getMaster] getName]]} {
+            incr kept [llength $gates]
+            continue
+        }
+        lappend crossed $upper_cell
+    } elseif {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        incr kept [llength $gates]
+        continue
+    }
+    set upper [[input_of [lindex $crossed end]] getNet]
+    foreach gate $gates {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $upper
+        incr raised
+    }
+    dict set grown [$upper getName] 1
+    foreach cell $crossed {
+        set net [[output_of $cell] getNet]
+        if {[load_count $net] == 0} {
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+}
+
+# A net that took gates is shared out over copies of its driver among its loads: leaf-sized cells
+# of the driver's polarity where they drive gates, cells like the driver above that.
+proc load_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1] $limit] [load_groups [lrange $sorted $half end] $limit]]
+}
+
+set leaf_master(buf) [$db findMaster $::env(GATE_TREE_BUFFER)]
+set leaf_master(inv) [$db findMaster $::env(GATE_TREE_INVERTER)]
+set copies 0
+for {set round 0} {$round < 20 && [dict size $grown] > 0} {incr round} {
+    set next {}
+    foreach name [dict keys $grown] {
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [load_count $net] <= $room} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set input [[input_of $driver] getNet]
+        set polarity [expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "inv" : "buf"}]
+        set groups [load_groups $loads $room]
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set master [expr {$round == 0 ? $leaf_master($polarity) : [$driver getMaster]}]
+            set copy [odb::dbInst_create $block $master "[$driver getName]_copy$index"]
+            set output [odb::dbNet_create $block "[$net getName]_copy$index"]
+            $output setSigType CLOCK
+            foreach iterm [$copy getITerms] {
+                switch [[$iterm getMTerm] getSigType] {
+                    POWER { $iterm connect [$block findNet VDD] }
+                    GROUND { $iterm connect [$block findNet VSS] }
+                    default { $iterm connect [expr {[$iterm isInputSignal] ? $input : $output}] }
+                }
+            }
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            if {[$driver getGroup] ne "NULL"} {
+                [$driver getGroup] addInst $copy
+            }
+            incr copies
+        }
+        dict set next [$input getName] 1
+    }
+    set grown $next
+}
+source [file join [file dirname [info script]] hclk_group.tcl]
+set joined [join_hclk_region]
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 954 "Clock gates: $raised raised to the leaf level, $kept left below a leaf driver, $removed tree cells removed, $copies tree cells copied, $joined cells joined the hclk region."
+
 # ROOT DELAY
 # The chip balances its own tree against the block's mean clock latency, which must stay within
 # 50 ps of release 1.2's at every corner. Each clock named in CLOCK_ROOT_BUFFERS gets those
@@ -286,6 +439,7 @@ repair_timing_helper -setup
 set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $extra}] $sram_clock_pins
 repair_timing_helper -hold
 unset_clock_uncertainty -hold $sram_clock_pins
+utl::info FLW 957 "[join_hclk_region] repair cells of the hclk registers join their region."
 detailed_placement
 estimate_parasitics -placement
 

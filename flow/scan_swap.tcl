@@ -37,3 +37,64 @@ foreach cell [all_registers -edge_triggered -cells] {
     incr swapped
 }
 utl::info FLW 912 "Swapped $swapped flops for [$scan_flop getName]."
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate takes scan_en, so that
+# shift opens them all.
+set gates 0
+set tied {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        set enable [$inst findITerm SCE]
+        set net [$enable getNet]
+        if {$net ne $scan_enable} {
+            if {$net ne "NULL"} {
+                lappend tied [$net getName]
+            }
+            $enable disconnect
+            $enable connect $scan_enable
+            incr gates
+        }
+    }
+}
+
+# Tie cells and their buffers left without a load go with their nets.
+set removed 0
+while {[llength $tied]} {
+    set next {}
+    foreach name [lsort -unique $tied] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        foreach driver $drivers {
+            set master [[$driver getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend next [[$iterm getNet] getName]
+                    }
+                }
+            } elseif {![string match sg13g2_tie* $master]} {
+                utl::error FLW 914 "Gate test enable net $name is driven by [$driver getName] ($master)."
+            }
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+    set tied $next
+}
+utl::info FLW 913 "Test enables of $gates clock gates moved to scan_en, $removed tie cells and buffers removed."
