@@ -141,6 +141,41 @@ check-floorplan-bad: $(CHECKS_DIR)/floorplan/moved_pin.def
 		> $(CHECKS_DIR)/floorplan/moved_pin.log 2>&1
 	grep '^FAIL  pins as in the pin table 1 differ {ing_valid ' $(CHECKS_DIR)/floorplan/moved_pin.log
 	@echo "floorplan check: fails on a placed layout with one pin moved"
+	@$(MAKE) --no-print-directory check-floorplan-region-bad
+
+# HCLK REGION
+# The floorplan check runs on any layout of the flow given as CHECK_DEF, so that its hclk region
+# item also sees the cells of the clock tree and its repairs. check-floorplan-cts writes the
+# database after the clock tree as DEF and checks that.
+REGION_DIR = $(CHECKS_DIR)/floorplan-region
+CHECK_DEF ?= $(RESULTS)/3_place.def
+
+.PHONY: check-floorplan-def check-floorplan-cts check-floorplan-region-bad
+check-floorplan-def: $(filter $(CHECKS_DIR)/%,$(CHECK_DEF))
+	$(call run_check,$(REGION_DIR)/$(basename $(notdir $(CHECK_DEF))).log, \
+		PLACED_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_floorplan.tcl)
+
+check-floorplan-cts:
+	@$(MAKE) --no-print-directory check-floorplan-def CHECK_DEF=$(REGION_DIR)/4_cts.def
+
+$(REGION_DIR)/4_cts.def: FORCE
+	@mkdir -p $(dir $@)
+	$(CHECK_RUN) <(echo "read_db $(RESULTS)/4_cts.odb; write_def $@") > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+$(REGION_DIR)/hclk_outside.def: tests/cases/floorplan/hclk_outside.tcl FORCE
+	@mkdir -p $(dir $@)
+	GOOD_DEF=$(RESULTS)/3_place.def BAD_DEF=$@ $(CHECK_RUN) $< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# The placed layout with one scan_en or hclk buffer of the hclk registers out of the group and
+# under the region must fail the region item, which names that buffer.
+check-floorplan-region-bad: $(REGION_DIR)/hclk_outside.def
+	! PLACED_DEF=$< SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_floorplan.tcl \
+		> $(REGION_DIR)/hclk_outside.log 2>&1
+	grep '^FAIL  hclk registers and the cells that serve them alone are members inside the hclk region' \
+		$(REGION_DIR)/hclk_outside.log
+	moved=$$(sed -n 's/^moved buffer: \(\S*\) .*/\1/p' $<.log); test -n "$$moved" && \
+		grep -F "    $$moved " $(REGION_DIR)/hclk_outside.log | grep 'um: not a member, outside the box$$'
+	@echo "floorplan check: fails on a placed layout with one buffer of the hclk registers out of their region"
 
 # SPARE GATE
 # The gate that stops the flow after global placement must fail on the placed layout with one hclk

@@ -41,6 +41,7 @@ foreach {name setting} {
     outline_height OUTLINE_HEIGHT
     min_layer MIN_ROUTING_LAYER
     max_layer MAX_ROUTING_LAYER
+    density_limit PLACE_DENSITY
 } {
     if {![regexp -line "^export $setting = (.+)\$" $config -> value]} {
         puts "FAIL  flow/config.mk gives no $setting"
@@ -688,6 +689,128 @@ foreach net_name {VDD VSS} {
 }
 check "signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2" \
     [expr {[llength $layer_faults] == 0}] [lrange $layer_faults 0 9]
+
+# HCLK REGION
+# Every hclk register, and every buffer, inverter, delay cell or clock gate whose loads are all
+# hclk registers or such cells, must be a member of the region's group and stand inside its box.
+# Spare registers take hclk where their group stands, outside the region, so they are left out.
+set region [$block findRegion hclk_registers]
+if {$region eq "NULL" || [llength [$region getBoundaries]] != 1 || [llength [$region getGroups]] != 1} {
+    puts "FAIL  no hclk_registers region with one box and one group in $placed_def"
+    exit 1
+}
+set fence [lindex [$region getBoundaries] 0]
+set group [lindex [$region getGroups] 0]
+
+# Registers first, then whatever serves them alone, until nothing more joins.
+set served [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match eco_spare_* [$inst getName]] &&
+        [source_of [[$inst findITerm CLK] getNet]] eq {port hclk}} {
+        dict set served $inst register
+    }
+}
+set registers [dict size $served]
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $served $inst] ||
+            ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName] -> kind]} {
+            continue
+        }
+        set loads 0
+        set alone 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                set alone 0
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                    if {![dict exists $served [$load getInst]]} {
+                        set alone 0
+                    }
+                }
+            }
+        }
+        if {$alone && $loads > 0} {
+            dict set served $inst $kind
+            set grown 1
+        }
+    }
+}
+
+# Members that serve other cells too are allowed, but must stand inside as well.
+set strays {}
+foreach inst [lsort -unique [concat [dict keys $served] [$group getInsts]]] {
+    set box [$inst getBBox]
+    set faults {}
+    if {[$inst getGroup] ne $group} {
+        lappend faults "not a member"
+    }
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] ||
+        [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+        lappend faults "outside the box"
+    }
+    if {[llength $faults] > 0} {
+        lappend strays [format "%s %s (%.2f, %.2f) um: %s" [$inst getName] [[$inst getMaster] getName] \
+            [um [$box xMin]] [um [$box yMin]] [join $faults ", "]]
+    }
+}
+set strays [lsort $strays]
+foreach stray $strays {
+    puts "    $stray"
+}
+check "hclk registers and the cells that serve them alone are members inside the hclk region" \
+    [expr {$registers > 0 && [llength $strays] == 0}] \
+    "[dict size $served] cells, $registers registers, [llength $strays] astray [lrange [lmap stray $strays {lindex $stray 0}] 0 9]"
+
+# Members by kind
+set kinds [dict create register 0 slgcp 0 buf 0 inv 0 dlygate 0 other 0]
+foreach inst [$group getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+        dict incr kinds register
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master -> kind]} {
+        dict incr kinds $kind
+    } else {
+        dict incr kinds other
+    }
+}
+puts [format "%s: hclk region (%.2f, %.2f) to (%.2f, %.2f) um, %d members: %d registers, %d gates, %d buffers and inverters, %d delay cells, %d others" \
+    $summary [um [$fence xMin]] [um [$fence yMin]] [um [$fence xMax]] [um [$fence yMax]] [llength [$group getInsts]] \
+    [dict get $kinds register] [dict get $kinds slgcp] [expr {[dict get $kinds buf] + [dict get $kinds inv]}] \
+    [dict get $kinds dlygate] [dict get $kinds other]]
+
+# Cells and rows are counted by their overlap with the box, members or not.
+proc overlap {box} {
+    global fence
+    set dx [expr {min([$box xMax], [$fence xMax]) - max([$box xMin], [$fence xMin])}]
+    set dy [expr {min([$box yMax], [$fence yMax]) - max([$box yMin], [$fence yMin])}]
+    return [expr {$dx > 0 && $dy > 0 ? [um $dx] * [um $dy] : 0.0}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set row_area [expr {$row_area + [overlap [$row getBBox]]}]
+}
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        continue
+    }
+    set used_area [expr {$used_area + [overlap [$inst getBBox]]}]
+}
+set region_density [expr {$row_area > 0 ? $used_area / $row_area : 1.0}]
+puts [format "%s: hclk region density %.3f, cells of %.1f um2 on rows of %.1f um2, %.1f um2 free, %.1f um2 to spare at %s" \
+    $summary $region_density $used_area $row_area [expr {$row_area - $used_area}] \
+    [expr {$density_limit * $row_area - $used_area}] $density_limit]
+check "hclk region density at most $density_limit" [expr {$row_area > 0 && $region_density <= $density_limit}] \
+    [format "%.3f" $region_density]
 
 puts "$summary: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
