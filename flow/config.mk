@@ -70,6 +70,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placed.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 export SCAN_CHAINS = 16
 export PORT_BUFFER = sg13g2_buf_2
 export SCAN_OUT_BUFFER = sg13g2_buf_2
@@ -84,11 +85,13 @@ export RESET_TREE_INVERTER = sg13g2_inv_4
 # No distance between buffers is given: any bound from 100 to 600 um made the tree deeper, up to
 # 32 levels and 4.6 ns, where the builder's own spacing gives 14 levels and 2.1 ns.
 export CTS_CLUSTER_SIZE = 8
-# Half-perimeter of the registers behind one clock gate, which drives them without a buffer, and
-# the cells that share out a tree net once gates join it.
-export GATE_CLUSTER_SPAN = 60
-export GATE_TREE_BUFFER = sg13g2_buf_8
-export GATE_TREE_INVERTER = sg13g2_inv_8
+# Half-perimeter of the registers behind one clock gate, which drives them without a buffer, the
+# fanout that the tree builder keeps to, so that the raised gates find loads to spare, and the cells
+# that take the gates of a leaf where they find none.
+export GATE_CLUSTER_SPAN = 50
+export GATE_TREE_FANOUT = 5
+export GATE_TREE_BUFFER = sg13g2_buf_4
+export GATE_TREE_INVERTER = sg13g2_inv_4
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS)

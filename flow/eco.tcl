@@ -262,6 +262,8 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 975 "ECO: $added cells added to the routed layout."
+source [file join [file dirname [info script]] hclk_group.tcl]
+utl::info FLW 987 "[join_hclk_region] ECO cells of the hclk registers join their region."
 
 set changed {}
 set locked {}

@@ -69,8 +69,9 @@ proc load_count {net} {
 
 set room [expr {$::env(CTS_CLUSTER_SIZE) - 1}]
 
-# Each gate goes up one buffer, or a pair of inverters to keep its polarity, and a tree cell left
-# without loads goes.
+# Each gate goes up one buffer, or a pair of inverters to keep its polarity, so that no net below
+# the leaf drivers drives a gate, and a tree cell left without loads goes.
+set_max_fanout $::env(CTS_CLUSTER_SIZE) [current_design]
 set raised 0
 set kept 0
 set removed 0
@@ -116,8 +117,10 @@ dict for {name gates} $leaves {
     }
 }
 
-# A net that took gates is shared out over copies of its driver among its loads: leaf-sized cells
-# of the driver's polarity where they drive gates, cells like the driver above that.
+# A net that then drives more than a leaf cluster, less one load kept for an SRAM clock branch, is
+# shared out over copies of its driver among its loads: leaf-sized cells of the driver's polarity
+# where they drive gates, cells like the driver above that. The builder's spare loads end it within
+# a level or two.
 proc load_groups {loads limit} {
     if {[llength $loads] <= $limit} {
         return [list $loads]
@@ -130,6 +133,7 @@ proc load_groups {loads limit} {
     return [concat [load_groups [lrange $sorted 0 $half-1] $limit] [load_groups [lrange $sorted $half end] $limit]]
 }
 
+set room [expr {$::env(CTS_CLUSTER_SIZE) - 1}]
 set leaf_master(buf) [$db findMaster $::env(GATE_TREE_BUFFER)]
 set leaf_master(inv) [$db findMaster $::env(GATE_TREE_INVERTER)]
 set copies 0

@@ -134,4 +134,7 @@ foreach clock [all_clocks] {
     }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_insertion_delay [list -clk_nets $tree_nets]]
+
+# Every tree net is built with loads to spare for the gates raised onto it.
+set_max_fanout $::env(GATE_TREE_FANOUT) [current_design]
 utl::info FLW 953 "Clock gates: [llength $leaf_gates] at leaf clusters, $copies copies, $dropped dropped."

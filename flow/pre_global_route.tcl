@@ -10,3 +10,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
     source $::env(TRUNK_ROUTING_TCL)
 }
+
+# HCLK REGION MEMBERS
+# Cells that each repair of this stage puts on nets of the hclk registers join their region before
+# the legalization that follows the repair.
+source [file join [file dirname [info script]] hclk_group.tcl]
+foreach repair {repair_design_helper repair_timing_helper} {
+    if {[info commands ::${repair}_flow] eq ""} {
+        rename ::$repair ::${repair}_flow
+        proc ::$repair {args} [format {
+            %s_flow {*}$args
+            utl::info FLW 959 "[join_hclk_region] repair cells of the hclk registers join their region."
+        } $repair]
+    }
+}

@@ -266,3 +266,16 @@ power-breakdown-bad: $(POWER_BAD)/changed_total/power/instances.tsv
 	@! $(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(POWER_BAD)/no_run POWER_OUT=$(POWER_BAD)/no_run
 	@grep -q "^FAIL  can't read $(POWER_BAD)/no_run/power/instances.tsv" $(POWER_BAD)/no_run/breakdown.log
 	@echo "power breakdown: fails on one register's total changed and on a folder without a power table"
+
+# WHOLE-RUN POWER
+# Sign-off's power is taken in the window of sustained traffic. The whole run's figure, mostly
+# table loading, is the same run without the window, from a copy of the configuration.
+POWER_WHOLE_DIR := build/power-whole
+
+.PHONY: power-whole
+power-whole:
+	@mkdir -p $(POWER_WHOLE_DIR)
+	grep -Ev '^(from_ns|to_ns) *=' signoff/$(DESIGN).toml > $(POWER_WHOLE_DIR)/$(DESIGN).toml
+	@! cmp -s signoff/$(DESIGN).toml $(POWER_WHOLE_DIR)/$(DESIGN).toml \
+		|| { echo "FAIL  signoff/$(DESIGN).toml has no power window to leave out"; exit 1; }
+	signoff run $(POWER_WHOLE_DIR)/$(DESIGN).toml --only power --out build/signoff/power-whole
