@@ -85,13 +85,6 @@ export RESET_TREE_INVERTER = sg13g2_inv_4
 # No distance between buffers is given: any bound from 100 to 600 um made the tree deeper, up to
 # 32 levels and 4.6 ns, where the builder's own spacing gives 14 levels and 2.1 ns.
 export CTS_CLUSTER_SIZE = 8
-# Half-perimeter of the registers behind one clock gate, which drives them without a buffer, the
-# fanout that the tree builder keeps to, so that the raised gates find loads to spare, and the cells
-# that take the gates of a leaf where they find none.
-export GATE_CLUSTER_SPAN = 50
-export GATE_TREE_FANOUT = 5
-export GATE_TREE_BUFFER = sg13g2_buf_4
-export GATE_TREE_INVERTER = sg13g2_inv_4
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS)
@@ -100,8 +93,8 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CT
 # 43 to 61 ps early without a root buffer. A buffer beside the port and a stronger first inverter
 # of the tree bring it within 50 ps at every corner.
 export CLOCK_LATENCY = core_clk:2.072:0.950 hclk:0.856:0.394
-export CLOCK_ROOT_BUFFERS =
-export CLOCK_ROOT_CELLS =
+export CLOCK_ROOT_BUFFERS = hclk:sg13g2_buf_8
+export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
