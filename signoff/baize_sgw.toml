@@ -129,6 +129,18 @@ workload = "test=workload"
 from_ns = 107768.766
 to_ns = 139144.434
 
+# GOALS
+# Release 1.4 is to draw 80% of release 1.3's 184.98 mW in the window, and to give the chip back the
+# static IR drop of release 1.2 (0.149% on VDD and 0.132% on VSS), on which its grid was built. The
+# drop is one figure, the worse rail's, so it is held to the lower of the two.
+[[goal]]
+figure = "power_mw"
+max = 147.98
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.132
+
 # DECKS
 # The kit's extra rules run on one core a deck and take over an hour at this size. A release of
 # over 10,000 cells leaves them out as well, so they are run once by hand on the release GDS.
