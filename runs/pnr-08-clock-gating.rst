@@ -42,7 +42,7 @@ exception reaches, and the reset port's exception and the scan and test ports,
 constant in operation, reach nearly every core_clk enable through the reset
 bypass. Timed as core_clk inputs at 0 ns for synthesis alone, they gave
 750 gates for 5,370 bits (8 registers at most behind a gate), and with the
-hold conditions of rtl-05-hold-conditions 1,104 gates for 8,090 bits. Leaving
+hold conditions of rtl-13-hold-conditions 1,104 gates for 8,090 bits. Leaving
 the AHB slave ungated (174 bits) took it to 1,081 gates. The routed netlist of
 attempt 3, gates copied by the layout included, was proved equal to the RTL by
 the equivalence check with the synthesis hints.
@@ -113,7 +113,7 @@ copies where a net was full (commit ``6881a31``) gave 177.43 mW and 2.063,
 Without gates
 -------------
 
-The hold conditions of rtl-05-hold-conditions load the stage registers of the
+The hold conditions of rtl-13-hold-conditions load the stage registers of the
 image banks and the insert units only with an update. Without gates they are
 multiplexers and save no clock power, and the layout they gave the lanes made
 the pipeline gate's branch 1.1 ns long, so the builder held every core_clk

@@ -1,4 +1,4 @@
-rtl-05-hold-conditions: load conditions on the bank and insert stage registers
+rtl-13-hold-conditions: load conditions on the bank and insert stage registers
 ===============================================================================
 
 In release 1.3 the data registers of the image bank's read, capture and prior
@@ -273,3 +273,13 @@ Open
 * The duty probe was a scratch top in the build folder and is not kept.
 * The proof table in the testbench README does not list the two new proofs
   yet.
+
+Taken out
+---------
+
+The hold conditions pay only where synthesis turns them into clock gates, and
+no layout of those gates held the chip's clock latency and the routing
+(pnr-08-clock-gating). Without gates they are multiplexers, and the layout
+they gave the lanes made the pipeline gate's branch of the tree 1.1 ns long,
+so the tree builder held every core_clk register back by 0.28 ns. They were
+taken out again with their proofs in ``9ab504c``; the RTL is release 1.3's.

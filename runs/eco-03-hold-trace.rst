@@ -1,4 +1,4 @@
-eco-02-hold-trace: the 311 hold buffers of release 1.3's ECO stage
+eco-03-hold-trace: the 311 hold buffers of release 1.3's ECO stage
 ==================================================================
 
 The ECO stage of release 1.3 timed the routed layout of ``9d1cfb7`` in its four scenes on
