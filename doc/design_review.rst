@@ -9,9 +9,11 @@ that first review, and rows S1 to S5 from the second, which took the plan as
 changed. Rows E1 to E5 come from the review of the change for release 1.1,
 which put spare cells and a metal revision field into the base layers, and
 rows F1 to F4 from the review of release 1.2, which adds the egress idle bit
-as a change of the metal layers alone, and rows G1 to G5 from the review of
+as a change of the metal layers alone, rows G1 to G5 from the review of
 release 1.3, a full-layer respin that takes the bit into the RTL and must drop
-into the chip that integrated release 1.2. Each row gives the case that failed,
+into the chip that integrated release 1.2, and rows H1 to H5 from the review of
+release 1.4, a respin for power that must drop into the chip of release 1.3.
+Each row gives the case that failed,
 what the design now does, and the testbench run, flow run or check that
 covers it.
 
@@ -384,6 +386,72 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        ECO, kept at release 1.2's commit, and come back parameterized with
        the next real metal fix.
      - CI dry run of the release 1.3 landing (release-1.3)
+   * - H1
+     - The chip's tree is balanced on release 1.2's latency, and release 1.3's
+       hclk is already +43 ps at the slow corner. An hclk of 0.945 ns would
+       pass a window around 1.3's 0.899 ns while the chip sees +89 ps. A kit
+       clock gate adds 0.29 to 0.47 ns from its clock to its output at the
+       slow corner, and a root buffer can only add.
+     - serious
+     - The drop-in comparison takes its latency base from release 1.2's set
+       and the rest from release 1.3's. Gates were to take the place of leaf
+       drivers; no layout of them held the latency with the routing, and a
+       clock that comes out early takes trim buffers beside its port. Open:
+       without gates the builder's latency still moves by up to 0.3 ns with
+       the placement (pnr-08-clock-gating).
+     - the drop-in comparison's latency item against 1.2's figures, which
+       fails on a copy of 1.3's set with its hclk tree's first buffer one size
+       smaller (make handoff-dropin-bad)
+   * - H2
+     - ``power_mw`` averaged the whole workload run, which loads 844 table
+       words over AHB before about 4,100 cycles of streaming. Gates that close
+       during the loading could bring the average to 82 mW while streaming
+       stays near 100 mW, and the IR drop computed at that power is diluted
+       alike.
+     - serious
+     - Power is taken from the first ingress beat to the last egress beat,
+       at times from 1.3's run; a check runs the workload and fails when
+       either beat falls outside the window. Release 1.3 reads 184.98 mW
+       there, and the goal is 147.98 mW. The whole run's figure comes from
+       the same run without the window (make power-whole).
+     - sign-off's power goal in the window, make power-window and its two
+       bad windows, and release 1.3 measured again (pnr-08-clock-gating)
+   * - H3
+     - The mutant bar passes at exactly 26 of 30. A new gate enable in the
+       RTL stuck at 1 changes no output, so the held testbench cannot catch
+       it.
+     - serious
+     - Gates came from synthesis on the RTL's own load conditions, so the RTL
+       text and the draw stayed 1.3's. New hold conditions in the RTL passed
+       the bar (26 of 30) and were taken out again with the gates; the RTL is
+       1.3's with the new ID.
+     - mutants on each RTL before layout (rtl-13-hold-conditions, and 26 of
+       30 on release 1.3's RTL with the new ID)
+   * - H4
+     - A clock pin at 0.45 ns at the slow corner is about 0.29 ns at the
+       typical one, past sign-off's 150 ps, and a slower SRAM clock edge adds
+       about 0.09 ns to the read path against 0.053 ns of slack at descriptor
+       bank 2.
+     - serious
+     - The tree keeps 1.3's targets (0.2 ns in the builder, 150 ps at the
+       typical corner, ``sg13g2_buf_8`` SRAM branches), and the own slew check
+       reads every tree pin, each gate's clock and output included.
+     - sign-off's clocks group, the clock slew check with its gate-pin case,
+       and setup at the descriptor banks (pnr-08-clock-gating)
+   * - H5
+     - The core grid is Metal1 rails and TopMetal1 straps, each strap a
+       supply pin. Strengthening the grid at the hotspot adds a supply pin or
+       takes tracks from a gcell already full.
+     - serious
+     - The hotspot's cause goes: every buffer, inverter, delay cell and gate
+       that serves the hclk registers alone joins their region at the
+       floorplan, after each repair, after the tree and in the ECO stage, so
+       the placer no longer pushes them to the region's edge. The region's
+       box holds them at a density far under the placement's. A drop that
+       still misses stays pending with its figure.
+     - the floorplan check's hclk region item, which fails on a copy with one
+       scan_en buffer out of the region (and on release 1.3's layout, 271
+       cells astray); sign-off's IR drop on a 1.4 layout is still to come
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the

@@ -6,9 +6,9 @@ gating the clock of registers that hold. We tried three layouts of the gates.
 Each was judged on sign-off's power in the window of the workload run
 (107768.766 to 139144.434 ns) and on the mean clock latency, which the chip's
 tree rests on and which must stay within 50 ps of release 1.2's 2.072, 1.346
-and 0.950 ns (core_clk, slow, typical and fast). None met both, so release
-1.4 keeps release 1.3's tree and carries no gates beyond the lanes', and the
-power goal stays open (signoff/pending).
+and 0.950 ns (core_clk, slow, typical and fast). None met both, and the tree's
+latency without gates did not hold either, so release 1.4 is not built yet
+(section Where it stands).
 
 Release 1.3 in the window
 -------------------------
@@ -148,6 +148,38 @@ delaying the rest. The best figure that held the latency was attempt 3's
 and put gates below the leaf drivers; the best figure at all was attempt 2's
 161.13 mW (87.1%), 376 ps late.
 
-Release 1.4 therefore keeps release 1.3's RTL, synthesis and tree, with the
-hclk region fix and the ECO stage's repair. Its figures are in
-runs/release-1.4.rst.
+Tree latency
+------------
+
+Without gates the tree builder's own balancing decides the latency, and it
+moved by up to 0.3 ns between placements that differ in little. Release 1.3
+came out 10 ps early; the same flow on the RTL with only the new ID constant,
+and the variants tried on it, came out (core_clk at the slow corner, by the
+placement's estimate):
+
+==============================================  ===============
+Layout                                           core_clk, slow
+==============================================  ===============
+release 1.3's flow, new ID                       2.219 ns
+as above, hclk helpers joined at placement       2.246 ns
+lanes' gates shared out, 64 within 250 um        2.422 ns
+tree nets held to a fanout of 6 in the builder   2.445 ns
+tree nets held to a fanout of 5 in the builder   2.678 ns
+==============================================  ===============
+
+The builder holds the whole tree back to the latest gated branch (the lanes'
+gates reach their registers 0.7 to 1.1 ns after their own clock pin), and
+which branch that is follows the placement. A layout that comes out early
+takes trim buffers beside the port (``CLOCK_ROOT_TRIM``), but none of these
+came out early, and the one that did with the hold conditions (2.034 ns after
+two root buffers, 2.099, 1.371 and 0.977 ns by sign-off) left descriptor bank
+2's SRAM clock 0.2 ns ahead of the registers, for -0.147 ns of setup.
+
+Where it stands
+---------------
+
+Release 1.4 is not built. The main line keeps release 1.3's RTL (with the new
+ID), synthesis and tree, the hclk region fix and the ECO stage's repair, and
+the root trim. A tree whose latency stays within the chip's 50 ps on every
+placement, without a gated branch holding it back, is the open item before
+the power goal can be met or a release built.
