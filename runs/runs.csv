@@ -92,3 +92,9 @@ handoff-06-release,2026-12-26,9d1cfb7,handoff,0.053,0.000,0.060,,,,,make handoff
 release-1.3,2026-12-26,9d1cfb7,signoff,0.053,0.000,0.060,3,0,108851,2041915,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record 16/16) and every own check in 1730 s; DEF 8f3d2d10 GDS 8749026a netlist 511d382c equal to the main build's; then --release SIGNOFF PASS in 1345 s
 ci-dry-14,2026-12-26,c4cb843,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 647 s with the function checks, the egress unit bench and its broken copies, the flow, the floorplan check with the pin table and its moved-pin case, the flow gate with the listed hold miss and EQUIVALENT; the run at b2087b6 had stopped at the flow gate on hold -0.001 ns
 drc-extra-1.3,2026-12-26,9d1cfb7,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.3 GDS 8749026a: 862 rules; 0 markers; 3769 s
+pnr-08-window-1.3,2026-12-26,092587b,signoff,,,,,,,,release 1.3 layout (DEF 8f3d2d10) measured again in the power window 107768.766-139144.434 ns: 184.98 mW (registers 90.93 tree 22.75 logic 21.42 SRAMs 49.21 lane gates 0.66); IR 0.513%; goal 147.98 mW
+pnr-08-leaf-gates,2026-12-26,ebec8ce,signoff,-0.174,,-0.027,,,,,synthesis gates on load conditions plus hold conditions; gates pooled by enable and shared out over leaf clusters of 8 within 60 um (4764 gates); raised past their leaf drivers with 1181 copies; 180.85 mW; core_clk mean 3.004 ns at slow by sign-off; 152 clock pins over 150 ps at typical
+pnr-08-gate-trees,2026-12-26,ebec8ce+trial,cts,,,,,,,,gates with trees of their own (32 within 150 um) balanced by the builder; 2315 gates; 161.13 mW; core_clk 2.448 ns at slow by the placement's estimate
+pnr-08-fanout-5,2026-12-26,6881a31+trial,signoff,-0.433,,0.046,54,,,,leaf gates on a tree built at fanout 5; 393 of 4741 gates raised; 167.93 mW; latency 2.099/1.380/0.982 ns core_clk and 0.865/0.534/0.354 ns hclk by sign-off; 54 tracks over on 53 edges; SRAM clock lead lost
+pnr-08-fanout-5-raised,2026-12-26,6881a31,signoff,-0.240,,-0.067,55,,,,every gate raised with 1211 leaf-sized copies; 177.43 mW; latency 2.063/1.407/1.035 ns core_clk (typical +61 ps fast +85 ps); 55 tracks over
+pnr-08-no-gates,2026-12-26,7c54fd3,cts,,,,,,,,release 1.3 RTL with the new ID on release 1.3's flow: core_clk 2.219 ns at slow by the placement's estimate; with the hclk region joins 2.246 ns; lanes' gates shared out 2.422 ns; builder fanout 6 2.445 ns; fanout 5 2.678 ns
