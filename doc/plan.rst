@@ -1458,6 +1458,27 @@ the hclk tree's leaf buffers, the ``scan_en`` tree and the AHB and crossing
 wires now crowd. Both stay within the specification's limits, and the drop is
 a change that the chip must check (Baize-SGW integration notes).
 
+Release 1.4 change
+------------------
+
+Release 1.4 is to be a full-layer respin for power that drops into the chip
+of release 1.3: 80% of release 1.3's power in the window of sustained traffic
+and release 1.2's static drop, with the function, every timing target, the
+pins, the SDC and each clock's mean latency within 50 ps of release 1.2's
+held. The ID reads 0x5347_0400.
+
+* Power is measured from the first ingress beat to the last egress beat of
+  the workload run, 107768.766 to 139144.434 ns, the 4,079 cycles that
+  ``lane_ops_pct`` counts. Release 1.3 reads 184.98 mW there against 103.44 mW
+  over the whole run, which first loads 844 table words.
+* The cells that serve the hclk registers alone join the hclk region at every
+  step, and the floorplan check holds every such cell inside it.
+* The ECO stage repairs only the endpoints that miss.
+* Clock gating beyond the lanes was built three ways and measured; none held
+  the latency and the routing while meeting the power goal, and without gates
+  the tree builder's latency still moves with the placement
+  (pnr-08-clock-gating). The release is not built.
+
 Sign-off
 --------
 
