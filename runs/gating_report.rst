@@ -2,7 +2,7 @@ Clock gating of the synthesized netlist
 =======================================
 
 ``make gating-report`` writes this page with ``scripts/gating_report.py`` from
-the synthesized netlist with sha256 4c639a037778 and the workload run's power
+the synthesized netlist with sha256 ea94471c868b and the workload run's power
 window, 107768.766 to 139144.434 ns (4,079 core_clk cycles).
 
 A register is gated when its clock pin is driven by a clock gate's output,
@@ -21,22 +21,22 @@ Units
 Unit                                    Registers  Behind RTL gates  Behind synthesis gates  Gates  Duty in the window  Duty over the run
 ======================================  =========  ================  ======================  =====  ==================  =================
 ``u_core_reset_sync``                   2          0                 0                       0      –                   –
-``u_ingress``                           323        0                 89                      13     5.3%                1.1%
-``u_route``                             754        0                 591                     75     1.0%                0.5%
+``u_ingress``                           323        0                 0                       0      –                   –
+``u_route``                             754        0                 0                       0      –                   –
 ``u_route_table``                       64         0                 0                       0      –                   –
-``u_dispatch``                          1,161      0                 1,086                   151    2.9%                0.6%
+``u_dispatch``                          1,161      0                 0                       0      –                   –
 ``u_ingress_buffer_0,1``                128        0                 0                       0      –                   –
-``lanes[0..3].u_lane``                  10,212     7,180             1,332                   476    36.1%               33.8%
+``lanes[0..3].u_lane``                  10,212     7,180             0                       296    40.4%               39.6%
 ``u_descriptor_bank_0..3``              256        0                 0                       0      –                   –
-``u_image_xbar``                        345        0                 320                     40     25.1%               5.2%
-``image_banks[0..3].u_image_pipeline``  2,268      0                 852                     112    56.0%               11.7%
+``u_image_xbar``                        345        0                 0                       0      –                   –
+``image_banks[0..3].u_image_pipeline``  2,268      0                 0                       0      –                   –
 ``u_image_bank_0..3``                   256        0                 0                       0      –                   –
-``u_egress``                            864        0                 767                     135    12.9%               9.4%
+``u_egress``                            864        0                 0                       0      –                   –
 ``u_egress_buffer_0,1``                 128        0                 0                       0      –                   –
-``u_regs``                              302        0                 159                     21     0.4%                0.8%
+``u_regs``                              302        0                 0                       0      –                   –
 ``u_cdc``                               236        0                 0                       0      –                   –
-``u_ahb``                               181        0                 174                     23     11.5%               8.9%
-all                                     17,480     7,180             5,370                   1,046  30.2%               24.7%
+``u_ahb``                               181        0                 0                       0      –                   –
+all                                     17,480     7,180             0                       296    40.4%               39.6%
 ======================================  =========  ================  ======================  =====  ==================  =================
 
 Gates
@@ -48,8 +48,6 @@ Origin                         Clock     Gates  Registers  Registers per gate  D
 RTL, ``u_egress_gate.u_gate``  core_clk  4      256        64                  8.8%                1.8%               scan_en
 RTL, ``u_gate.u_gate``         core_clk  288    4,096      8 to 64             2.0%                0.4%               scan_en
 RTL, ``u_pipe_gate.u_gate``    core_clk  4      2,828      707                 99.0%               99.8%              scan_en
-synthesis                      core_clk  727    5,196      3 to 8              16.8%               4.5%               tied low
-synthesis                      hclk      23     174        6 to 8              11.5%               8.9%               tied low
 =============================  ========  =====  =========  ==================  ==================  =================  ===========
 
 Ungated registers
@@ -65,42 +63,122 @@ input does not depend on its own output loads on every edge. For the rest a
 solver tells a counter from a register that holds its value under a load
 condition, shared by its bits or not.
 
-===================================================  ======  ==========================================================================
-Register                                             Bits    Reason
-===================================================  ======  ==========================================================================
-``u_ingress.beat_data``                              64      no load condition in the RTL (loads on every edge)
-``u_ingress.busy_0``                                 32      a load condition of its own for each bit, none shared
-``u_ingress.busy_1``                                 32      a load condition of its own for each bit, none shared
-``u_ingress.write_data_q``                           64      no load condition in the RTL (loads on every edge)
-``u_route.tag_key_1``                                34      no load condition in the RTL (loads on every edge)
-``u_route.tag_key_2``                                34      no load condition in the RTL (loads on every edge)
-``u_route.tag_key_3``                                34      no load condition in the RTL (loads on every edge)
-``u_route_table.capture``                            64      SRAM capture register
-``u_ingress_buffer_0,1.capture``                     2 x 64  SRAM capture register
-``lanes[0..3].u_lane.u_insert.field_value``          4 x 64  no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.flight_placement``     4 x 88  no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.place_data``           4 x 72  no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.place_mask``           4 x 72  no load condition in the RTL (loads on every edge)
-``u_descriptor_bank_0..3.capture``                   4 x 64  SRAM capture register
-``image_banks[0..3].u_image_pipeline.capture_data``  4 x 64  no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.capture_mask``  4 x 64  no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.prior_data``    4 x 64  no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.read_data``     4 x 64  no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.read_mask``     4 x 64  no load condition in the RTL (loads on every edge)
-``u_image_bank_0..3.capture``                        4 x 64  SRAM capture register
-``u_egress.write_data``                              64      no load condition in the RTL (loads on every edge)
-``u_egress_buffer_0,1.capture``                      2 x 64  SRAM capture register
-``u_regs.count_high[0]``                             16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[4]``                             16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[5]``                             16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[0]``                              16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[3]``                              16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[4]``                              16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[5]``                              16      no load condition in the RTL (can invert its own value, as a counter does)
-``u_cdc.held_wdata``                                 64      crossing unit
-``u_cdc.result``                                     64      crossing unit
-``u_cdc.taken_wdata``                                64      crossing unit
-===================================================  ======  ==========================================================================
+===================================================  =======  ==========================================================================
+Register                                             Bits     Reason
+===================================================  =======  ==========================================================================
+``u_ingress.beat_data``                              64       no load condition in the RTL (loads on every edge)
+``u_ingress.busy_0``                                 32       a load condition of its own for each bit, none shared
+``u_ingress.busy_1``                                 32       a load condition of its own for each bit, none shared
+``u_ingress.frame_key_q``                            34       load condition left as a multiplexer
+``u_ingress.key``                                    34       load condition left as a multiplexer
+``u_ingress.write_data_q``                           64       no load condition in the RTL (loads on every edge)
+``u_route.look_key``                                 34       load condition left as a multiplexer
+``u_route.port_wdata``                               64       load condition left as a multiplexer
+``u_route.queue_key[0]``                             34       load condition left as a multiplexer
+``u_route.queue_key[1]``                             34       load condition left as a multiplexer
+``u_route.queue_key[2]``                             34       load condition left as a multiplexer
+``u_route.queue_key[3]``                             34       load condition left as a multiplexer
+``u_route.queue_key[4]``                             34       load condition left as a multiplexer
+``u_route.queue_key[5]``                             34       load condition left as a multiplexer
+``u_route.queue_key[6]``                             34       load condition left as a multiplexer
+``u_route.queue_key[7]``                             34       load condition left as a multiplexer
+``u_route.result_entry[0]``                          25       load condition left as a multiplexer
+``u_route.result_entry[1]``                          25       load condition left as a multiplexer
+``u_route.result_entry[2]``                          25       load condition left as a multiplexer
+``u_route.result_entry[3]``                          25       load condition left as a multiplexer
+``u_route.tag_key_1``                                34       no load condition in the RTL (loads on every edge)
+``u_route.tag_key_2``                                34       no load condition in the RTL (loads on every edge)
+``u_route.tag_key_3``                                34       no load condition in the RTL (loads on every edge)
+``u_route.way0_entry``                               23       load condition left as a multiplexer
+``u_route_table.capture``                            64       SRAM capture register
+``u_dispatch.header_q``                              28       load condition left as a multiplexer
+``u_dispatch.load_data_q``                           64       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[0]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[1]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[2]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[3]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[4]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[5]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[6]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[0].entry[7]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[0]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[1]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[2]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[3]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[4]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[5]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[6]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[1].entry[7]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[0]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[1]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[2]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[3]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[4]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[5]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[6]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[2].entry[7]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[0]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[1]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[2]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[3]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[4]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[5]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[6]``                     29       load condition left as a multiplexer
+``u_dispatch.queue[3].entry[7]``                     29       load condition left as a multiplexer
+``u_ingress_buffer_0,1.capture``                     2 x 64   SRAM capture register
+``lanes[0..3].u_lane.destination_header``            4 x 64   a load condition of its own for each bit, none shared
+``lanes[0..3].u_lane.frame_timestamp``               4 x 21   load condition left as a multiplexer
+``lanes[0..3].u_lane.queue_entry``                   4 x 192  a load condition of its own for each bit, none shared
+``lanes[0..3].u_lane.u_insert.field_value``          4 x 64   no load condition in the RTL (loads on every edge)
+``lanes[0..3].u_lane.u_insert.flight_placement``     4 x 88   no load condition in the RTL (loads on every edge)
+``lanes[0..3].u_lane.u_insert.place_data``           4 x 72   no load condition in the RTL (loads on every edge)
+``lanes[0..3].u_lane.u_insert.place_mask``           4 x 72   no load condition in the RTL (loads on every edge)
+``u_descriptor_bank_0..3.capture``                   4 x 64   SRAM capture register
+``u_image_xbar.response[0].rdata_q``                 64       load condition left as a multiplexer
+``u_image_xbar.response[1].rdata_q``                 64       load condition left as a multiplexer
+``u_image_xbar.response[2].rdata_q``                 64       load condition left as a multiplexer
+``u_image_xbar.response[3].rdata_q``                 64       load condition left as a multiplexer
+``u_image_xbar.response[4].rdata_q``                 64       load condition left as a multiplexer
+``image_banks[0..3].u_image_pipeline.capture_data``  4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.capture_mask``  4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.merge_data``    4 x 64   a load condition of its own for each bit, none shared
+``image_banks[0..3].u_image_pipeline.prior_data``    4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.read_data``     4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.read_mask``     4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.request_data``  4 x 64   load condition left as a multiplexer
+``image_banks[0..3].u_image_pipeline.request_mask``  4 x 64   load condition left as a multiplexer
+``u_image_bank_0..3.capture``                        4 x 64   SRAM capture register
+``u_egress.fifo[0]``                                 66       load condition left as a multiplexer
+``u_egress.fifo[1]``                                 66       load condition left as a multiplexer
+``u_egress.fifo[2]``                                 66       load condition left as a multiplexer
+``u_egress.fifo[3]``                                 66       load condition left as a multiplexer
+``u_egress.fifo[4]``                                 66       load condition left as a multiplexer
+``u_egress.fifo[5]``                                 66       load condition left as a multiplexer
+``u_egress.out_data``                                64       load condition left as a multiplexer
+``u_egress.write_data``                              64       no load condition in the RTL (loads on every edge)
+``u_egress_buffer_0,1.capture``                      2 x 64   SRAM capture register
+``u_regs.count_high[0]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[1]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[2]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[3]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[4]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[5]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[0]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[1]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[2]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[3]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[4]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[5]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.rdata_q``                                   64       load condition left as a multiplexer
+``u_cdc.held_wdata``                                 64       crossing unit
+``u_cdc.result``                                     64       crossing unit
+``u_cdc.taken_wdata``                                64       crossing unit
+``u_ahb.address``                                    16       load condition left as a multiplexer
+``u_ahb.holder_data``                                32       load condition left as a multiplexer
+``u_ahb.rdata_q``                                    32       load condition left as a multiplexer
+``u_ahb.staging_data``                               32       load condition left as a multiplexer
+``u_ahb.write_data``                                 32       load condition left as a multiplexer
+===================================================  =======  ==========================================================================
 
 SRAM enables
 ------------
