@@ -169,10 +169,10 @@ tree nets held to a fanout of 5 in the builder   2.678 ns
 
 The builder holds the whole tree back to the latest gated branch (the lanes'
 gates reach their registers 0.7 to 1.1 ns after their own clock pin), and
-which branch that is follows the placement. Built without that (the builder's
-``-no_insertion_delay``) on the main line's placement, the ungated registers
-still came out at 2.209 ns on average and the lanes' gated ones at 3.043 ns,
-so this placement's tree is late before any balancing. A layout that comes out early
+which branch that is follows the placement. Built without that balancing on
+the main line's placement, the ungated registers still came out at 2.209 ns
+on average and the lanes' gated ones at 3.043 ns, so this placement's tree is
+late before any balancing. A layout that comes out early
 takes trim buffers beside the port (``CLOCK_ROOT_TRIM``), but none of these
 came out early, and the one that did with the hold conditions (2.034 ns after
 two root buffers, 2.099, 1.371 and 0.977 ns by sign-off) left descriptor bank
