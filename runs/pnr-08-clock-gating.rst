@@ -172,7 +172,11 @@ gates reach their registers 0.7 to 1.1 ns after their own clock pin), and
 which branch that is follows the placement. Built without that balancing on
 the main line's placement, the ungated registers still came out at 2.209 ns
 on average and the lanes' gated ones at 3.043 ns, so this placement's tree is
-late before any balancing. A layout that comes out early
+late before any balancing. Neither the strongest first inverter on core_clk
+(2.251 ns) nor a builder slew aim of 0.15 ns (2.244 ns) moved it, and release
+1.3's own flow, which repeats byte for byte, gave 2.048 ns on release 1.3's
+placement: the latency follows the placement, which the new ID constant alone
+changed. A layout that comes out early
 takes trim buffers beside the port (``CLOCK_ROOT_TRIM``), but none of these
 came out early, and the one that did with the hold conditions (2.034 ns after
 two root buffers, 2.099, 1.371 and 0.977 ns by sign-off) left descriptor bank
@@ -185,4 +189,6 @@ Release 1.4 is not built. The main line keeps release 1.3's RTL (with the new
 ID), synthesis and tree, the hclk region fix and the ECO stage's repair, and
 the root trim. A tree whose latency stays within the chip's 50 ps on every
 placement, without a gated branch holding it back, is the open item before
-the power goal can be met or a release built.
+the power goal can be met or a release built: for example a trunk of our own
+from the port to fixed taps, with the builder left to build below the taps,
+and the lanes' gates hung where their branches end with the rest.
