@@ -97,6 +97,10 @@ export CLOCK_ROOT_BUFFERS = hclk:sg13g2_buf_8
 export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 export CLOCK_ROOT_TRIM = sg13g2_buf_1
 export CLOCK_ROOT_TRIM_MARGIN = 0.04
+# The builder's root chain of core_clk took inv_8 and inv_4 on this placement, and the clock came
+# out 174 ps late by the placement's estimate; with the chain at the strongest sizes it reads
+# 2.114 ns there and 2.102, 1.372 and 0.969 ns at sign-off (runs/pnr-09-root-chain.rst).
+export CLOCK_STRONG_CHAIN = core_clk
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -117,6 +117,36 @@ foreach item $::env(CLOCK_ROOT_CELLS) {
 }
 estimate_parasitics -placement
 
+# ROOT CHAIN
+# The builder joins the port to the tree's first branch point by a chain of cells with one load
+# each, which every register of the clock waits on, and it sizes them from the placement: the
+# same flow gave inv_16 on release 1.3's placement and inv_8 and inv_4 on release 1.4's, 126 ps
+# later at the chain's end. Each clock named in CLOCK_STRONG_CHAIN gets the strongest cell of
+# each chain cell's family, so that the chain no longer follows the placement.
+foreach clock $::env(CLOCK_STRONG_CHAIN) {
+    set net [[$block findBTerm $clock] getNet]
+    set swapped 0
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $name -> family]} {
+            break
+        }
+        if {![string match clock_root_* [$inst getName]] && $name ne "sg13g2_${family}_16"} {
+            $inst swapMaster [$db findMaster sg13g2_${family}_16]
+            incr swapped
+        }
+        set net [[output_of $inst] getNet]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 953 [format "%s: %d cells of the root chain swapped to the strongest size; mean latency %.3f ns at the slow corner by the placement's estimate." \
+        $clock $swapped [mean_clock_arrival $clock slow]]
+}
+
 # Each clock whose mean latency by the placement's estimate falls short of the chip's figure, less
 # CLOCK_ROOT_TRIM_MARGIN, takes buffers of CLOCK_ROOT_TRIM beside its port, one at a time, and one
 # that would take it past the figure itself comes out again. Routing and sign-off's extraction

@@ -100,3 +100,4 @@ pnr-08-fanout-5-raised,2026-12-26,6881a31,signoff,-0.240,,-0.067,55,,,,every gat
 pnr-08-no-gates,2026-12-26,7c54fd3,cts,,,,,,,,release 1.3 RTL with the new ID on release 1.3's flow: core_clk 2.219 ns at slow by the placement's estimate; with the hclk region joins 2.246 ns; lanes' gates shared out 2.422 ns; builder fanout 6 2.445 ns; fanout 5 2.678 ns
 ci-dry-15,2026-12-26,b7e075b,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 772 s; function checks with the power window and its bad windows; flow; floorplan check with the hclk region item and its bad cases; early sign-off; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-16,2026-12-26,53289f8,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the goal rows joined signoff/pending: exit 0 in 766 s
+pnr-09-root-chain,2026-12-26,21ff86f+chain,signoff,0.125,0.000,0.001,,,,,core_clk root chain at the strongest sizes (4 cells swapped): 2.114 ns by the placement's estimate (2.246 without); sign-off latency 2.102/1.372/0.969 ns core_clk and 0.872/0.541/0.361 ns hclk; slack and clocks pass; electrical 3 pins at up to 0.939 ns on one scan path before the ECO stage
