@@ -279,3 +279,20 @@ power-whole:
 	@! cmp -s signoff/$(DESIGN).toml $(POWER_WHOLE_DIR)/$(DESIGN).toml \
 		|| { echo "FAIL  signoff/$(DESIGN).toml has no power window to leave out"; exit 1; }
 	signoff run $(POWER_WHOLE_DIR)/$(DESIGN).toml --only power --out build/signoff/power-whole
+
+# TRUNK WIRE AT GLOBAL ROUTE
+# Each clock's trunk wire in the global router's guides, to set beside an earlier release's at the
+# same stage (GRT_ODB names its database). A database without guides, such as the placed one,
+# must fail.
+GRT_ODB ?= $(RESULTS)/5_1_grt.odb
+GRT_NAME ?= $(basename $(notdir $(GRT_ODB)))
+
+.PHONY: trunk-wire-grt trunk-wire-grt-bad
+trunk-wire-grt:
+	$(call run_check,$(CHECKS_DIR)/trunk-grt/$(GRT_NAME).log, \
+		GRT_ODB=$(GRT_ODB) GRT_REPORT=$(CHECKS_DIR)/trunk-grt/$(GRT_NAME).rst $(CHECK_RUN) scripts/trunk_wire_grt.tcl)
+
+trunk-wire-grt-bad:
+	@! $(MAKE) --no-print-directory trunk-wire-grt GRT_ODB=$(RESULTS)/3_place.odb GRT_NAME=placed
+	@grep -q '^FAIL  .* trunk nets of core_clk have no global route guides' $(CHECKS_DIR)/trunk-grt/placed.log
+	@echo "trunk wire at global route: the placed database, which has no guides, fails"
