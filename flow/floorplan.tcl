@@ -251,17 +251,6 @@ set y0 [lindex [dict get $places route_table] 1]
 set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 [expr {$y0 + $column_h}]] {expr {round($value * $dbu)}}]]
 $blockage setMaxDensity $::env(GAP_DENSITY)
 
-# Spots where global routing of the final netlist ended a track over the reserve on a placement
-# that was otherwise closed are filled only partly too: each CONGESTION_SPOTS entry is a box in um
-# and the density that placement may reach in it.
-if {[info exists ::env(CONGESTION_SPOTS)]} {
-    foreach {x0 y0 x1 y1 density} $::env(CONGESTION_SPOTS) {
-        set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-        $blockage setMaxDensity $density
-        utl::info FLW 915 [format "Placement density at most %.2f in (%.1f, %.1f) to (%.1f, %.1f) um." $density $x0 $y0 $x1 $y1]
-    }
-}
-
 # PINS
 # Every signal pin keeps the place, layer and size of the released layout, so that the block drops
 # into the chip unchanged. The table is generated from that layout by scripts/pin_table.py.

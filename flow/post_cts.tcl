@@ -367,25 +367,6 @@ set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $extra}] $sram_clo
 repair_timing_helper -hold
 unset_clock_uncertainty -hold $sram_clock_pins
 utl::info FLW 957 "[join_hclk_region] repair cells of the hclk registers join their region."
-if {[info exists ::env(CONGESTION_PADDING)]} {
-    set dbu [$block getDefUnits]
-    foreach {x0 y0 x1 y1 sites} $::env(CONGESTION_PADDING) {
-        set padded {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst isDoNotTouch]} continue
-            set b [$inst getBBox]
-            set cx [expr {([$b xMin] + [$b xMax]) / 2.0 / $dbu}]
-            set cy [expr {([$b yMin] + [$b yMax]) / 2.0 / $dbu}]
-            if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
-                lappend padded [$inst getName]
-            }
-        }
-        if {[llength $padded] > 0} {
-            set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
-        }
-        utl::info FLW 916 [format "%d cells in (%.1f, %.1f) to (%.1f, %.1f) um padded by %d sites." [llength $padded] $x0 $y0 $x1 $y1 $sites]
-    }
-}
 detailed_placement
 estimate_parasitics -placement
 
