@@ -101,3 +101,8 @@ pnr-08-no-gates,2026-12-26,7c54fd3,cts,,,,,,,,release 1.3 RTL with the new ID on
 ci-dry-15,2026-12-26,b7e075b,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 772 s; function checks with the power window and its bad windows; flow; floorplan check with the hclk region item and its bad cases; early sign-off; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-16,2026-12-26,53289f8,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the goal rows joined signoff/pending: exit 0 in 766 s
 pnr-09-root-chain,2026-12-26,21ff86f+chain,signoff,0.125,0.000,0.001,,,,,core_clk root chain at the strongest sizes (4 cells swapped): 2.114 ns by the placement's estimate (2.246 without); sign-off latency 2.102/1.372/0.969 ns core_clk and 0.872/0.541/0.361 ns hclk; slack and clocks pass; electrical 3 pins at up to 0.939 ns on one scan path before the ECO stage
+record-14,2026-12-26,82f8200,signoff,0.125,0.000,0.001,7,0,,2052150,make final with the ECO stage on sign-off's extraction (20 buffers and 11 resizes for one slew miss) and the whole sign-off with --record on the main build: 28 passed and goals failed (power_mw 187.12 against 147.98; ir_drop_pct 0.239 against 0.132); own checks passed; latency 2.102/1.372/0.969 core_clk 0.871/0.540/0.361 hclk
+route-09-none,2026-12-26,b0a5a52,grt,,,,7,,,,global routing of the release 1.4 layout: 4 tracks on 4 edges at the first route and 7 on 7 at the full route (release 1.3: 3 on 3 and 2 on 2)
+route-09-iterations,2026-12-26,b0a5a52+trial,grt,,,,7,,,,full route with 100 iterations for 30: the router stopped of its own accord after 26 with the same 7 on 7
+route-09-spots,2026-12-26,924c918+trial,grt,,,,2,,,,placement density capped in two boxes at the spots from the floorplan: 4 on 4 and 2 on 2; core_clk 2.171 ns by the estimate (a level deeper); latency out of the chip's 50 ps
+route-09-padding,2026-12-26,924c918+trial,grt,,,,5,,,,cells in the two boxes padded by one site before the tree stage's last legalization: 7 on 7 and 5 on 5; core_clk 2.114 ns

@@ -1,15 +1,15 @@
 name,figure,value
 baize_sgw,bench_lane_ops_pct,94.1
-baize_sgw,cell_area_um2,2.04191e+06
+baize_sgw,cell_area_um2,2.05215e+06
 baize_sgw,core_area_um2,8.25922e+06
 baize_sgw,die_area_um2,8.38685e+06
 baize_sgw,excepted_endpoints,588
 baize_sgw,exceptions,16
-baize_sgw,hold_slack_ns,0.060487
+baize_sgw,hold_slack_ns,0.00066
 baize_sgw,max_delays_ns,47.692
 baize_sgw,period_ns,7.692
-baize_sgw,power_mw,103.44
-baize_sgw,setup_slack_ns,0.053279
-baize_sgw,synth_cells,86002
+baize_sgw,power_mw,187.119
+baize_sgw,setup_slack_ns,0.125126
+baize_sgw,synth_cells,86136
 baize_sgw,timed_endpoints,74290
-baize_sgw,wire_length_um,7.76035e+06
+baize_sgw,wire_length_um,7.96056e+06
