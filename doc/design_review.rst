@@ -396,12 +396,16 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - The drop-in comparison takes its latency base from release 1.2's set
        and the rest from release 1.3's. Gates were to take the place of leaf
        drivers; no layout of them held the latency with the routing, and a
-       clock that comes out early takes trim buffers beside its port. Open:
-       without gates the builder's latency still moves by up to 0.3 ns with
-       the placement (pnr-08-clock-gating).
+       clock that comes out early takes trim buffers beside its port. Without
+       gates the builder sized core_clk's root chain from the placement, 174
+       ps late on release 1.4's; the chain now takes the strongest cells, and
+       release 1.4 reads +30, +26 and +19 ps on core_clk and +16, -16 and -33
+       ps on hclk (pnr-09-root-chain, release-1.4). The levels below the
+       chain still follow the placement (route-09-overflow-1.4).
      - the drop-in comparison's latency item against 1.2's figures, which
        fails on a copy of 1.3's set with its hclk tree's first buffer one size
-       smaller (make handoff-dropin-bad)
+       smaller (make handoff-dropin-bad), and passes on release 1.4's set
+       (handoff-07-release)
    * - H2
      - ``power_mw`` averaged the whole workload run, which loads 844 table
        words over AHB before about 4,100 cycles of streaming. Gates that close
@@ -451,7 +455,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        still misses stays pending with its figure.
      - the floorplan check's hclk region item, which fails on a copy with one
        scan_en buffer out of the region (and on release 1.3's layout, 271
-       cells astray); sign-off's IR drop on a 1.4 layout is still to come
+       cells astray); sign-off's IR drop on release 1.4 in the window, 0.239%
+       on VDD against release 1.3's 0.513%, which still misses the 0.132%
+       goal and stays pending (release-1.4)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the

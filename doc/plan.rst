@@ -1461,23 +1461,30 @@ a change that the chip must check (Baize-SGW integration notes).
 Release 1.4 change
 ------------------
 
-Release 1.4 is to be a full-layer respin for power that drops into the chip
-of release 1.3: 80% of release 1.3's power in the window of sustained traffic
-and release 1.2's static drop, with the function, every timing target, the
-pins, the SDC and each clock's mean latency within 50 ps of release 1.2's
-held. The ID reads 0x5347_0400.
+Release 1.4 is a full-layer respin for power that drops into the chip of
+release 1.3: 80% of release 1.3's power in the window of sustained traffic
+and release 1.2's static drop were its goals, with the function, every timing
+target, the pins, the SDC and each clock's mean latency within 50 ps of release
+1.2's held. The ID reads 0x5347_0400.
 
 * Power is measured from the first ingress beat to the last egress beat of
   the workload run, 107768.766 to 139144.434 ns, the 4,079 cycles that
   ``lane_ops_pct`` counts. Release 1.3 reads 184.98 mW there against 103.44 mW
   over the whole run, which first loads 844 table words.
 * The cells that serve the hclk registers alone join the hclk region at every
-  step, and the floorplan check holds every such cell inside it.
+  step, and the floorplan check holds every such cell inside it. The static
+  drop in the window fell from 0.513% to 0.239% on VDD.
+* The builder's root chain of core_clk, the cells with one load each from the
+  port to the first branch point, takes the strongest cell of each cell's
+  family after the tree is built (``CLOCK_STRONG_CHAIN``), since the builder
+  sized it from the placement and release 1.4's came out 174 ps late
+  (pnr-09-root-chain).
 * The ECO stage repairs only the endpoints that miss.
 * Clock gating beyond the lanes was built three ways and measured; none held
-  the latency and the routing while meeting the power goal, and without gates
-  the tree builder's latency still moves with the placement
-  (pnr-08-clock-gating). The release is not built.
+  the latency and the routing while meeting the power goal
+  (pnr-08-clock-gating). Release 1.4 keeps release 1.3's gating, reads
+  187.12 mW in the window, and its power and drop goals stay open
+  (release-1.4).
 
 Sign-off
 --------
@@ -1487,25 +1494,33 @@ the kit's slow, typical and fast corners, against the locked limits. There is
 one level, so sign-off times the whole block flat on the routed database and no
 flat-timing script is needed.
 
-The whole sign-off passes on the routed layout of the release, built from a
-clean checkout (release-1.3). Releases 1.1 and 1.2 passed it at their own
-commits (release-1.1, release-1.2).
+Release 1.3's layout passed the whole sign-off, built from a clean checkout
+(release-1.3), as releases 1.1 and 1.2 did at their own commits (release-1.1,
+release-1.2). Release 1.4's layout, built from a clean checkout of its commit,
+passes every check but the goals, whose power and static drop items are open
+in signoff/pending, so its verdict is SIGNOFF OPEN (release-1.4).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Release 1.3
+     - Release 1.4
    * - setup slack, slow corner
      - +0.053 ns
+     - +0.125 ns
    * - hold slack, fast and slow corners
      - +0.060 ns, +0.210 ns
+     - +0.0007 ns, +0.214 ns
    * - clock latency of core_clk, slow corner
      - 2.062 ns
+     - 2.102 ns
    * - clock pin slew, typical corner
      - 123 ps
+     - 116 ps
    * - static IR drop
-     - 0.52% on VDD, 0.47% on VSS
+     - 0.52% on VDD, 0.47% on VSS (whole run)
+     - 0.239% on VDD, 0.212% on VSS (window of sustained traffic)
 
 The project's own checks cover what the sign-off command
 does not measure.

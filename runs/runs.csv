@@ -107,3 +107,5 @@ route-09-iterations,2026-12-26,b0a5a52+trial,grt,,,,7,,,,full route with 100 ite
 route-09-spots,2026-12-26,924c918+trial,grt,,,,2,,,,placement density capped in two boxes at the spots from the floorplan: 4 on 4 and 2 on 2; core_clk 2.171 ns by the estimate (a level deeper); latency out of the chip's 50 ps
 route-09-padding,2026-12-26,924c918+trial,grt,,,,5,,,,cells in the two boxes padded by one site before the tree stage's last legalization: 7 on 7 and 5 on 5; core_clk 2.114 ns
 ci-dry-17,2026-12-26,0414562,ci,0.125,,0.028,,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 648 s; function checks, power window and its bad windows, flow, floorplan check, early sign-off, flow gate 28 passed (hold +0.028 ns by the flow's extraction on the layout without the ECO stage), routed netlist EQUIVALENT
+ir-whole-14,2026-12-26,0414562,signoff,,,,,,,,static IR drop of the release 1.4 layout over the whole workload run (configuration without the power window, --only ir): 0.2245% on VDD at clkbuf_leaf_36_hclk (1235.0, 2056.7) and 0.2147% on VSS; in the window 0.239% and 0.212%
+power-whole-14,2026-12-26,0414562,signoff,,,,,,,,power of the release 1.4 layout over the whole workload run (make power-whole): 105.44 mW; in the window 187.12 mW
