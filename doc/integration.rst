@@ -9,13 +9,15 @@ The block runs ``core_clk`` at 130 MHz and ``hclk`` at 100 MHz in operation,
 and both at 25 MHz in scan shift. This note gives what the chip needs to place,
 feed, route and time it.
 
-These notes are for release 1.3. The figures marked handoff-06-release come
+These notes are for release 1.4. The figures marked handoff-07-release come
 from its hand-off set, written by ``make handoff`` from the layout of commit
-``9d1cfb7`` (DEF sha256 ``8f3d2d10``, GDS ``8749026a``, netlist ``511d382c``)
-and from the whole sign-off run on that layout. A clean checkout of the commit
-builds the same bytes (release-1.3). ``make handoff`` prints the tables into
-``figures.rst`` of the set, from which they are refreshed for each release.
-Where the chip needs release 1.2's figure beside the new one, it is marked
+``0414562`` (DEF sha256 ``42fed3f0``, GDS ``13fe146e``, netlist ``3219136b``)
+and from the whole sign-off run on that layout, which ended in SIGNOFF OPEN
+with its power and static drop goals open and every other check passing. A
+clean checkout of the commit builds the same bytes (release-1.4). ``make
+handoff`` prints the tables into ``figures.rst`` of the set, from which they
+are refreshed for each release. Where the chip needs release 1.3's figure
+beside the new one, it is marked handoff-06-release, and release 1.2's
 handoff-05-release.
 
 Hand-off set
@@ -142,7 +144,7 @@ nothing on TopMetal2.
 
 The notch is the chip's on every layer. The block draws nothing there, and its
 nearest shapes stand back from the notch's two inner edges as follows
-(handoff-06-release, ``notch.txt``). Each clearance is at least the layer's minimum
+(handoff-07-release, ``notch.txt``). Each clearance is at least the layer's minimum
 spacing, so the chip may draw up to the notch's edges. Shapes of the chip that
 are wide enough for a wider spacing rule must keep the difference.
 
@@ -154,15 +156,15 @@ are wide enough for a wider spacing rule must keep the difference.
    * - Metal1
      - 7.68
    * - Metal2, Metal3
-     - 9.38, 9.32
+     - 2.78, 1.30
    * - Metal4, Metal5
-     - 7.58, 7.54
+     - 0.375, 0.335 (release 1.3: 7.58, 7.54)
    * - TopMetal1
      - 1.64
    * - TopMetal2
      - none in the block
    * - Via1 to Via4, TopVia1
-     - 7.59 (Via4) and more
+     - 0.385 (Via4) and more
 
 TopMetal2 over the whole block belongs to the chip, for its grid and its
 signals. Nothing of the chip may be drawn on Metal1 to TopMetal1 over the L.
@@ -414,11 +416,13 @@ over the SRAM rows and the TopMetal1 straps.
 
 The specification allows 2% of static drop on each rail from the chip's supply
 to the cells. The block's own drop and the chip grid's add, so the chip's grid
-may take what the block leaves. Sign-off measures the block's drop with the
-power of the workload run (103.4 mW at the typical corner) and every TopMetal1
-pin held at the supply. The figures below are those of release 1.3's whole
-sign-off, which ``figures.rst`` of the set repeats (handoff-06-release), with
-release 1.2's beside them (handoff-05-release).
+may take what the block leaves. From release 1.4 sign-off measures the block's
+drop with the power of the window of sustained traffic in the workload run
+(187.1 mW at the typical corner), and every TopMetal1 pin held at the supply.
+The figures below are those of release 1.4's whole sign-off, which
+``figures.rst`` of the set repeats (handoff-07-release), with release 1.3's
+(over the whole run, handoff-06-release) beside them. Over the whole run
+release 1.4 reads 0.225% on ``VDD`` and 0.215% on ``VSS`` (ir-whole-14).
 
 .. list-table::
    :header-rows: 1
@@ -427,24 +431,26 @@ release 1.2's beside them (handoff-05-release).
      - Block's drop
      - Left to the chip's grid
      - Worst point in the block (um)
-     - Release 1.2, drop and left
+     - Release 1.3, drop and left
    * - ``VDD``
-     - 0.519% (6.23 mV)
-     - 1.48%
-     - ``clkbuf_leaf_37_hclk`` (1236.94, 2055.9)
-     - 0.149%, 1.85%
+     - 0.239% (2.87 mV)
+     - 1.76%
+     - ``_130082_`` (1472.3, 1708.2)
+     - 0.519%, 1.48%
    * - ``VSS``
-     - 0.471% (5.65 mV)
-     - 1.53%
-     - ``_136797_`` (1063.09, 2052.29)
-     - 0.132%, 1.87%
+     - 0.212% (2.54 mV)
+     - 1.79%
+     - ``_104743_`` (1057.81, 2060.35)
+     - 0.471%, 1.53%
 
-Both worst points lie in the top rows of the channel between the routing table
-and image bank 3, just under the hclk registers, where the hclk tree's leaf
-buffers and the ``scan_en`` tree crowd in release 1.3. A chip grid that was
-sized to the share that release 1.2 left must be checked again against 1.48%
-and 1.53%. The notes of release 1.2 gave 1.79% for ``VSS`` by mistake, and its
-set gives 1.87%.
+The worst points lie in the channels between the SRAM columns of the west
+leg: ``VDD`` between image banks 3 and 2, where the image pipelines stream,
+and ``VSS`` at the top of the channel between the routing table and image
+bank 3, under the hclk registers. Release 1.3's peaks stood at that channel's
+top on both rails, where the hclk tree's leaf buffers crowded; in release 1.4
+the cells of the hclk registers join their region. A chip grid that was
+checked against the 1.48% and 1.53% that release 1.3 left has margin against
+release 1.4's 1.76% and 1.79%; release 1.2 left 1.85% and 1.87%.
 
 Clocks and resets
 -----------------
@@ -536,10 +542,12 @@ an SRAM.
 From release 1.3 each clock's mean latency is held within 50 ps of release
 1.2's at every corner, so that a chip balanced against release 1.2 stays
 balanced. ``hclk`` has an ``sg13g2_buf_8`` beside its port and an
-``sg13g2_inv_16`` as its tree's first inverter for that reason. The
-comparison with release 1.2 is in section Release 1.3 against release 1.2.
+``sg13g2_inv_16`` as its tree's first inverter for that reason, and from
+release 1.4 the chain of ``core_clk``'s tree from its port to the first
+branch point takes the strongest cells. The comparison is in section Release
+1.4 against release 1.3.
 
-.. list-table:: Clock insertion delay in ns (handoff-06-release)
+.. list-table:: Clock insertion delay in ns (handoff-07-release)
    :header-rows: 1
 
    * - Corner
@@ -549,23 +557,23 @@ comparison with release 1.2 is in section Release 1.3 against release 1.2.
      - ``hclk`` mean
      - ``hclk`` registers
    * - slow
-     - 2.062
-     - 1.789 to 2.176
-     - 0.493 to 1.131
-     - 0.899
-     - 0.738 to 0.794
+     - 2.102
+     - 1.778 to 2.138
+     - 0.562 to 1.138
+     - 0.871
+     - 0.746 to 0.827
    * - typical
-     - 1.337
-     - 1.188 to 1.415
-     - 0.313 to 0.737
-     - 0.566
-     - 0.475 to 0.515
+     - 1.372
+     - 1.170 to 1.422
+     - 0.344 to 0.737
+     - 0.540
+     - 0.465 to 0.531
    * - fast
-     - 0.935
-     - 0.839 to 1.004
-     - 0.210 to 0.516
-     - 0.381
-     - 0.331 to 0.362
+     - 0.968
+     - 0.837 to 1.049
+     - 0.222 to 0.519
+     - 0.361
+     - 0.313 to 0.367
 
 The views hold this latency as clock tree path arcs. The chip must time the
 block with propagated clocks, because with ideal clocks the timer leaves these
@@ -630,7 +638,7 @@ Each file is timed in a session that has only the set and the kit, at each
 corner and without a role, and compared with a session on the repository's
 SDC, both in the open timer: the worst setup and hold slack of each pair of
 clocks, of the ports of each clock, of the recovery and removal checks and of
-every port. In handoff-06-release all 2,132 figures of ``func.sdc`` and 2,112 of
+every port. In handoff-07-release all 2,132 figures of ``func.sdc`` and 2,112 of
 ``shift.sdc`` agreed to within 0.0005 ns, the check's tolerance, and in fact
 exactly.
 
@@ -692,33 +700,34 @@ output, may be more pessimistic than the block's by 2% of the figure or
 Each view's clock to output must also be at least 5% below that of every
 slower view of its mode.
 
-.. list-table:: View against the block (handoff-06-release)
+.. list-table:: View against the block (handoff-07-release)
    :header-rows: 1
 
    * - Corner
      - Figures compared, func and shift
      - Most pessimistic
      - Most optimistic
-     - Worst clock to output, ``core_clk`` and ``hclk`` (func)
+     - Latest output arrival in the block's own timing, ``core_clk`` and ``hclk`` (func)
    * - slow
      - 517, 514
-     - 0.0679 ns
-     - 0.0006 ns
-     - 6.251 ns (``scan_out[0]``), 2.361 ns (``ahb_hrdata[15]``)
+     - 0.0628 ns
+     - 0.0009 ns
+     - 5.865 ns (``scan_out[8]``), 2.517 ns (``ahb_hreadyout``)
    * - typical
      - 517, 514
-     - 0.0175 ns
+     - 0.0191 ns
      - 0.0015 ns
-     - 3.657 ns (``scan_out[0]``), 1.388 ns (``ahb_hrdata[15]``)
+     - 3.480 ns (``scan_out[8]``), 1.439 ns (``ahb_hreadyout``)
    * - fast
      - 517, 514
-     - 0.0147 ns
-     - 0.0014 ns
-     - 2.385 ns (``scan_out[0]``), 0.903 ns (``ahb_hreadyout``)
+     - 0.0157 ns
+     - 0.0008 ns
+     - 2.298 ns (``scan_out[8]``), 0.918 ns (``ahb_hreadyout``)
 
-Each output's clock to output in the typical view is at least 34% below the
-slow view's, and in the fast view at least 55% below the slow view's and 29%
-below the typical view's (``scan_out[1]`` the closest in each).
+The hand-off's checks hold each output's clock to output in the typical and
+fast views at least 5% below the slower views' (section Timing views); the
+margins by output were printed for release 1.3 and were not worked out again
+for release 1.4.
 
 The pessimism comes from the scaled resistance, which also slows the slews at
 the loads and so the cells after them.
@@ -796,7 +805,8 @@ Release 1.3 has 215 groups, all of them free (pnr-07-respin). The plan
        pins
 
 ID reads 0x5347_0100 in release 1.0, 0x5347_0200 in release 1.1, 0x5347_0201
-in release 1.2 and 0x5347_0300 in release 1.3. Its bits 7:0 are the metal
+in release 1.2, 0x5347_0300 in release 1.3 and 0x5347_0400 in release 1.4.
+Its bits 7:0 are the metal
 revision, 0x01 in 1.2 and 0x00 in every other release. Each bit's loads are wired to one of
 its two ties, and the other tie's output is open. A metal-only change sets a
 bit by moving its loads from one tie to the other, and makes a fix by wiring
@@ -813,6 +823,82 @@ register is 186.8 um from one on core_clk and 157.2 um on hclk (219 um and
 The spare cells and their ties are part of the GDS and of the netlist. Their
 outputs are open and their inputs tied, so they add only leakage and the
 spare registers' clock load.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 is a full-layer respin for power (Baize-SGW plan, section Release
+1.4 change). The function and the register map are release 1.3's; the RTL
+differs only in the ID, which reads 0x5347_0400. The block is synthesized,
+placed and routed anew, so every layer of the GDS changes and the chip needs a
+full new mask set. Release 1.4 has no clock gates beyond release 1.3's, and its
+power in the window of sustained traffic is 187.1 mW at the typical corner
+(release 1.3: 185.0 mW there); over the whole workload run 105.4 mW (103.4 mW).
+
+What the chip keeps, by the drop-in comparison against release 1.3's set
+(handoff-07-release): the outline, all 271 signal pins and both supply pins,
+identical in the DEF and the LEF, with ``pins.csv`` equal byte for byte; the
+standalone SDC of each mode, equal in content at every corner once the
+reference registers are left out; the mask of TopMetal2, which the block does
+not use; and the Liberty port timing within the specification's budgets in
+both sets (least margin 0.048 ns, the hold of ``scan_in[15]`` at the fast
+corner). Each clock's mean latency stays within 50 ps of release 1.2's, on
+which the chip's tree is balanced:
+
+.. list-table:: Mean clock latency in ns, sign-off's figure with the driven port
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+     - Release 1.4 against 1.2 (ps)
+   * - ``core_clk``
+     - slow
+     - 2.072
+     - 2.062
+     - 2.102
+     - +29.6
+   * - ``core_clk``
+     - typical
+     - 1.346
+     - 1.337
+     - 1.372
+     - +25.5
+   * - ``core_clk``
+     - fast
+     - 0.950
+     - 0.935
+     - 0.968
+     - +18.1
+   * - ``hclk``
+     - slow
+     - 0.856
+     - 0.899
+     - 0.871
+     - +14.4
+   * - ``hclk``
+     - typical
+     - 0.557
+     - 0.566
+     - 0.540
+     - -16.8
+   * - ``hclk``
+     - fast
+     - 0.394
+     - 0.381
+     - 0.361
+     - -33.8
+
+What the chip takes anew: the GDS, the DEF, the netlist, the SPEF of each
+corner and the six timing views of release 1.4's set; the antenna figures of
+217 pins, stated in Baize-SGW drop-in differences (section Accepted drop-in
+differences); a smaller static drop of the block, which leaves 1.76% on
+``VDD`` and 1.79% on ``VSS`` to the chip's grid (section Supply); and the
+block's nearest Metal4, Metal5 and Via4 shapes at 0.375, 0.335 and 0.385 um
+from the notch instead of about 7.5 um (section Outline), each above the
+layer's minimum spacing. The ID register reads 0x5347_0400.
 
 Release 1.2 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -951,8 +1037,9 @@ What the chip must keep
 * TopMetal2 over the block is the chip's. Nothing of the chip may be drawn on
   Metal1 to TopMetal1 over the L.
 * ``VDD`` and ``VSS`` are joined from TopMetal2 onto the TopMetal1 straps, and
-  the chip's grid drops at most what the block leaves of the 2%, 1.48% on
-  ``VDD`` and 1.53% on ``VSS`` with release 1.3.
+  the chip's grid drops at most what the block leaves of the 2%, 1.76% on
+  ``VDD`` and 1.79% on ``VSS`` with release 1.4 (1.48% and 1.53% with
+  release 1.3).
 * Every net of the chip that reaches a block pin meets the antenna rules with
   the pin's figures in the LEF of the release it integrates.
 * The block's instance is timed with propagated clocks and with no further
@@ -1067,15 +1154,50 @@ its own reason (``tests/cases/checks.rst``):
 
 The ``hclk`` copy is the case for the second base. Its ``hclk`` reads
 0.929 ns at the slow corner, 29.6 ps above release 1.3 and 72.4 ps above
-release 1.2's 0.856 ns. Until the set of release 1.4 exists, release 1.3's own
-set stands in as the new set (``DROPIN_NEW=build/handoff-1.3``). It passes
-against both bases, with ``hclk`` at the slow corner 42.8 ps above release
-1.2, and each bad input fails its own item and only that item. The gate area
-copy passes its antenna item once the halved pin's row is added to a copy of
-the stated differences.
+release 1.2's 0.856 ns. On release 1.4's set (handoff-07-release) the
+comparison passes against both bases, and each bad input fails its own item
+and only that item: the buffer at the ``core_clk`` root puts it 157 ps late at
+the slow corner. The gate area copy passes its antenna item once the halved
+pin's row is added to a copy of the stated differences.
 
 Accepted drop-in differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 against release 1.3 (handoff-07-release) passed every item of the
+comparison but one, which the specification allows to be stated: the antenna
+figures of the pins. They are stated in Baize-SGW drop-in differences, which
+``make handoff-dropin-state`` wrote against release 1.3's set, and the
+comparison then passes. The static drop fell on both rails and needs no
+statement. Of the 2,245 figures of the 271 signal pins, 712 of 217 pins moved
+the wrong way, because every net from a pin to its first cell was routed anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Moved the wrong way
+     - What lies behind it
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``
+     - 328 each
+     - more wire inside the block on one layer or more, up to 103.8 um2 more
+       metal area (``ahb_hrdata[7]``, Metal5)
+   * - ``ANTENNAPARTIALCUTAREA``
+     - 36
+     - more vias on the way to the first cell
+   * - ``ANTENNADIFFAREA``
+     - 18
+     - ``core_rst_n``, ``test_mode`` and four ``ahb_hwdata`` bits no longer
+       carry the antenna diode (2.0154 um2) that release 1.3 had on their net,
+       and 12 outputs have less driver diffusion
+   * - ``ANTENNAGATEAREA``
+     - 2
+     - a smaller first gate on ``hclk`` (0.1807 um2 for 0.7254, the trim
+       buffer beside the port) and on ``ahb_hresetn`` (0.3146 for 0.7254)
+
+The chip must check its antenna rules on these pins with the new figures.
+
+The statement that release 1.3's set carried against release 1.2 follows.
+
 
 Release 1.3 against release 1.2 (handoff-06-release) passed every item of
 the comparison but two, which the specification allows to be stated: the

@@ -109,3 +109,5 @@ route-09-padding,2026-12-26,924c918+trial,grt,,,,5,,,,cells in the two boxes pad
 ci-dry-17,2026-12-26,0414562,ci,0.125,,0.028,,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 648 s; function checks, power window and its bad windows, flow, floorplan check, early sign-off, flow gate 28 passed (hold +0.028 ns by the flow's extraction on the layout without the ECO stage), routed netlist EQUIVALENT
 ir-whole-14,2026-12-26,0414562,signoff,,,,,,,,static IR drop of the release 1.4 layout over the whole workload run (configuration without the power window, --only ir): 0.2245% on VDD at clkbuf_leaf_36_hclk (1235.0, 2056.7) and 0.2147% on VSS; in the window 0.239% and 0.212%
 power-whole-14,2026-12-26,0414562,signoff,,,,,,,,power of the release 1.4 layout over the whole workload run (make power-whole): 105.44 mW; in the window 187.12 mW
+release-1.4,2026-12-26,0414562,signoff,0.125,0.000,0.001,7,0,,2052150,make signoff from a clean checkout: SIGNOFF OPEN (29 checks passed with record 16/16; goals open: power_mw 187.12 against 147.98 and ir_drop_pct 0.239 against 0.132) and every own check in 1805 s; DEF 42fed3f0 GDS 13fe146e netlist 3219136b equal to the main build's; then --release SIGNOFF FAIL on the goals alone in 1253 s
+handoff-07-release,2026-12-26,0414562,handoff,,,,,,,,make handoff in the clean checkout of release 1.4: 27 files; handoff-dropin against release 1.3's set with the latency against release 1.2's failed on 712 antenna figures of 217 pins alone; stated by handoff-dropin-state; then drop-in: PASS (latency within 33.8 ps; 1194 port figures; drop below 1.3's); handoff-dropin-bad: every bad input fails its own item
