@@ -114,10 +114,13 @@ handoff-dropin`` then passed::
 
 The 712 antenna figures are 328 partial metal areas, 328 partial side areas, 36 partial
 cut areas, 18 diffusion areas and 2 gate areas. Every net from a pin to its first cell was
-routed anew on the new placement, as in release 1.3. The set holds the document as stated
-(``drop_in_differences.rst``), so it is one commit later than the release commit: the
-document was committed in the commit that records this run, and the other 26 files are
-those of ``0414562``.
+routed anew on the new placement, as in release 1.3. The set carries two documents of the
+repository, the integration notes and the drop-in differences, which were written for
+release 1.4 after the release run and committed in ``7b88e87``. The clean checkout was
+therefore moved to ``7b88e87`` (documents, records and the pending list changed, nothing
+that the layout or the views are built from), and ``make handoff`` copied the two documents
+into the set and wrote its ``SHA256SUMS`` again; ``make handoff-dropin`` passed again on
+that set (see the end of this record).
 
 Bad inputs
 ----------
@@ -136,3 +139,11 @@ own item::
 The buffer at the ``core_clk`` root of a copy of this set puts the clock 157 ps late at the
 slow corner; the copy of release 1.3's set with its first ``hclk`` tree buffer one size
 smaller fails against release 1.2 and passes against release 1.3 as the latency base.
+
+Set at ``7b88e87``
+------------------
+
+With the clean checkout at ``7b88e87``, ``make handoff`` rebuilt the two documents' copies
+and the checksums alone and ended with exit 0 (27 files), and ``make handoff-dropin`` on that
+set ended in ``drop-in: PASS`` with the same lines as above. The set's ``SHA256SUMS`` then
+has sha256 ``0cd6119c``.
