@@ -111,3 +111,5 @@ ir-whole-14,2026-12-26,0414562,signoff,,,,,,,,static IR drop of the release 1.4 
 power-whole-14,2026-12-26,0414562,signoff,,,,,,,,power of the release 1.4 layout over the whole workload run (make power-whole): 105.44 mW; in the window 187.12 mW
 release-1.4,2026-12-26,0414562,signoff,0.125,0.000,0.001,7,0,,2052150,make signoff from a clean checkout: SIGNOFF OPEN (29 checks passed with record 16/16; goals open: power_mw 187.12 against 147.98 and ir_drop_pct 0.239 against 0.132) and every own check in 1805 s; DEF 42fed3f0 GDS 13fe146e netlist 3219136b equal to the main build's; then --release SIGNOFF FAIL on the goals alone in 1253 s
 handoff-07-release,2026-12-26,0414562,handoff,,,,,,,,make handoff in the clean checkout of release 1.4: 27 files; handoff-dropin against release 1.3's set with the latency against release 1.2's failed on 712 antenna figures of 217 pins alone; stated by handoff-dropin-state; then drop-in: PASS (latency within 33.8 ps; 1194 port figures; drop below 1.3's); handoff-dropin-bad: every bad input fails its own item
+ir-01-caps,2026-12-26,924c918+trial,signoff,,,,,,,,placement density at most 45% in the image channel between image banks 3 and 2 and at the top of the channel between the routing table and image bank 3: VDD 0.372% at the cap's edge and VSS 0.215% in the window; core_clk 2.173 ns at sign-off (slow); not in the release
+ir-01-padding,2026-12-26,924c918+trial,signoff,,,,,,,,cells in the same two boxes padded by two sites before the tree stage's last legalization: VDD 0.239% (same cell) and VSS 0.204% in the window; core_clk 2.120 ns at sign-off (slow); not in the release
