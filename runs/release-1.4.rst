@@ -184,8 +184,9 @@ whole run VDD peaks at an hclk leaf buffer at the top of the channel between the
 table and image bank 3 (``clkbuf_leaf_36_hclk``, 1.235, 2.057 mm), where release 1.3
 peaked; VSS peaks at that channel's top in both (1.058, 2.060 mm). The goal of 0.132% is
 release 1.2's drop on VSS, from before the hclk registers moved into the north strip; the
-grid and its supply pins, which release 1.4 holds, reach those channels from their ends.
-It stays open.
+grid and its supply pins are held by release 1.4. Density caps and cell padding at the
+peaks, tried after the release run, did not meet the goal either (ir-01-hotspots-1.4). It
+stays open.
 
 Testbench
 ---------
