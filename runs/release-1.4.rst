@@ -226,8 +226,8 @@ not read; it stays open with release 1.4's figures (route-09-overflow-1.4). The 
 ``flow_gate_hold`` was removed after this run, because the layout that CI builds reads
 hold +0.028 ns in the flow gate (ci-dry-17).
 
-The kit's extra DRC rules are left out of a release at this size. They ran once on this GDS
-(drc-extra-1.4).
+The kit's extra DRC rules are left out of a release at this size. They ran once on this GDS,
+862 rules with no marker (drc-extra-1.4).
 
 The reasons that the run printed for the goal ``ir_drop_pct`` came from the pending row at
 ``0414562``, which said that the drop follows the block's total power. The whole run's
@@ -244,4 +244,4 @@ then the flow at full size to the streamed layout, the floorplan check with ever
 against the pin table and its cases, the early sign-off, the flow gate (28 of 28, hold
 +0.028 ns by the flow's extraction on the layout without the ECO stage) and the routed
 netlist EQUIVALENT to the RTL (ci-dry-17). Later commits change documents, records, the
-pending list and the checks' cases; the dry run of the landing is ci-dry-18.
+pending list and the checks' cases; the dry run at ``4fa1644``, after the release records, exited 0 after 666 s (ci-dry-18).

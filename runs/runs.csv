@@ -113,3 +113,5 @@ release-1.4,2026-12-26,0414562,signoff,0.125,0.000,0.001,7,0,,2052150,make signo
 handoff-07-release,2026-12-26,0414562,handoff,,,,,,,,make handoff in the clean checkout of release 1.4: 27 files; handoff-dropin against release 1.3's set with the latency against release 1.2's failed on 712 antenna figures of 217 pins alone; stated by handoff-dropin-state; then drop-in: PASS (latency within 33.8 ps; 1194 port figures; drop below 1.3's); handoff-dropin-bad: every bad input fails its own item
 ir-01-caps,2026-12-26,924c918+trial,signoff,,,,,,,,placement density at most 45% in the image channel between image banks 3 and 2 and at the top of the channel between the routing table and image bank 3: VDD 0.372% at the cap's edge and VSS 0.215% in the window; core_clk 2.173 ns at sign-off (slow); not in the release
 ir-01-padding,2026-12-26,924c918+trial,signoff,,,,,,,,cells in the same two boxes padded by two sites before the tree stage's last legalization: VDD 0.239% (same cell) and VSS 0.204% in the window; core_clk 2.120 ns at sign-off (slow); not in the release
+drc-extra-1.4,2026-12-26,0414562,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.4 GDS 13fe146e: 862 rules; 0 markers; 3816 s
+ci-dry-18,2026-12-26,4fa1644,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.4 records: exit 0 in 666 s; flow gate 28 passed; routed netlist EQUIVALENT
