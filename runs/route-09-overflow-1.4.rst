@@ -13,8 +13,8 @@ first route after the tree     3 tracks on 3 edges          4 tracks on 4 edges
 full route before detailed     2 tracks on 2 edges          7 tracks on 7 edges
 =============================  ===========================  ===========================
 
-Figures are the router's last GRT-9038 line in the logs of the global route
-stage and of the route stage. Detailed routing of the release 1.4 layout is
+Figures are the router's last overflow line (tracks over the reserve on gcell
+edges) in the logs of the global route stage and of the route stage. Detailed routing of the release 1.4 layout is
 clean (sign-off's routing check: 0 violations, 0 opens, 0 shorts).
 
 Where
@@ -82,8 +82,8 @@ within 12 ps of the estimate on the release 1.4 layout: outside the chip's
 50 ps. The root chain was already at the strongest sizes there, and swapping
 the leaf drivers to larger cells (-7 to -12 ps) or taking inverter pairs out
 of the root chain (+7 to +100 ps) gave nothing back, so no lever for a late
-tree was found. A tree built without the data paths (``-no_timing`` for the
-builder) came out later still, 2.355 and 2.844 ns on the two placements.
+tree was found. A tree built with the builder told to leave the data paths out (tools/README.rst)
+came out later still, 2.355 and 2.844 ns on the two placements.
 Attempt 3 kept the tree but moved the overflow along the strap's column.
 
 The code of attempts 2 and 3 is in ``924c918`` and was taken out again in
