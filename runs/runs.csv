@@ -115,3 +115,4 @@ ir-01-caps,2026-12-26,924c918+trial,signoff,,,,,,,,placement density at most 45%
 ir-01-padding,2026-12-26,924c918+trial,signoff,,,,,,,,cells in the same two boxes padded by two sites before the tree stage's last legalization: VDD 0.239% (same cell) and VSS 0.204% in the window; core_clk 2.120 ns at sign-off (slow); not in the release
 drc-extra-1.4,2026-12-26,0414562,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.4 GDS 13fe146e: 862 rules; 0 markers; 3816 s
 ci-dry-18,2026-12-26,4fa1644,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.4 records: exit 0 in 666 s; flow gate 28 passed; routed netlist EQUIVALENT
+ci-dry-19,2026-12-26,c187d86,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME at the landing of release 1.4: exit 0 in 610 s; flow gate 28 passed; routed netlist EQUIVALENT
