@@ -2,7 +2,7 @@ Clock gating of the synthesized netlist
 =======================================
 
 ``make gating-report`` writes this page with ``scripts/gating_report.py`` from
-the synthesized netlist with sha256 ea94471c868b and the workload run's power
+the synthesized netlist with sha256 06c4372ce361 and the workload run's power
 window, 107768.766 to 139144.434 ns (4,079 core_clk cycles).
 
 A register is gated when its clock pin is driven by a clock gate's output,
@@ -26,17 +26,17 @@ Unit                                    Registers  Behind RTL gates  Behind synt
 ``u_route_table``                       64         0                 0                       0      –                   –
 ``u_dispatch``                          1,161      0                 0                       0      –                   –
 ``u_ingress_buffer_0,1``                128        0                 0                       0      –                   –
-``lanes[0..3].u_lane``                  10,212     7,180             0                       296    40.4%               39.6%
+``lanes[0..3].u_lane``                  10,212     4,352             0                       292    2.4%                0.5%
 ``u_descriptor_bank_0..3``              256        0                 0                       0      –                   –
 ``u_image_xbar``                        345        0                 0                       0      –                   –
-``image_banks[0..3].u_image_pipeline``  2,268      0                 0                       0      –                   –
+``image_banks[0..3].u_image_pipeline``  2,276      0                 0                       0      –                   –
 ``u_image_bank_0..3``                   256        0                 0                       0      –                   –
 ``u_egress``                            864        0                 0                       0      –                   –
 ``u_egress_buffer_0,1``                 128        0                 0                       0      –                   –
 ``u_regs``                              302        0                 0                       0      –                   –
 ``u_cdc``                               236        0                 0                       0      –                   –
 ``u_ahb``                               181        0                 0                       0      –                   –
-all                                     17,480     7,180             0                       296    40.4%               39.6%
+all                                     17,488     4,352             0                       292    2.4%                0.5%
 ======================================  =========  ================  ======================  =====  ==================  =================
 
 Gates
@@ -47,7 +47,6 @@ Origin                         Clock     Gates  Registers  Registers per gate  D
 =============================  ========  =====  =========  ==================  ==================  =================  ===========
 RTL, ``u_egress_gate.u_gate``  core_clk  4      256        64                  8.8%                1.8%               scan_en
 RTL, ``u_gate.u_gate``         core_clk  288    4,096      8 to 64             2.0%                0.4%               scan_en
-RTL, ``u_pipe_gate.u_gate``    core_clk  4      2,828      707                 99.0%               99.8%              scan_en
 =============================  ========  =====  =========  ==================  ==================  =================  ===========
 
 Ungated registers
@@ -66,12 +65,12 @@ condition, shared by its bits or not.
 ===================================================  =======  ==========================================================================
 Register                                             Bits     Reason
 ===================================================  =======  ==========================================================================
-``u_ingress.beat_data``                              64       no load condition in the RTL (loads on every edge)
+``u_ingress.beat_data``                              64       load condition left as a multiplexer
 ``u_ingress.busy_0``                                 32       a load condition of its own for each bit, none shared
 ``u_ingress.busy_1``                                 32       a load condition of its own for each bit, none shared
 ``u_ingress.frame_key_q``                            34       load condition left as a multiplexer
 ``u_ingress.key``                                    34       load condition left as a multiplexer
-``u_ingress.write_data_q``                           64       no load condition in the RTL (loads on every edge)
+``u_ingress.write_data_q``                           64       load condition left as a multiplexer
 ``u_route.look_key``                                 34       load condition left as a multiplexer
 ``u_route.port_wdata``                               64       load condition left as a multiplexer
 ``u_route.queue_key[0]``                             34       load condition left as a multiplexer
@@ -86,9 +85,9 @@ Register                                             Bits     Reason
 ``u_route.result_entry[1]``                          25       load condition left as a multiplexer
 ``u_route.result_entry[2]``                          25       load condition left as a multiplexer
 ``u_route.result_entry[3]``                          25       load condition left as a multiplexer
-``u_route.tag_key_1``                                34       no load condition in the RTL (loads on every edge)
-``u_route.tag_key_2``                                34       no load condition in the RTL (loads on every edge)
-``u_route.tag_key_3``                                34       no load condition in the RTL (loads on every edge)
+``u_route.tag_key_1``                                34       load condition left as a multiplexer
+``u_route.tag_key_2``                                34       load condition left as a multiplexer
+``u_route.tag_key_3``                                34       load condition left as a multiplexer
 ``u_route.way0_entry``                               23       load condition left as a multiplexer
 ``u_route_table.capture``                            64       SRAM capture register
 ``u_dispatch.header_q``                              28       load condition left as a multiplexer
@@ -129,22 +128,33 @@ Register                                             Bits     Reason
 ``lanes[0..3].u_lane.destination_header``            4 x 64   a load condition of its own for each bit, none shared
 ``lanes[0..3].u_lane.frame_timestamp``               4 x 21   load condition left as a multiplexer
 ``lanes[0..3].u_lane.queue_entry``                   4 x 192  a load condition of its own for each bit, none shared
-``lanes[0..3].u_lane.u_insert.field_value``          4 x 64   no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.flight_placement``     4 x 88   no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.place_data``           4 x 72   no load condition in the RTL (loads on every edge)
-``lanes[0..3].u_lane.u_insert.place_mask``           4 x 72   no load condition in the RTL (loads on every edge)
+``lanes[0..3].u_lane.u_extract.byte_select``         4 x 36   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.data``                4 x 64   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.field_mask``          4 x 64   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.group_select``        4 x 48   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.mask``                4 x 64   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.signal_value``        4 x 64   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.window``              4 x 72   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_extract.window_sign_select``  4 x 72   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.field_value``          4 x 64   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.flight_placement``     4 x 88   a load condition of its own for each bit, none shared
+``lanes[0..3].u_lane.u_insert.place_data``           4 x 72   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.place_mask``           4 x 72   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.request_placement``    4 x 22   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.scaled_placement``     4 x 22   load condition left as a multiplexer
+``lanes[0..3].u_lane.u_insert.window_placement``     4 x 22   load condition left as a multiplexer
 ``u_descriptor_bank_0..3.capture``                   4 x 64   SRAM capture register
 ``u_image_xbar.response[0].rdata_q``                 64       load condition left as a multiplexer
 ``u_image_xbar.response[1].rdata_q``                 64       load condition left as a multiplexer
 ``u_image_xbar.response[2].rdata_q``                 64       load condition left as a multiplexer
 ``u_image_xbar.response[3].rdata_q``                 64       load condition left as a multiplexer
 ``u_image_xbar.response[4].rdata_q``                 64       load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.capture_data``  4 x 64   no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.capture_mask``  4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.capture_data``  4 x 64   load condition left as a multiplexer
+``image_banks[0..3].u_image_pipeline.capture_mask``  4 x 64   load condition left as a multiplexer
 ``image_banks[0..3].u_image_pipeline.merge_data``    4 x 64   a load condition of its own for each bit, none shared
-``image_banks[0..3].u_image_pipeline.prior_data``    4 x 64   no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.read_data``     4 x 64   no load condition in the RTL (loads on every edge)
-``image_banks[0..3].u_image_pipeline.read_mask``     4 x 64   no load condition in the RTL (loads on every edge)
+``image_banks[0..3].u_image_pipeline.prior_data``    4 x 64   load condition left as a multiplexer
+``image_banks[0..3].u_image_pipeline.read_data``     4 x 64   load condition left as a multiplexer
+``image_banks[0..3].u_image_pipeline.read_mask``     4 x 64   load condition left as a multiplexer
 ``image_banks[0..3].u_image_pipeline.request_data``  4 x 64   load condition left as a multiplexer
 ``image_banks[0..3].u_image_pipeline.request_mask``  4 x 64   load condition left as a multiplexer
 ``u_image_bank_0..3.capture``                        4 x 64   SRAM capture register
@@ -155,7 +165,7 @@ Register                                             Bits     Reason
 ``u_egress.fifo[4]``                                 66       load condition left as a multiplexer
 ``u_egress.fifo[5]``                                 66       load condition left as a multiplexer
 ``u_egress.out_data``                                64       load condition left as a multiplexer
-``u_egress.write_data``                              64       no load condition in the RTL (loads on every edge)
+``u_egress.write_data``                              64       load condition left as a multiplexer
 ``u_egress_buffer_0,1.capture``                      2 x 64   SRAM capture register
 ``u_regs.count_high[0]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
 ``u_regs.count_high[1]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
@@ -192,7 +202,7 @@ SRAM                              Enabled in the window  Reads  Writes  Enabled 
 ================================  =====================  =====  ======  ====================  ====================  =========================
 ``u_descriptor_bank_0..3``, each  2,600                  2,600  0       0                     2,665                 0
 ``u_egress_buffer_0,1``, each     1,440                  720    720     0                     1,440                 0
-``u_image_bank_0..3``, each       3,840                  2,560  1,280   0                     3,894                 0
+``u_image_bank_0..3``, each       1,920                  640    1,280   0                     1,974                 0
 ``u_ingress_buffer_0,1``, each    1,440                  720    720     0                     1,440                 0
 ``u_route_table``                 320                    320    0       0                     832                   0
 ================================  =====================  =====  ======  ====================  ====================  =========================
