@@ -611,13 +611,26 @@ foreach inst $homeless {
         lappend unsplit $inst
         continue
     }
+
+    # Every part joins the net that drove the cell, so the parts must leave that driver within the
+    # fanout limit.
+    set driver_loads [llength [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]]
+    set most [expr {min($split_count, [llength $sinks], $::env(CLOCK_RAIL_MAX_FANOUT) - $driver_loads + 1)}]
+    if {$most < 2} {
+        lappend unsplit $inst
+        utl::info FLW 998 "$name left whole: its driver has $driver_loads loads."
+        continue
+    }
     set region [home_region $inst $clock]
     set current [dict get $cell_power $name]
     set old_shares [inst_shares $inst]
     add_load $old_shares [expr {-$current}]
     release $inst
     set places {}
-    for {set count [expr {min($split_count, [llength $sinks])}]} {$count >= 2} {incr count -1} {
+    for {set count $most} {$count >= 2} {incr count -1} {
         set master [part_master [$inst getMaster] $count]
         foreach room {1 0} {
             set places [part_rows $inst $region [$master getWidth] $count [expr {$current / $count}] $room]

@@ -131,13 +131,15 @@ export SRAM_CLOCK_GUESS = 0.2
 # 4% of its current in sign-off's window in uA. A cell is strong by its size or by that power.
 # The reach is the distance within which release 1.4's trace found rails with a stack on each side
 # at the channel tops. A cell with no such rail within reach is split in CLOCK_RAIL_SPLIT, and the
-# splits may make its clock's mean latency later by CLOCK_RAIL_SPLIT_LATENCY (ns) at most.
+# splits may make its clock's mean latency later by CLOCK_RAIL_SPLIT_LATENCY (ns) at most. The
+# parts hang on the cell's driver, whose fanout stays within the kit's limit of CLOCK_RAIL_MAX_FANOUT.
 export CLOCK_RAIL_MASTERS = sg13g2_buf_16 sg13g2_inv_16 sg13g2_buf_8 sg13g2_inv_8
 export CLOCK_RAIL_POWER = 20
 export CLOCK_RAIL_STACK_LOAD = 20
 export CLOCK_RAIL_REACH = 38
 export CLOCK_RAIL_SPLIT = 3
 export CLOCK_RAIL_SPLIT_LATENCY = 0.01
+export CLOCK_RAIL_MAX_FANOUT = 8
 
 # HOLD_UNCERTAINTY repeats the constraints' hold uncertainty, because the wider margin at the SRAM
 # inputs is set as a clock uncertainty on their clock pins, which replaces the clock's own.
