@@ -669,7 +669,6 @@ foreach inst $homeless {
     }
     set parts {}
     set nets {}
-    set share [expr {int(ceil([llength $sinks] / double($count)))}]
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $places $index] row at
         if {$index == 0} {
@@ -694,7 +693,10 @@ foreach inst $homeless {
             lappend nets $net
         }
         place_at $part $row $at
-        foreach iterm [lrange $sinks [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
+        # Sinks shared out evenly, so that no part is left without a load
+        set first_sink [expr {$index * [llength $sinks] / $count}]
+        set last_sink [expr {($index + 1) * [llength $sinks] / $count - 1}]
+        foreach iterm [lrange $sinks $first_sink $last_sink] {
             if {$net ne $old_net} {
                 reconnect $iterm $net
             }
