@@ -96,15 +96,31 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS)
-# The chip's tree is balanced against release 1.2's mean latency (hand-off of release 1.2, slow
-# and fast corner, sign-off's figure). With its registers now beside the AHB pins, hclk came out
-# 43 to 61 ps early without a root buffer. A buffer beside the port and a stronger first inverter
-# of the tree bring it within 50 ps at every corner.
-export CLOCK_LATENCY = core_clk:2.072:0.950 hclk:0.856:0.394
-export CLOCK_ROOT_BUFFERS = hclk:sg13g2_buf_8
+# Mean latency at the slow, typical and fast corners on which the chip balances its tree (sign-off's
+# figure). hclk keeps release 1.2's. The builder's core_clk tree came out 2.163 ns at the slow
+# corner on release 1.5's placement, past release 1.2's 2.072 ns, and no root delay can take time
+# out, so the chip rebalances core_clk once to 2.26 ns, with the typical and fast figures at
+# release 1.2's ratios of 0.650 and 0.459 (Baize-SGW plan, section Release 1.5 change). With its
+# registers beside the AHB pins, hclk comes out early, so its tree takes a stronger first inverter,
+# and its root delay's last stage beside the port stands where release 1.4's root buffer stood.
+export CLOCK_LATENCY = core_clk:2.260:1.469:1.037 hclk:0.856:0.557:0.394
+export CLOCK_ROOT_BUFFERS =
 export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
-export CLOCK_ROOT_TRIM = sg13g2_buf_1
-export CLOCK_ROOT_TRIM_MARGIN = 0.04
+
+# Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, read on
+# release 1.5's first candidate (core_clk 2.163, 1.413 and 0.997 ns for 2.161, 1.537 and 1.170;
+# hclk 0.811, 0.502 and 0.340 for 0.771, 0.522 and 0.382). Why the stage's session reads the
+# typical and fast corners late was not traced. Delay cells set the root delay's coarse steps, and
+# the last stage's wire, out to CLOCK_ROOT_DETOUR_MOST um and back in steps of
+# CLOCK_ROOT_DETOUR_STEP, the fine ones.
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.002:-0.124:-0.173 hclk:0.040:-0.020:-0.042
+export CLOCK_ROOT_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_ROOT_DELAY_LAST = sg13g2_buf_8
+export CLOCK_ROOT_DELAY_MOST = 3
+export CLOCK_ROOT_DETOUR_STEP = 10
+export CLOCK_ROOT_DETOUR_MOST = 600
+export CLOCK_ROOT_DETOUR_REFERENCE = 200
+export CLOCK_ROOT_TOLERANCE = 0.04
 # The builder's root chain of core_clk took inv_8 and inv_4 on this placement, and the clock came
 # out 174 ps late by the placement's estimate; with the chain at the strongest sizes it reads
 # 2.114 ns there and 2.102, 1.372 and 0.969 ns at sign-off (runs/pnr-09-root-chain.rst).

@@ -147,47 +147,7 @@ foreach clock $::env(CLOCK_STRONG_CHAIN) {
         $clock $swapped [mean_clock_arrival $clock slow]]
 }
 
-# Each clock whose mean latency by the placement's estimate falls short of the chip's figure, less
-# CLOCK_ROOT_TRIM_MARGIN, takes buffers of CLOCK_ROOT_TRIM beside its port, one at a time, and one
-# that would take it past the figure itself comes out again. Routing and sign-off's extraction
-# have added 15 to 62 ps to the estimate, so the margin keeps the routed layout inside the 50 ps
-# on both sides.
-proc unbuffer_root {inst} {
-    set block [ord::get_db_block]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-set trim [$db findMaster $::env(CLOCK_ROOT_TRIM)]
-foreach item $::env(CLOCK_LATENCY) {
-    lassign [split $item :] clock slow fast
-    set mean [mean_clock_arrival $clock slow]
-    set added 0
-    while {$mean < $slow - $::env(CLOCK_ROOT_TRIM_MARGIN) && $added < 8} {
-        set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_root_${clock}_*]]
-        set name clock_root_${clock}_$count
-        root_buffer $clock $trim $name
-        estimate_parasitics -placement
-        set later [mean_clock_arrival $clock slow]
-        if {$later > $slow} {
-            unbuffer_root [$block findInst $name]
-            estimate_parasitics -placement
-            break
-        }
-        set mean $later
-        incr added
-    }
-    utl::info FLW 966 [format "%s: mean latency %.3f ns at the slow corner by the placement's estimate, %.3f ns wanted, %d trim buffers." \
-        $clock $mean $slow $added]
-}
+source [file join [file dirname [info script]] root_delay.tcl]
 source $::env(FLOW_SDC)
 
 # CLOCK NETWORK
