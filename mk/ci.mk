@@ -20,10 +20,13 @@ ci-function:
 	$(MAKE) --no-print-directory beats
 	$(MAKE) --no-print-directory beats-bad
 
-# The floorplan check holds the pins to the pin table, and is seen to fail on a moved pin.
+# The floorplan check holds the pins to the pin table, and is seen to fail on a moved pin. The
+# tree stage's latency check fails on a late root.
 ci-flow: final
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory tree-latency
+	$(MAKE) --no-print-directory tree-latency-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory flow-gate
 	$(MAKE) --no-print-directory equivalence-final

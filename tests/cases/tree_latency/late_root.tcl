@@ -1,5 +1,6 @@
-# Writes a copy of the tree stage's database with an sg13g2_dlygate4sd3_1 between the two root
-# inverters of core_clk, which makes every register later and is no part of the root delay.
+# Writes a copy of the tree stage's database with an sg13g2_dlygate4sd3_1 in front of core_clk's
+# first tree cell after the root delay, which makes every register later and is no part of the
+# root delay.
 foreach name {TREE_ODB LATE_ODB} {
     if {![info exists ::env($name)] || ![file readable [file dirname $::env($name)]]} {
         puts "FAIL  setting $name is not given"
@@ -12,10 +13,22 @@ if {![file readable $::env(TREE_ODB)]} {
 }
 read_db $::env(TREE_ODB)
 set block [ord::get_db_block]
-set root [$block findInst clock_trunk_root_1]
-if {$root eq "NULL"} {
-    puts "FAIL  no root inverter clock_trunk_root_1 in $::env(TREE_ODB)"
-    exit 1
+set net [[$block findBTerm core_clk] getNet]
+while {1} {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; $iterm getInst}]
+    if {[llength $loads] != 1} {
+        puts "FAIL  the core_clk root net [$net getName] has [llength $loads] loads, not one"
+        exit 1
+    }
+    set root [lindex $loads 0]
+    if {![string match clock_root_delay_* [$root getName]]} {
+        break
+    }
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
 }
 set input [$root findITerm A]
 set net [$input getNet]
