@@ -331,15 +331,19 @@ $(HANDOFF_DIR)/drop_in_differences.rst: doc/drop_in_differences.rst
 # read as they stand and none is rebuilt, so build/handoff is compared only after make handoff has
 # written it. Clock arrivals are measured once for each content of a set's netlist, extraction and
 # SDC, and kept in DROPIN_LATENCY.
-DROPIN_BASE ?= build/handoff-1.3
+DROPIN_BASE ?= build/handoff-1.4
 DROPIN_LATENCY_BASE ?= build/handoff-1.2
+
+# From release 1.5 the chip balances core_clk on the figures of flow/config.mk (Baize-SGW
+# integration notes, section Release 1.5 against release 1.4), and hclk stays on the latency base.
+DROPIN_REBALANCED ?= $(shell sed -n 's/^export CLOCK_LATENCY = .*\(core_clk:[0-9.:]*\).*/\1/p' flow/config.mk)
 DROPIN_NEW ?= build/handoff
 DROPIN_ACCEPTED ?= doc/drop_in_differences.rst
 DROPIN_WORK := build/handoff-work/dropin
 DROPIN_LATENCY := $(DROPIN_WORK)/latency
 dropin_compare = python3 scripts/dropin_compare.py --base $(strip $(1)) --new $(strip $(2)) --work $(strip $(3)) \
 	--accepted $(strip $(4)) --latency-base $(strip $(or $(5),$(DROPIN_LATENCY_BASE))) \
-	--latency $(DROPIN_LATENCY) --sessions 2
+	--latency $(DROPIN_LATENCY) --sessions 2 $(foreach item,$(if $(filter none,$(6)),,$(DROPIN_REBALANCED)),--rebalanced $(item))
 
 .PHONY: handoff-dropin handoff-dropin-state handoff-dropin-bad
 
@@ -356,15 +360,17 @@ handoff-dropin-state:
 # Copies of the new set: a buffer at the core_clk root with the extraction left as it was, one
 # pin's gate area halved, and one ingress budget moved. The copy with the halved gate area must
 # pass its antenna item once a table names the pin with both figures. A latency base that does not
-# exist must fail the clock insertion delay.
+# exist must fail the clock insertion delay, and so must the new set held to release 1.2's core_clk
+# figures without the rebalanced ones.
 #
 # The hclk copy is made from the base set itself, because its point is the second base. With the
 # first buffer of the hclk tree one size smaller, hclk at the slow corner stays within 50 ps of
-# release 1.3 but not of release 1.2's 0.856 ns, so it must fail against DROPIN_LATENCY_BASE and
-# pass against DROPIN_BASE.
+# the base set but not of release 1.2's 0.856 ns, so it must fail against DROPIN_LATENCY_BASE and
+# pass against DROPIN_BASE. The base set predates the rebalanced core_clk, so both comparisons
+# leave those figures out.
 DROPIN_BAD := build/handoff-work/dropin-bad
-DROPIN_CASES := root_buffer gate_area budget no_latency_base
-dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED),$(3)) \
+DROPIN_CASES := root_buffer gate_area budget no_latency_base no_rebalance
+dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED),$(3),$(4)) \
 	> $(DROPIN_BAD)/$(1).log 2>&1; status=$$?; \
 	grep '^FAIL  ' $(DROPIN_BAD)/$(1).log || tail -n 20 $(DROPIN_BAD)/$(1).log; \
 	test $$status -ne 0 && grep -q '^FAIL  $(2)' $(DROPIN_BAD)/$(1).log
@@ -377,13 +383,13 @@ handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_ga
 
 	rm $(DROPIN_BAD)/root_buffer/$(DESIGN).v
 	python3 tests/cases/dropin/root_buffer.py $(DROPIN_NEW)/$(DESIGN).v $(DROPIN_BAD)/root_buffer/$(DESIGN).v core_clk sg13g2_buf_8
-	@$(call dropin_bad_check,root_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE): .* beyond 50 ps: .*core_clk at slow_1p08V_125C)
+	@$(call dropin_bad_check,root_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE)[a-z ]*: .* beyond 50 ps: .*core_clk at slow_1p08V_125C)
 
 	rm $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
 	sed -f tests/cases/dropin/hclk_buffer.sed $(DROPIN_BASE)/$(DESIGN).v > $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
 	! cmp -s $(DROPIN_BASE)/$(DESIGN).v $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
-	@$(call dropin_bad_check,hclk_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE): 1 of 6 beyond 50 ps: hclk at slow_1p08V_125C [0-9.]* ns against 0.856 ns)
-	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/hclk_buffer,$(DROPIN_BAD)/hclk_buffer_own.work,$(DROPIN_ACCEPTED),$(DROPIN_BASE)) \
+	@$(call dropin_bad_check,hclk_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE)[a-z ]*: .*hclk at slow_1p08V_125C [0-9.]* ns against 0.856 ns,,none)
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/hclk_buffer,$(DROPIN_BAD)/hclk_buffer_own.work,$(DROPIN_ACCEPTED),$(DROPIN_BASE),none) \
 		> $(DROPIN_BAD)/hclk_buffer_own.log 2>&1 || true
 	grep '^pass  clock insertion delay against $(DROPIN_BASE): ' $(DROPIN_BAD)/hclk_buffer_own.log
 
@@ -400,5 +406,7 @@ handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_ga
 	! cmp -s $(DROPIN_NEW)/constraints/func.sdc $(DROPIN_BAD)/budget/constraints/func.sdc
 	@$(call dropin_bad_check,budget,standalone SDC against $(DROPIN_BASE): 1 difference.*ing_data\[12\].*: 3.1 to 3.0 in the new set)
 
+	@$(call dropin_bad_check,no_rebalance,clock insertion delay against $(DROPIN_LATENCY_BASE): .*core_clk at slow_1p08V_125C,,none)
+
 	@$(call dropin_bad_check,no_latency_base,clock insertion delay against $(DROPIN_BAD)/missing: can.t read,$(DROPIN_BAD)/missing)
-	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a smaller first buffer of the hclk tree against $(DROPIN_LATENCY_BASE), a halved gate area, a moved ingress budget and a missing latency base, and accepts the gate area once it is listed and the hclk copy against $(DROPIN_BASE)"
+	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a smaller first buffer of the hclk tree against $(DROPIN_LATENCY_BASE), a halved gate area, a moved ingress budget a missing latency base and core_clk held to release 1.2's figures, and accepts the gate area once it is listed and the hclk copy against $(DROPIN_BASE)"

@@ -467,7 +467,20 @@ def clock_figures(set_folder):
     return signoff, sharp
 
 
-def item_latency(latency_base, new_set, sessions, report):
+def read_rebalanced(items):
+    """Figures on which the chip has rebalanced a clock, CLOCK:SLOW:TYPICAL:FAST in ns."""
+    figures = {}
+    for item in items:
+        parts = item.split(":")
+        if len(parts) != 4 or parts[0] not in PERIODS or not all(re.fullmatch(r"[0-9]+\.[0-9]+", part) for part in parts[1:]):
+            raise Unreadable(f"rebalanced figures '{item}' are not CLOCK:SLOW:TYPICAL:FAST in ns")
+        for corner, value in zip(CORNERS, parts[1:]):
+            figures[corner, parts[0]] = float(value)
+    return figures
+
+
+def item_latency(latency_base, new_set, sessions, report, rebalanced_items):
+    rebalanced = read_rebalanced(rebalanced_items)
     measured = sessions.measure_all(sorted({latency_base, new_set}))
     base_signoff, _ = clock_figures(latency_base)
     new_signoff, _ = clock_figures(new_set)
@@ -482,6 +495,8 @@ def item_latency(latency_base, new_set, sessions, report):
             new = measured[new_set, corner]["clocks"][clock]["mean"]
             gap = base - base_signoff[corner, clock]
             gaps.append((abs(gap), clock, corner, gap))
+            if (corner, clock) in rebalanced:
+                base = rebalanced[corner, clock]
             moved.append((abs(new - base), clock, corner))
             if abs(new - base) > LATENCY_NS:
                 over.append(f"{clock} at {corner} {new:.3f} ns against {base:.3f} ns")
@@ -509,6 +524,10 @@ def item_latency(latency_base, new_set, sessions, report):
              "extraction and func SDC. Sign-off's figure is the one in each set's "
              "figures.rst, and the gap to it is given in picoseconds. That file gives it to 1 ps, so a gap below "
              "0.5 ps is its rounding.", ""]
+    clocks = sorted({clock for _, clock in rebalanced})
+    if clocks:
+        lines += [f"The chip has rebalanced {' and '.join(clocks)}, so the latency base column gives the stated "
+                  "figures for it, and its sign-off figure there is still the latency base's own.", ""]
     lines += rst_table("Mean clock arrival (ns)",
                        ["Clock", "Corner", "Latency base", "New", "Difference", "Latency base's sign-off figure",
                         "New's sign-off figure"], rows)
@@ -526,11 +545,12 @@ def item_latency(latency_base, new_set, sessions, report):
                        f"{largest[1]} at {largest[2]})")
     if over:
         report.verdict(False, "clock insertion delay", f"{len(over)} of {len(moved)} beyond {LATENCY_NS * 1000:.0f} ps: "
-                       f"{'; '.join(over)}", latency_base)
+                       f"{'; '.join(over)}", latency_base + (" and the rebalanced figures" if rebalanced else ""))
     else:
         worst = max(moved)
         report.verdict(True, "clock insertion delay", f"every clock at every corner within {LATENCY_NS * 1000:.0f} ps "
-                       f"(largest change {worst[0] * 1000:.1f} ps, {worst[1]} at {worst[2]})", latency_base)
+                       f"(largest change {worst[0] * 1000:.1f} ps, {worst[1]} at {worst[2]})",
+                       latency_base + (" and the rebalanced figures" if rebalanced else ""))
 
 
 # CONSTRAINTS
@@ -1155,6 +1175,7 @@ def main():
     parser.add_argument("--latency", required=True)
     parser.add_argument("--sessions", type=int, default=2)
     parser.add_argument("--state")
+    parser.add_argument("--rebalanced", action="append", default=[])
     arguments = parser.parse_args()
 
     base_set, new_set = os.path.normpath(arguments.base), os.path.normpath(arguments.new)
@@ -1165,7 +1186,8 @@ def main():
     sessions = Sessions(arguments.latency, arguments.sessions)
     items = [
         ("outline and pins", base_set, lambda: item_pins(base_set, new_set, report)),
-        ("clock insertion delay", latency_base, lambda: item_latency(latency_base, new_set, sessions, report)),
+        ("clock insertion delay", latency_base, lambda: item_latency(latency_base, new_set, sessions, report,
+                                                                      arguments.rebalanced)),
         ("standalone SDC", base_set, lambda: item_sdc(base_set, new_set, report)),
         ("accepted differences", None, lambda: entries.extend(read_accepted(arguments.accepted))),
         ("antenna", base_set, lambda: item_antenna(base_set, new_set, entries, report)),
