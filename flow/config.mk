@@ -107,13 +107,13 @@ export CLOCK_LATENCY = core_clk:2.260:1.469:1.037 hclk:0.856:0.557:0.394
 export CLOCK_ROOT_BUFFERS =
 export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 
-# Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, read on
-# release 1.5's first candidate (core_clk 2.163, 1.413 and 0.997 ns for 2.161, 1.537 and 1.170;
-# hclk 0.811, 0.502 and 0.340 for 0.771, 0.522 and 0.382). Why the stage's session reads the
-# typical and fast corners late was not traced. Delay cells set the root delay's coarse steps, and
-# the last stage's wire, out to CLOCK_ROOT_DETOUR_MOST um and back in steps of
-# CLOCK_ROOT_DETOUR_STEP, the fine ones.
-export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.002:-0.124:-0.173 hclk:0.040:-0.020:-0.042
+# Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners once the
+# trunks keep to their rule, read on release 1.5's first candidate (core_clk 2.163, 1.413 and
+# 0.997 ns for 1.880, 1.251 and 0.883; hclk 0.811, 0.502 and 0.340 for 0.740, 0.477 and 0.326).
+# The estimate prices the trunks on Metal4 and Metal5 at the rule's width without their vias.
+# Delay cells set the root delay's coarse steps, and the last stage's wire, out to
+# CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.283:0.162:0.114 hclk:0.071:0.025:0.014
 export CLOCK_ROOT_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_ROOT_DELAY_LAST = sg13g2_buf_8
 export CLOCK_ROOT_DELAY_MOST = 3

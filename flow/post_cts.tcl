@@ -147,7 +147,6 @@ foreach clock $::env(CLOCK_STRONG_CHAIN) {
         $clock $swapped [mean_clock_arrival $clock slow]]
 }
 
-source [file join [file dirname [info script]] root_delay.tcl]
 source $::env(FLOW_SDC)
 
 # CLOCK NETWORK
@@ -318,6 +317,7 @@ if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
 }
 
 source [file join [file dirname [info script]] clock_rails.tcl]
+source [file join [file dirname [info script]] root_delay.tcl]
 
 # REPAIR
 # Hold at the SRAM inputs is repaired to a wider margin than elsewhere, because the macro's hold

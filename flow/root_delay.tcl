@@ -1,11 +1,12 @@
 # ROOT DELAY
 # The chip balances its tree on each clock's mean latency at the slow, typical and fast corners
-# (CLOCK_LATENCY). Each clock takes a removable delay between its port and its tree: delay cells
-# for the coarse steps, and a wire out to a strong last stage and back for the fine ones. Cells
-# slow down about twice from the fast to the slow corner and the wire far less, so the two are
-# set together for the three corners from steps measured on this tree. Each corner is aimed at its
-# figure less what sign-off read over this session's estimate there (CLOCK_ROOT_SIGNOFF_OFFSET),
-# and the stage fails when a corner ends more than CLOCK_ROOT_TOLERANCE from its aim.
+# (CLOCK_LATENCY). Once the tree, its trunk rule and the clock rail step stand, each clock takes a
+# removable delay between its port and its tree: delay cells for the coarse steps, and a wire out
+# to a strong last stage and back for the fine ones. Cells slow down about twice from the fast to
+# the slow corner and the wire far less, so the two are set together for the three corners from
+# steps measured on this tree. Each corner is aimed at its figure less what sign-off read over this
+# session's estimate there (CLOCK_ROOT_SIGNOFF_OFFSET), and the stage fails when a corner ends
+# more than CLOCK_ROOT_TOLERANCE from its aim.
 # The flow sources its hooks inside a procedure, so what the procedures below share is global.
 global root_corners root_aims root_steps
 set root_corners {slow typical fast}
@@ -88,10 +89,25 @@ proc set_root_delay {clock cells detour} {
     for {set index 0} {$index < $cells} {incr index} {
         root_buffer $clock $coarse clock_root_delay_${clock}_$index
     }
+
+    # Each net of the delay drives a cell of the tree, so it is a trunk and takes the trunk rule
+    foreach inst [$block getInsts] {
+        if {[string match clock_root_delay_${clock}_* [$inst getName]]} {
+            assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+            assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
+        }
+    }
+    if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+        source $::env(TRUNK_ROUTING_TCL)
+    }
 }
 
+# The delay's cells are legalized before each reading, because on release 1.5's placement the
+# legalizer later moved them up to 330 um off the places given here. hclk's join its region first.
 proc means_with {clock cells detour} {
     set_root_delay $clock $cells $detour
+    join_hclk_region
+    detailed_placement
     clock_means $clock
 }
 
