@@ -114,12 +114,15 @@ export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
 export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.283:0.162:0.114 hclk:0.071:0.025:0.014
+# On the second candidate sign-off read the root delay itself 1.26, 1.12 and 1.05 times the
+# estimate on core_clk and 1.23, 1.21 and 1.17 times on hclk (a 300 um and a 490 um detour). The
+# estimate takes a via at a tenth of sign-off's resistance (runs/pnr-11-estimate.rst).
+export CLOCK_ROOT_SIGNOFF_SCALE = 1.25:1.16:1.11
 export CLOCK_ROOT_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_ROOT_DELAY_LAST = sg13g2_buf_8
 export CLOCK_ROOT_DELAY_MOST = 3
-export CLOCK_ROOT_DETOUR_STEP = 10
+export CLOCK_ROOT_DETOUR_STEP = 60
 export CLOCK_ROOT_DETOUR_MOST = 600
-export CLOCK_ROOT_DETOUR_REFERENCE = 200
 export CLOCK_ROOT_TOLERANCE = 0.04
 # The builder's root chain of core_clk took inv_8 and inv_4 on this placement, and the clock came
 # out 174 ps late by the placement's estimate; with the chain at the strongest sizes it reads

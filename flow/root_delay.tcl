@@ -3,12 +3,12 @@
 # (CLOCK_LATENCY). Once the tree, its trunk rule and the clock rail step stand, each clock takes a
 # removable delay between its port and its tree: delay cells for the coarse steps, and a wire out
 # to a strong last stage and back for the fine ones. Cells slow down about twice from the fast to
-# the slow corner and the wire far less, so the two are set together for the three corners from
-# steps measured on this tree. Each corner is aimed at its figure less what sign-off read over this
-# session's estimate there (CLOCK_ROOT_SIGNOFF_OFFSET), and the stage fails when a corner ends
-# more than CLOCK_ROOT_TOLERANCE from its aim.
+# the slow corner and the wire far less, so the two are set together for the three corners. Each
+# corner is aimed at its figure less what sign-off read over this session's estimate there
+# (CLOCK_ROOT_SIGNOFF_OFFSET), and the stage fails when a corner ends more than
+# CLOCK_ROOT_TOLERANCE from its aim.
 # The flow sources its hooks inside a procedure, so what the procedures below share is global.
-global root_corners root_aims root_steps
+global root_corners root_aims root_untrimmed
 set root_corners {slow typical fast}
 
 proc library_names {paths} {
@@ -111,34 +111,24 @@ proc means_with {clock cells detour} {
     clock_means $clock
 }
 
-proc worst_miss {clock means} {
-    upvar #0 root_aims root_aims
-    tcl::mathfunc::max {*}[lmap {corner time} $means {
-        expr {abs($time - [dict get $root_aims $clock $corner])}
-    }]
+# Sign-off reads the root delay's own cells and wire CLOCK_ROOT_SIGNOFF_SCALE times the estimate at
+# each corner, more than the tree, so a setting is judged by its delay scaled so.
+proc predicted {clock means} {
+    upvar #0 root_untrimmed root_untrimmed root_corners root_corners
+    set scales [split $::env(CLOCK_ROOT_SIGNOFF_SCALE) :]
+    set found [dict create]
+    foreach corner $root_corners scale $scales {
+        set untrimmed [dict get $root_untrimmed $clock $corner]
+        dict set found $corner [expr {$untrimmed + $scale * ([dict get $means $corner] - $untrimmed)}]
+    }
+    return $found
 }
 
-# The setting with the smallest worst miss at any corner by the measured steps, with no delay at
-# all (cells -1) among them. The steps are not quite linear, so the pick is made once more with
-# the first pick's error at each corner added, and the better of the two is kept.
-proc best_root_delay {clock untrimmed base offset} {
-    upvar #0 root_steps root_steps
-    set best [list [worst_miss $clock $untrimmed] -1 0 $untrimmed]
-    set cell_step [dict get $root_steps $clock cell]
-    set wire_step [dict get $root_steps $clock wire]
-    for {set cells 0} {$cells <= $::env(CLOCK_ROOT_DELAY_MOST)} {incr cells} {
-        for {set detour 0} {$detour <= $::env(CLOCK_ROOT_DETOUR_MOST)} {incr detour $::env(CLOCK_ROOT_DETOUR_STEP)} {
-            set guess [dict map {corner time} $base {
-                expr {$time + [dict get $offset $corner] + $cells * [dict get $cell_step $corner] \
-                    + $detour * [dict get $wire_step $corner]}
-            }]
-            set miss [worst_miss $clock $guess]
-            if {$miss < [lindex $best 0]} {
-                set best [list $miss $cells $detour $guess]
-            }
-        }
-    }
-    return $best
+proc worst_miss {clock means} {
+    upvar #0 root_aims root_aims
+    tcl::mathfunc::max {*}[lmap {corner time} [predicted $clock $means] {
+        expr {abs($time - [dict get $root_aims $clock $corner])}
+    }]
 }
 
 proc figures {means} {
@@ -146,7 +136,7 @@ proc figures {means} {
 }
 
 set root_aims [dict create]
-set root_steps [dict create]
+set root_untrimmed [dict create]
 foreach item $::env(CLOCK_LATENCY) {
     lassign [split $item :] clock slow typical fast
     set offsets [lrange [split [lsearch -inline -glob $::env(CLOCK_ROOT_SIGNOFF_OFFSET) $clock:*] :] 1 end]
@@ -157,38 +147,34 @@ foreach item $::env(CLOCK_LATENCY) {
         dict set root_aims $clock $corner [expr {$figure - $offset}]
     }
 
-    # Steps measured on this tree: the last stage alone, one delay cell more, and a reference detour
+    # Every setting is measured, because the legalizer moves the last stage by more than the detour's
+    # steps, so the delay does not grow evenly with the detour. More delay cells are tried only
+    # while the last stage beside the port still leaves the slow corner short.
     set untrimmed [clock_means $clock]
-    set reference $::env(CLOCK_ROOT_DETOUR_REFERENCE)
-    set base [means_with $clock 0 0]
-    set with_cell [means_with $clock 1 0]
-    set with_wire [means_with $clock 0 $reference]
-    dict set root_steps $clock cell [dict map {corner time} $with_cell {expr {$time - [dict get $base $corner]}}]
-    dict set root_steps $clock wire [dict map {corner time} $with_wire {expr {($time - [dict get $base $corner]) / $reference}}]
-
-    set no_offset [dict map {corner time} $base {expr 0.0}]
-    lassign [best_root_delay $clock $untrimmed $base $no_offset] - cells detour guess
-    set trimmed [means_with $clock $cells $detour]
-    if {$cells >= 0} {
-        set offset [dict map {corner time} $trimmed {expr {$time - [dict get $guess $corner]}}]
-        lassign [best_root_delay $clock $untrimmed $base $offset] - again_cells again_detour
-        if {$again_cells != $cells || $again_detour != $detour} {
-            set second [means_with $clock $again_cells $again_detour]
-            if {[worst_miss $clock $second] < [worst_miss $clock $trimmed]} {
-                set cells $again_cells
-                set detour $again_detour
-                set trimmed $second
-            } else {
-                set trimmed [means_with $clock $cells $detour]
+    dict set root_untrimmed $clock $untrimmed
+    set best [list [worst_miss $clock $untrimmed] -1 0 $untrimmed]
+    for {set cells 0} {$cells <= $::env(CLOCK_ROOT_DELAY_MOST)} {incr cells} {
+        for {set detour 0} {$detour <= $::env(CLOCK_ROOT_DETOUR_MOST)} {incr detour $::env(CLOCK_ROOT_DETOUR_STEP)} {
+            set means [means_with $clock $cells $detour]
+            set miss [worst_miss $clock $means]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $cells $detour $means]
+            }
+            if {$detour == 0 && [dict get [predicted $clock $means] slow] \
+                    > [dict get $root_aims $clock slow] + $::env(CLOCK_ROOT_TOLERANCE)} {
+                break
             }
         }
+        if {$detour == 0} {
+            break
+        }
     }
+    lassign $best - cells detour
+    set trimmed [means_with $clock $cells $detour]
 
     utl::info FLW 935 "$clock untrimmed: [figures $untrimmed]; aimed at [figures [dict get $root_aims $clock]]."
-    utl::info FLW 936 [format "%s root delay: %s; steps of %.3f ns a cell and %.4f ns an um at the slow corner." $clock \
-        [expr {$cells < 0 ? "none" : "$cells $::env(CLOCK_ROOT_DELAY_CELL), $::env(CLOCK_ROOT_DELAY_LAST) $detour um out"}] \
-        [dict get $root_steps $clock cell slow] [dict get $root_steps $clock wire slow]]
-    utl::info FLW 937 "$clock trimmed: [figures $trimmed]."
+    utl::info FLW 936 "$clock root delay: [expr {$cells < 0 ? "none" : "$cells $::env(CLOCK_ROOT_DELAY_CELL), $::env(CLOCK_ROOT_DELAY_LAST) $detour um out"}]."
+    utl::info FLW 937 "$clock trimmed: [figures $trimmed], [figures [predicted $clock $trimmed]] with the delay scaled."
     if {[worst_miss $clock $trimmed] > $::env(CLOCK_ROOT_TOLERANCE)} {
         utl::error FLW 938 [format "%s ends %.3f ns from its aim at a corner, over %.3f ns." \
             $clock [worst_miss $clock $trimmed] $::env(CLOCK_ROOT_TOLERANCE)]
