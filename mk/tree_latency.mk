@@ -1,13 +1,11 @@
 # TREE LATENCY
 # core_clk's mean latency after the tree stage, with and without the root delay, against the
-# figures of CLOCK_LATENCY in flow/config.mk. The check's estimate prices the trunks at their rule
-# on Metal4 and Metal5 and leaves out the vias, and sign-off read release 1.5's first candidate
-# TREE_OFFSET later at the slow, typical and fast corners (2.163, 1.413 and 0.997 ns against
-# 1.880, 1.251 and 0.883 ns).
+# figures of CLOCK_LATENCY in flow/config.mk, by the estimate plus sign-off's offset over it
+# (CLOCK_ROOT_SIGNOFF_OFFSET there).
 TREE_ODB ?= $(RESULTS)/4_cts.odb
 TREE_NAME ?= $(basename $(notdir $(TREE_ODB)))
-TREE_TARGET ?= $(shell sed -n 's/^export CLOCK_LATENCY = .*core_clk:\([0-9.:]*\).*/\1/p' flow/config.mk)
-TREE_OFFSET ?= 0.283:0.162:0.114
+TREE_TARGET ?= $(shell sed -n 's/^export CLOCK_LATENCY = .*core_clk:\([-0-9.:]*\).*/\1/p' flow/config.mk)
+TREE_OFFSET ?= $(shell sed -n 's/^export CLOCK_ROOT_SIGNOFF_OFFSET = .*core_clk:\([-0-9.:]*\).*/\1/p' flow/config.mk)
 
 .PHONY: tree-latency tree-latency-bad
 tree-latency:
