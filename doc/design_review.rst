@@ -472,11 +472,14 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        below each tap every register group passes one cell, its gate or a
        buffer in its place. No gate sits below a gate. The untrimmed tree
        aims 0.10 to 0.15 ns under the target at every corner.
-     - ``make tree-latency`` after the tree stage at three corners, which
-       fails on a copy with a delay cell at the root (tree-latency-bad); on
-       the first release 1.5 placement the trunk reads 2.184 ns untrimmed at
-       the slow corner and the flow stops (pnr-10-trunk); open until the
-       stage gates hang below the taps
+     - ``make tree-latency`` after the tree stage at three corners, in CI,
+       which fails on a copy with a delay cell in front of the first tree
+       cell (tree-latency-bad); the designed trunk read 2.184 ns untrimmed
+       (pnr-10-trunk) and no gated layout on it held the latency
+       (pnr-15-lane-taps), so release 1.5 keeps the builder's tree under a
+       rebalanced figure, 0.151, 0.096 and 0.075 ns under it untrimmed
+       (pnr-16-root-delay); the trunk and the stage gates are not in the
+       release
    * - I2
      - The interface's added on-chip variation was put under 50 ps at
        2.5 ns. Under the grade (1.11 late, 0.95 early at the slow corner) the
@@ -487,8 +490,11 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        If the structure cannot reach it, the chip rebalances once to at most
        2.38 ns at the slow corner (D of 0.31 ns, 50 ps), and the integration
        notes state the figures.
-     - the drop-in comparison's latency item and the integration notes'
-       figures (open until release 1.5 is built)
+     - core_clk rebalanced once to 2.26 ns at the slow corner (D of 0.188
+       ns, 30 ps), stated in the integration notes; the drop-in
+       comparison's latency item holds core_clk to those figures and hclk to
+       release 1.2's, and fails on the set held to release 1.2's core_clk
+       (release-1.5, handoff-08-release)
    * - I3
      - One add-only trim sets one corner. Measured fast to slow ratios run
        from 0.453 to 0.502, so a weak-gate tree trimmed to 2.5 ns at the slow
@@ -498,9 +504,10 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - Every trial measures all three corners. The structure holds the ratio
        by a fixed depth of strong cells, and a rebalanced target follows
        release 1.2's ratios (0.650 and 0.459 of the slow figure).
-     - the tree-latency check and the trim at the slow, typical and fast
-       corners in one loop (pnr-10-trunk: 2.184, 1.457 and 1.034 ns
-       untrimmed); the drop-in comparison's latency item (open)
+     - the root delay, set at the slow, typical and fast corners in one loop,
+       and the tree-latency check (pnr-16-root-delay); the rebalanced
+       figures at release 1.2's ratios; the drop-in comparison's latency
+       item at every corner (handoff-08-release)
    * - I4
      - A gate that drives a buffer makes its output a trunk on Metal4 and
        Metal5 at double width. Release 1.4's gates with trees of their own
@@ -542,14 +549,13 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        a last stage strong enough for the chain. All three corners are
        trimmed in one loop and the flow fails when one is over 40 ps out.
        Nothing new may lengthen hclk at the fast corner.
-     - the root delay of the trunk flow (``dlygate4sd1_1`` steps of 0.231
-       ns and a ``buf_8`` last stage with a detour of 0.5 ps an um), trimmed
-       at three corners with ``FLW 819`` at 40 ps by the estimate plus
-       sign-off's measured offset (pnr-10-trunk, pnr-11-estimate); the best
-       gated layout reads 2.241, 1.495 and 1.075 ns by sign-off, 169, 149
-       and 125 ps over the target, and the trim cannot reach release 1.2's
-       figures within 40 ps at every corner (pnr-15-lane-taps, open). The
-       main flow stays on release 1.4's tree
+     - the root delay of the main flow (``flow/root_delay.tcl``): a
+       ``buf_8`` last stage beside each port with a wire detour in 60 um
+       steps and ``dlygate4sd1_1`` cells of 0.23 ns, every setting legalized
+       and measured at the three corners, the stage failing beyond 40 ps;
+       hclk's single ``buf_1`` steps are gone. Sign-off reads release 1.5
+       within 19, 29 and 38 ps of the rebalanced core_clk figures and 7, 17
+       and 29 ps of hclk's (pnr-16-root-delay, release-1.5)
    * - I7
      - A Metal5 strap runs along one Metal1 rail and feeds only it, and a
        Metal4 strap never meets TopMetal1. A useful strap is Metal4 with a

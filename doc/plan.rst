@@ -1852,6 +1852,58 @@ the via resistance, which the estimate takes at a tenth of sign-off's
 (pnr-11-estimate). The main flow therefore keeps release 1.4's tree and no
 synthesis gates until a layout meets both lines.
 
+Clock latency of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither core_clk structure reaches release 1.2's figures. The builder's tree
+of the main flow reads 2.163 ns at the slow corner by sign-off on release
+1.5's placement, and the designed trunk read 2.241 ns at best
+(pnr-15-lane-taps). A root delay can only add, so the chip rebalances
+core_clk once, as the fallback allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - core_clk
+     - 2.260 ns
+     - 1.469 ns
+     - 1.037 ns
+     - the untrimmed tree's 2.16 ns plus 0.10 ns, rounded up to 10 ps; typical
+       and fast at release 1.2's ratios of 0.650 and 0.459
+   * - hclk
+     - 0.856 ns
+     - 0.557 ns
+     - 0.394 ns
+     - release 1.2's, unchanged
+
+The chip's added delay D of 0.188 ns lies on uncommon paths on both sides, and
+under the grade's derates it costs the interface 0.16 x D, 30 ps. Both
+figures are in ``CLOCK_LATENCY`` of the flow's configuration, which the root
+delay, the tree stage's check and the drop-in comparison all read.
+
+The root delay (``flow/root_delay.tcl``) runs at the end of the tree stage,
+after the trunk rule and the clock rail step. Each clock takes an
+``sg13g2_buf_8`` last stage beside its port and, where needed,
+``sg13g2_dlygate4sd1_1`` cells in front of it (0.23 ns each at the slow
+corner). The last stage's wire runs out along the north edge and back in 60 um
+steps of up to 600 um, 0.2 to 0.3 ps an um by the estimate. Every setting is
+legalized and measured at the three corners, and the one with the least worst
+miss is kept. The aims are the figures less sign-off's offset over the
+estimate, and the delay is scaled by sign-off's reading of it, both measured
+on the release's candidates (pnr-16-root-delay). The stage fails when a corner
+ends more than 40 ps from its aim, and ``make tree-latency``, in CI, fails
+when the untrimmed core_clk is over the figures at any corner. The untrimmed
+tree reads 0.151, 0.096 and 0.075 ns under the figures there, so only the slow
+corner has the 0.10 ns that the plan aimed at. The tree's own ratios (0.653 and
+0.461 on the first candidate) are release 1.2's, so 0.10 ns at every corner
+would take a figure of 2.32 ns, which costs the interface 40 ps. We kept
+2.26 ns and the smaller margin at the faster corners.
+
 Order of work
 ~~~~~~~~~~~~~
 
