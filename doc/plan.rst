@@ -506,20 +506,25 @@ net, or when the router marked it as a taper of the rule. Every longer piece
 is an exception.
 
 The chip balances its own tree against the block's mean clock latency, so
-from release 1.3 each clock keeps release 1.2's within 50 ps at every corner
-(core_clk 2.072, 1.346 and 0.950 ns, hclk 0.856, 0.557 and 0.394 ns at the
-slow, typical and fast corners, sign-off's figure with the driven port). The
+from release 1.3 to release 1.4 each clock kept release 1.2's within 50 ps at
+every corner (core_clk 2.072, 1.346 and 0.950 ns, hclk 0.856, 0.557 and 0.394
+ns at the slow, typical and fast corners, sign-off's figure with the driven
+port). From release 1.5 the chip balances core_clk on 2.260, 1.469 and 1.037
+ns (section Release 1.5 change), and hclk stays on release 1.2's figures. The
 difference is made up at the root, which the tree builder does not balance
-against anything else. core_clk needs nothing. hclk, whose registers now
-stand beside the AHB pins instead of up to 1.3 mm away, came out 43 to 61 ps
-early, and gets an ``sg13g2_buf_8`` beside its port and an ``sg13g2_inv_16``
-as the tree's first inverter (``CLOCK_ROOT_BUFFERS``, ``CLOCK_ROOT_CELLS``).
-The buffer beside the port drives the long wire to the tree in place of the
-chip's driver, which costs less delay than the same buffer at the tree's root
-(+75 ps at the slow corner there). The delay that cells add falls by half
-from the slow to the fast corner, while the latency to make up grew from the
-slow corner to the fast one, so the pick balances the slow corner's excess
-against the fast corner's shortfall.
+against anything else. After the tree, its trunk rule and the clock rail step,
+each clock takes a root delay beside its port (``flow/root_delay.tcl``): an
+``sg13g2_buf_8`` last stage whose wire runs out along the north edge and back,
+and ``sg13g2_dlygate4sd1_1`` cells in front of it where the last stage alone
+leaves the slow corner short. Every setting of up to 600 um of detour in
+60 um steps is legalized and measured at the three corners, each corner
+aimed at its figure less sign-off's measured offset over the estimate, and
+the setting with the least worst miss is kept; the stage fails beyond 40 ps.
+hclk, whose registers stand beside the AHB pins, also takes an
+``sg13g2_inv_16`` as the tree's first inverter (``CLOCK_ROOT_CELLS``), and
+core_clk's chain from the root to the first branch point takes the strongest
+cells (``CLOCK_STRONG_CHAIN``). The last stage beside the port drives the
+long wire to the tree in place of the chip's driver.
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
@@ -1196,9 +1201,11 @@ insertion.
        buffers and the trees of ``ahb_hresetn`` and ``scan_en``, then repair
        and detailed placement
    * - clock tree
-     - register trees, the hclk root buffer and root inverter, SRAM branches,
-       trunk rule and trunk layers, then setup repair and hold repair to
-       0.03 ns (0.1 ns at the SRAM inputs)
+     - register trees, the hclk root inverter and core_clk's root chain, SRAM
+       branches, trunk rule and trunk layers, strong clock cells onto rails
+       with a stack at each side, the root delay of each clock at three
+       corners, then setup repair and hold repair to 0.03 ns (0.1 ns at the
+       SRAM inputs)
    * - routing
      - a reserve of 0.3 of the tracks on Metal2 and Metal3 and 0.15 above,
        repair, a full global route of the repaired netlist, antenna repair
