@@ -363,12 +363,14 @@ handoff-dropin-state:
 # exist must fail the clock insertion delay, and so must the new set held to release 1.2's core_clk
 # figures without the rebalanced ones.
 #
-# The hclk copy is made from the base set itself, because its point is the second base. With the
-# first buffer of the hclk tree one size smaller, hclk at the slow corner stays within 50 ps of
-# the base set but not of release 1.2's 0.856 ns, so it must fail against DROPIN_LATENCY_BASE and
-# pass against DROPIN_BASE. The base set predates the rebalanced core_clk, so both comparisons
-# leave those figures out.
+# The hclk copy is made from release 1.3's set (DROPIN_HCLK_SET), because its point is the second
+# base. With the first buffer of the hclk tree one size smaller, hclk at the slow corner stays
+# within 50 ps of that set but not of release 1.2's 0.856 ns, so it must fail against
+# DROPIN_LATENCY_BASE and pass with that set as the latency base. On release 1.4's set the same
+# change moves hclk by 19 ps only and stays within 50 ps of release 1.2's. The set predates the
+# rebalanced core_clk, so both comparisons leave those figures out.
 DROPIN_BAD := build/handoff-work/dropin-bad
+DROPIN_HCLK_SET ?= build/handoff-1.3
 DROPIN_CASES := root_buffer gate_area budget no_latency_base no_rebalance
 dropin_bad_check = $(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/$(1),$(DROPIN_BAD)/$(1).work,$(DROPIN_ACCEPTED),$(3),$(4)) \
 	> $(DROPIN_BAD)/$(1).log 2>&1; status=$$?; \
@@ -379,19 +381,19 @@ handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_ga
 		tests/cases/dropin/hclk_buffer.sed
 	@rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
 	$(foreach case,$(DROPIN_CASES),cp -rs $(abspath $(DROPIN_NEW))/. $(DROPIN_BAD)/$(case) &&) true
-	mkdir $(DROPIN_BAD)/hclk_buffer && cp -rs $(abspath $(DROPIN_BASE))/. $(DROPIN_BAD)/hclk_buffer
+	mkdir $(DROPIN_BAD)/hclk_buffer && cp -rs $(abspath $(DROPIN_HCLK_SET))/. $(DROPIN_BAD)/hclk_buffer
 
 	rm $(DROPIN_BAD)/root_buffer/$(DESIGN).v
 	python3 tests/cases/dropin/root_buffer.py $(DROPIN_NEW)/$(DESIGN).v $(DROPIN_BAD)/root_buffer/$(DESIGN).v core_clk sg13g2_buf_8
 	@$(call dropin_bad_check,root_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE)[a-z ]*: .* beyond 50 ps: .*core_clk at slow_1p08V_125C)
 
 	rm $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
-	sed -f tests/cases/dropin/hclk_buffer.sed $(DROPIN_BASE)/$(DESIGN).v > $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
-	! cmp -s $(DROPIN_BASE)/$(DESIGN).v $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
+	sed -f tests/cases/dropin/hclk_buffer.sed $(DROPIN_HCLK_SET)/$(DESIGN).v > $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
+	! cmp -s $(DROPIN_HCLK_SET)/$(DESIGN).v $(DROPIN_BAD)/hclk_buffer/$(DESIGN).v
 	@$(call dropin_bad_check,hclk_buffer,clock insertion delay against $(DROPIN_LATENCY_BASE)[a-z ]*: .*hclk at slow_1p08V_125C [0-9.]* ns against 0.856 ns,,none)
-	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/hclk_buffer,$(DROPIN_BAD)/hclk_buffer_own.work,$(DROPIN_ACCEPTED),$(DROPIN_BASE),none) \
+	$(call dropin_compare,$(DROPIN_BASE),$(DROPIN_BAD)/hclk_buffer,$(DROPIN_BAD)/hclk_buffer_own.work,$(DROPIN_ACCEPTED),$(DROPIN_HCLK_SET),none) \
 		> $(DROPIN_BAD)/hclk_buffer_own.log 2>&1 || true
-	grep '^pass  clock insertion delay against $(DROPIN_BASE): ' $(DROPIN_BAD)/hclk_buffer_own.log
+	grep '^pass  clock insertion delay against $(DROPIN_HCLK_SET): ' $(DROPIN_BAD)/hclk_buffer_own.log
 
 	rm $(DROPIN_BAD)/gate_area/$(DESIGN).lef
 	python3 tests/cases/dropin/half_gate_area.py $(DROPIN_BASE)/$(DESIGN).lef $(DROPIN_NEW)/$(DESIGN).lef \
@@ -409,4 +411,4 @@ handoff-dropin-bad: tests/cases/dropin/root_buffer.py tests/cases/dropin/half_ga
 	@$(call dropin_bad_check,no_rebalance,clock insertion delay against $(DROPIN_LATENCY_BASE): .*core_clk at slow_1p08V_125C,,none)
 
 	@$(call dropin_bad_check,no_latency_base,clock insertion delay against $(DROPIN_BAD)/missing: can.t read,$(DROPIN_BAD)/missing)
-	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a smaller first buffer of the hclk tree against $(DROPIN_LATENCY_BASE), a halved gate area, a moved ingress budget a missing latency base and core_clk held to release 1.2's figures, and accepts the gate area once it is listed and the hclk copy against $(DROPIN_BASE)"
+	@echo "handoff-dropin: the comparison refuses a buffer at the core_clk root, a smaller first buffer of the hclk tree against $(DROPIN_LATENCY_BASE), a halved gate area, a moved ingress budget, a missing latency base and core_clk held to release 1.2's figures, and accepts the gate area once it is listed and the hclk copy against $(DROPIN_HCLK_SET)"
