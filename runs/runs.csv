@@ -138,3 +138,8 @@ ci-dry-21,2026-12-26,ffaafcc,ci,0.299,,0.028,3,0,,,.ci/run on a clean clone with
 power-01-main-1.5,2026-12-26,ffaafcc,signoff,,,,3,,,,sign-off power and ir in the window on the CI dry run layouts: 59ff07d 167.89 mW VDD 0.31% VSS 0.30%; ffaafcc (clock rail step) 169.13 mW VDD 0.23% VSS 0.15%; release 1.4 187.12 mW 0.239% 0.212%; the trace stops at the new VDD peak's rail piece with no via stack
 ci-dry-22,2026-12-26,23f3a79,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME at the landing of the release 1.5 work: exit 0 in 1257 s; proofs four at a time; beats pass; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-23,2026-12-26,7ad775c,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after ID 0x5347_0500: exit 0 in 1072 s; proofs four at a time; beats pass; flow gate 28 passed; routed netlist EQUIVALENT
+release-1.5-candidate,2026-12-27,f772192,signoff,0.398,,0.048,3,0,,2166400,first make signoff of the main line in a clean clone: SIGNOFF FAIL on electrical (a clock rail split left clkbuf_4_0_0_core_clk with 10 loads and clkbuf_5_3_0_core_clk with 9) and record (release 1.4's figures); clock slew own check failed on 5 split parts without loads; core_clk 2.163 1.413 0.997 ns and hclk 0.811 0.502 0.340 ns by sign-off; DRC and LVS passed; 168.3 mW
+pnr-16-root-delay,2026-12-27,136e45a,signoff,0.305,,0.059,2,0,,2149019,root delay at each clock's port set at three corners after the clock rail step with every setting legalized and measured and the delay scaled to sign-off's reading; core_clk rebalanced to 2.260 1.469 1.037 ns; sign-off reads core_clk 2.241 1.440 0.999 and hclk 0.863 0.540 0.365 ns; earlier trials read core_clk 2.207 (trim before the rail step) and 2.349 (unscaled)
+record-15,2026-12-27,136e45a,signoff,0.305,0.000,0.059,2,0,,2149019,make final with the ECO stage on sign-off's extraction (1 buffer) and the whole sign-off with --record on the main build: SIGNOFF OPEN with 28 passed and goals open (power_mw 168.75 against 147.98; ir_drop_pct 0.225 against 0.132); own checks pass
+release-1.5,2026-12-27,5c0ecf2,signoff,0.305,0.000,0.059,2,0,99141,2149019,make signoff from a clean checkout: SIGNOFF OPEN (29 checks passed with record 16/16; goals open: power_mw 168.75 against 147.98 and ir_drop_pct 0.225 against 0.132) and every own check in 2612 s; DEF 441a8779 GDS fc69c86a netlist f5e283b3 equal to the main build's
+power-whole-15,2026-12-27,5c0ecf2,signoff,,,,,,,,power of the release 1.5 layout over the whole workload run (make power-whole on the main build of the same bytes): 102.94 mW; in the window 168.75 mW
