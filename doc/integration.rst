@@ -9,15 +9,15 @@ The block runs ``core_clk`` at 130 MHz and ``hclk`` at 100 MHz in operation,
 and both at 25 MHz in scan shift. This note gives what the chip needs to place,
 feed, route and time it.
 
-These notes are for release 1.4. The figures marked handoff-07-release come
+These notes are for release 1.5. The figures marked handoff-08-release come
 from its hand-off set, written by ``make handoff`` from the layout of commit
-``0414562`` (DEF sha256 ``42fed3f0``, GDS ``13fe146e``, netlist ``3219136b``)
-and from the whole sign-off run on that layout, which ended in SIGNOFF OPEN
-with its power and static drop goals open and every other check passing. A
-clean checkout of the commit builds the same bytes (release-1.4). ``make
-handoff`` prints the tables into ``figures.rst`` of the set, from which they
-are refreshed for each release. Where the chip needs release 1.3's figure
-beside the new one, it is marked handoff-06-release, and release 1.2's
+``5c0ecf2`` (DEF sha256 ``441a8779``, GDS ``fc69c86a``, netlist ``f5e283b3``) and
+from the whole sign-off run on that layout, which ended in SIGNOFF OPEN with
+its power and static drop goals open and every other check passing. A clean
+checkout of the commit builds the same bytes (release-1.5). ``make handoff``
+prints the tables into ``figures.rst`` of the set, from which they are
+refreshed for each release. Where the chip needs release 1.4's figure beside
+the new one, it is marked handoff-07-release, and release 1.2's
 handoff-05-release.
 
 Hand-off set
@@ -144,7 +144,7 @@ nothing on TopMetal2.
 
 The notch is the chip's on every layer. The block draws nothing there, and its
 nearest shapes stand back from the notch's two inner edges as follows
-(handoff-07-release, ``notch.txt``). Each clearance is at least the layer's minimum
+(handoff-08-release, ``notch.txt``). Each clearance is at least the layer's minimum
 spacing, so the chip may draw up to the notch's edges. From release 1.5 every
 shape on Metal2 to Metal5 and Via1 to Via4 stands at least 7.5 um from each
 inner edge, and a set that comes nearer fails its hand-off. Shapes of the chip
@@ -158,15 +158,15 @@ that are wide enough for a wider spacing rule must keep the difference.
    * - Metal1
      - 7.68
    * - Metal2, Metal3
-     - 2.78, 1.30
+     - 9.375, 9.32 (release 1.4: 2.78, 1.30)
    * - Metal4, Metal5
-     - 0.375, 0.335 (release 1.3: 7.58, 7.54)
+     - 8.535, 8.495 (release 1.4: 0.375, 0.335; release 1.3: 7.58, 7.54)
    * - TopMetal1
-     - 1.64
+     - 1.64, the supply straps
    * - TopMetal2
      - none in the block
    * - Via1 to Via4, TopVia1
-     - 0.385 (Via4) and more
+     - 8.545 (Via4) and more (release 1.4: 0.385)
 
 TopMetal2 over the whole block belongs to the chip, for its grid and its
 signals. Nothing of the chip may be drawn on Metal1 to TopMetal1 over the L.
@@ -420,11 +420,10 @@ The specification allows 2% of static drop on each rail from the chip's supply
 to the cells. The block's own drop and the chip grid's add, so the chip's grid
 may take what the block leaves. From release 1.4 sign-off measures the block's
 drop with the power of the window of sustained traffic in the workload run
-(187.1 mW at the typical corner), and every TopMetal1 pin held at the supply.
-The figures below are those of release 1.4's whole sign-off, which
-``figures.rst`` of the set repeats (handoff-07-release), with release 1.3's
-(over the whole run, handoff-06-release) beside them. Over the whole run
-release 1.4 reads 0.225% on ``VDD`` and 0.215% on ``VSS`` (ir-whole-14).
+(168.8 mW at the typical corner in release 1.5), and every TopMetal1 pin held
+at the supply. The figures below are those of release 1.5's whole sign-off,
+which ``figures.rst`` of the set repeats (handoff-08-release), with release
+1.4's beside them (handoff-07-release).
 
 .. list-table::
    :header-rows: 1
@@ -433,26 +432,25 @@ release 1.4 reads 0.225% on ``VDD`` and 0.215% on ``VSS`` (ir-whole-14).
      - Block's drop
      - Left to the chip's grid
      - Worst point in the block (um)
-     - Release 1.3, drop and left
+     - Release 1.4, drop and left
    * - ``VDD``
-     - 0.239% (2.87 mV)
-     - 1.76%
-     - ``_130082_`` (1472.3, 1708.2)
-     - 0.519%, 1.48%
+     - 0.225% (2.70 mV)
+     - 1.77%
+     - ``_120486_`` (1475.89, 1663.53)
+     - 0.239%, 1.76%
    * - ``VSS``
-     - 0.212% (2.54 mV)
-     - 1.79%
-     - ``_104743_`` (1057.81, 2060.35)
-     - 0.471%, 1.53%
+     - 0.160% (1.92 mV)
+     - 1.84%
+     - ``_115514_`` (2092.43, 873.43)
+     - 0.212%, 1.79%
 
-The worst points lie in the channels between the SRAM columns of the west
-leg: ``VDD`` between image banks 3 and 2, where the image pipelines stream,
-and ``VSS`` at the top of the channel between the routing table and image
-bank 3, under the hclk registers. Release 1.3's peaks stood at that channel's
-top on both rails, where the hclk tree's leaf buffers crowded; in release 1.4
-the cells of the hclk registers join their region. A chip grid that was
-checked against the 1.48% and 1.53% that release 1.3 left has margin against
-release 1.4's 1.76% and 1.79%; release 1.2 left 1.85% and 1.87%.
+``VDD`` peaks in the channel between image banks 3 and 2, where the image
+pipelines stream and every rail has a single via stack, and ``VSS`` in the
+dense logic of the east leg. Release 1.4's ``VSS`` peak at the top of the
+channel between the routing table and image bank 3 is gone, because strong
+clock cells now stand on rails with a via stack at each side. A chip grid
+that was checked against the 1.76% and 1.79% that release 1.4 left has margin
+against release 1.5's 1.77% and 1.84%; release 1.3 left 1.48% and 1.53%.
 
 Clocks and resets
 -----------------
@@ -541,15 +539,19 @@ clocks are set ahead of the registers on purpose, because the macro's clock to
 output leaves no room otherwise, so the shortest branch of ``core_clk`` ends at
 an SRAM.
 
-From release 1.3 each clock's mean latency is held within 50 ps of release
-1.2's at every corner, so that a chip balanced against release 1.2 stays
-balanced. ``hclk`` has an ``sg13g2_buf_8`` beside its port and an
-``sg13g2_inv_16`` as its tree's first inverter for that reason, and from
-release 1.4 the chain of ``core_clk``'s tree from its port to the first
-branch point takes the strongest cells. The comparison is in section Release
-1.4 against release 1.3.
+From release 1.3 to release 1.4 each clock's mean latency was held within
+50 ps of release 1.2's at every corner, so that a chip balanced against
+release 1.2 stayed balanced. From release 1.5 the chip balances core_clk on
+2.260, 1.469 and 1.037 ns at the slow, typical and fast corners, once, because
+the block's tree no longer reaches release 1.2's 2.072 ns (section Release 1.5
+against release 1.4). hclk stays on release 1.2's 0.856, 0.557 and 0.394 ns.
+Each clock has a removable root delay beside its port, an ``sg13g2_buf_8``
+whose wire runs out along the north edge and back, set at the three corners
+when the tree is built. ``hclk``'s tree takes an ``sg13g2_inv_16`` as its
+first inverter, and ``core_clk``'s chain from the root delay to the first
+branch point takes the strongest cells.
 
-.. list-table:: Clock insertion delay in ns (handoff-07-release)
+.. list-table:: Clock insertion delay in ns (handoff-08-release)
    :header-rows: 1
 
    * - Corner
@@ -559,23 +561,23 @@ branch point takes the strongest cells. The comparison is in section Release
      - ``hclk`` mean
      - ``hclk`` registers
    * - slow
-     - 2.102
-     - 1.778 to 2.138
-     - 0.562 to 1.138
-     - 0.871
-     - 0.746 to 0.827
+     - 2.241
+     - 1.819 to 2.360
+     - 0.611 to 1.014
+     - 0.863
+     - 0.661 to 0.839
    * - typical
-     - 1.372
-     - 1.170 to 1.422
-     - 0.344 to 0.737
+     - 1.440
+     - 1.203 to 1.508
+     - 0.381 to 0.619
      - 0.540
-     - 0.465 to 0.531
+     - 0.425 to 0.538
    * - fast
-     - 0.968
-     - 0.837 to 1.049
-     - 0.222 to 0.519
-     - 0.361
-     - 0.313 to 0.367
+     - 0.999
+     - 0.864 to 1.038
+     - 0.251 to 0.404
+     - 0.365
+     - 0.300 to 0.380
 
 The views hold this latency as clock tree path arcs. The chip must time the
 block with propagated clocks, because with ideal clocks the timer leaves these
@@ -826,6 +828,98 @@ The spare cells and their ties are part of the GDS and of the netlist. Their
 outputs are open and their inputs tied, so they add only leakage and the
 spare registers' clock load.
 
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 is a full-layer respin for power (Baize-SGW plan, section Release
+1.5 change). The function and the register map are release 1.4's, and the ID
+reads 0x5347_0500. Stage data registers now load only when the stage before
+hands over an item, and the image banks no longer read a word that the
+forwarded merge replaces, so every ingress and egress beat of the workload run
+still falls on release 1.3's cycle. The block is synthesized, placed and
+routed anew, so every layer of the GDS changes and the chip needs a full new
+mask set. Its power in the window of sustained traffic is 168.8 mW at the
+typical corner (release 1.4: 187.1 mW), and over the whole workload run
+102.9 mW (105.4 mW).
+
+What the chip keeps, by the drop-in comparison against release 1.4's set
+(handoff-08-release): the outline, all 271 signal pins and both supply pins,
+identical in the DEF and the LEF; the standalone SDC of each mode, equal in
+content at every corner once the reference registers are left out; the mask
+of TopMetal2, which the block does not use; hclk's latency within 50 ps of
+release 1.2's; and the Liberty port timing within the specification's budgets
+in both sets (least margin 0.110 ns, the hold of ``scan_in[15]`` at the fast
+corner). The static drop falls on both rails (section Supply).
+
+What the chip takes anew:
+
+* core_clk's latency. The block's tree no longer reaches release 1.2's
+  figures, and a root delay can only add, so the chip rebalances its own
+  core_clk tree once to the figures below. Its added delay D of 0.188 ns at the
+  slow corner lies on uncommon paths on both sides of the interface, and
+  under the grade's derates (1.11 late, 0.95 early) it costs the interface
+  0.16 x D, 30 ps. hclk stays on release 1.2's figures.
+
+.. list-table:: Mean clock latency in ns, sign-off's figure with the driven port
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.2
+     - Release 1.4
+     - The chip's figure from release 1.5
+     - Release 1.5
+     - Release 1.5 against the chip's figure (ps)
+   * - ``core_clk``
+     - slow
+     - 2.072
+     - 2.102
+     - 2.260
+     - 2.241
+     - -19
+   * - ``core_clk``
+     - typical
+     - 1.346
+     - 1.372
+     - 1.469
+     - 1.440
+     - -29
+   * - ``core_clk``
+     - fast
+     - 0.950
+     - 0.968
+     - 1.037
+     - 0.999
+     - -38
+   * - ``hclk``
+     - slow
+     - 0.856
+     - 0.871
+     - 0.856
+     - 0.863
+     - +7
+   * - ``hclk``
+     - typical
+     - 0.557
+     - 0.540
+     - 0.557
+     - 0.540
+     - -17
+   * - ``hclk``
+     - fast
+     - 0.394
+     - 0.361
+     - 0.394
+     - 0.365
+     - -29
+
+* The GDS, the DEF, the netlist, the SPEF of each corner and the six timing
+  views of release 1.5's set, and the antenna figures of 230 pins, stated in
+  Baize-SGW drop-in differences (section Accepted drop-in differences).
+* The block's nearest Metal2 to Metal5 shapes stand 8.495 um or more from the
+  notch's inner edges again (release 1.4: 0.335 um), so the chip may route up
+  to the notch's edges (section Outline).
+
 Release 1.4 against release 1.3
 -------------------------------
 
@@ -1068,13 +1162,15 @@ Open points
 Drop-in comparison
 ------------------
 
-Release 1.4 must drop into the chip built around release 1.3 with no change at
-the chip's level. The chip's own clock tree, however, is balanced on release
-1.2's latency, so the comparison takes two base sets. ``make handoff-dropin``
-compares a new set (``DROPIN_NEW``, by default ``build/handoff``) with the base
-set (``DROPIN_BASE``, by default ``build/handoff-1.3``) and holds its clock
+Release 1.5 must drop into the chip built around release 1.4 with one change
+at the chip's level, the rebalanced core_clk (section Clock tree). The chip's
+tree is otherwise balanced on release 1.2's latency, so the comparison takes
+two base sets and the rebalanced figures. ``make handoff-dropin`` compares a
+new set (``DROPIN_NEW``, by default ``build/handoff``) with the base set
+(``DROPIN_BASE``, by default ``build/handoff-1.4``) and holds its clock
 insertion delay to the latency base (``DROPIN_LATENCY_BASE``, by default
-``build/handoff-1.2``). It writes ``build/handoff-work/dropin/dropin.rst`` and
+``build/handoff-1.2``), with core_clk held to the figures of
+``CLOCK_LATENCY`` in ``flow/config.mk`` (``DROPIN_REBALANCED``). It writes ``build/handoff-work/dropin/dropin.rst`` and
 prints one line for each item, naming the base that the item was compared
 against, and ends in ``drop-in: PASS`` or ``drop-in: FAIL``. It reads every set
 as it stands and never rebuilds one. A missing file or a figure that it can't
@@ -1093,9 +1189,10 @@ holds.
        pin (name, direction, use, layer and rectangles) identical in the DEF
        and in the abstract
    * - Clock insertion delay
-     - latency base
-     - the mean register clock arrival of ``core_clk`` and ``hclk`` within
-       50 ps of the latency base's at each corner
+     - latency base and the rebalanced figures
+     - the mean register clock arrival of ``hclk`` within 50 ps of the
+       latency base's at each corner, and of ``core_clk`` within 50 ps of
+       the rebalanced figures
    * - Standalone SDC
      - base set
      - each mode's SDC equal in content at every corner, command by command,
@@ -1112,7 +1209,7 @@ holds.
      - every port of each func view within the specification's port budgets,
        in the new set and in the base set
 
-``build/handoff-1.3`` is a copy of release 1.3's set that matches its own
+``build/handoff-1.4`` is a copy of release 1.4's set that matches its own
 ``SHA256SUMS``, and ``build/handoff-1.2`` is release 1.2's set (section
 Hand-off set).
 
@@ -1149,21 +1246,61 @@ its own reason (``tests/cases/checks.rst``):
 
 * three copies of the new set with one file changed: a buffer at the
   ``core_clk`` root, one pin's gate area halved and one ingress budget moved
-* a copy of the base set whose first ``hclk`` tree buffer is one size smaller
-  (``sg13g2_buf_8`` for ``sg13g2_buf_16``), which fails against the latency
-  base and passes when the base set is also the latency base
+* the new set compared without the rebalanced core_clk figures
+* a copy of release 1.3's set whose first ``hclk`` tree buffer is one size
+  smaller (``sg13g2_buf_8`` for ``sg13g2_buf_16``), which fails against the
+  latency base and passes when release 1.3's set is the latency base
 * a copy of the new set compared with a latency base that does not exist
 
 The ``hclk`` copy is the case for the second base. Its ``hclk`` reads
 0.929 ns at the slow corner, 29.6 ps above release 1.3 and 72.4 ps above
-release 1.2's 0.856 ns. On release 1.4's set (handoff-07-release) the
-comparison passes against both bases, and each bad input fails its own item
-and only that item: the buffer at the ``core_clk`` root puts it 157 ps late at
-the slow corner. The gate area copy passes its antenna item once the halved
-pin's row is added to a copy of the stated differences.
+release 1.2's 0.856 ns; on release 1.4's set the same change moves hclk by
+19 ps only. On release 1.5's set (handoff-08-release) the comparison passes,
+and each bad copy of it fails its own item and only that item: the buffer at
+the ``core_clk`` root puts it 62 ps over the rebalanced figure at the slow
+corner, and without the rebalanced figures core_clk is 166 ps over release
+1.2's. The gate area copy passes its antenna item once the halved pin's row is
+added to a copy of the stated differences.
 
 Accepted drop-in differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 against release 1.4 (handoff-08-release) passed every item of the
+comparison but one, which the specification allows to be stated: the antenna
+figures of the pins. They are stated in Baize-SGW drop-in differences, which
+``make handoff-dropin-state`` wrote against release 1.4's set, and the
+comparison then passes. The static drop fell on both rails and needs no
+statement. Of the figures of the 271 signal pins, 805 of 230 pins moved the
+wrong way, because every net from a pin to its first cell was routed anew and
+synthesis chose other first cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Moved the wrong way
+     - What lies behind it
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``
+     - 352 each
+     - more wire inside the block on one layer or more, up to 179.3 um2 more
+       metal area (``ahb_hwdata[16]``, Metal5)
+   * - ``ANTENNAPARTIALCUTAREA``
+     - 53
+     - more vias on the way to the first cell
+   * - ``ANTENNADIFFAREA``
+     - 17
+     - 11 ``ahb_haddr`` and ``ahb_hwdata`` bits no longer carry the antenna
+       diode (2.0154 um2) that release 1.4 had on their net, and six outputs
+       have less driver diffusion
+   * - ``ANTENNAGATEAREA``
+     - 31
+     - a smaller first gate: ``core_clk`` now enters the root delay's
+       ``sg13g2_buf_8`` (0.7254 um2 for 3.8688), and 27 AHB inputs,
+       ``core_rst_n``, ``egr_ready`` and ``test_mode`` enter smaller cells
+
+The chip must check its antenna rules on these pins with the new figures.
+
+The statement that release 1.4's set carried against release 1.3 follows.
 
 Release 1.4 against release 1.3 (handoff-07-release) passed every item of the
 comparison but one, which the specification allows to be stated: the antenna
