@@ -143,3 +143,4 @@ pnr-16-root-delay,2026-12-27,136e45a,signoff,0.305,,0.059,2,0,,2149019,root dela
 record-15,2026-12-27,136e45a,signoff,0.305,0.000,0.059,2,0,,2149019,make final with the ECO stage on sign-off's extraction (1 buffer) and the whole sign-off with --record on the main build: SIGNOFF OPEN with 28 passed and goals open (power_mw 168.75 against 147.98; ir_drop_pct 0.225 against 0.132); own checks pass
 release-1.5,2026-12-27,5c0ecf2,signoff,0.305,0.000,0.059,2,0,99141,2149019,make signoff from a clean checkout: SIGNOFF OPEN (29 checks passed with record 16/16; goals open: power_mw 168.75 against 147.98 and ir_drop_pct 0.225 against 0.132) and every own check in 2612 s; DEF 441a8779 GDS fc69c86a netlist f5e283b3 equal to the main build's
 power-whole-15,2026-12-27,5c0ecf2,signoff,,,,,,,,power of the release 1.5 layout over the whole workload run (make power-whole on the main build of the same bytes): 102.94 mW; in the window 168.75 mW
+handoff-08-release,2026-12-27,5c0ecf2,handoff,,,,,,,,make handoff in the clean checkout of release 1.5: 27 files in 1845 s; handoff-dropin against release 1.4's set with hclk's latency against release 1.2's and core_clk's against the rebalanced figures failed on 805 antenna figures of 230 pins alone (main build's set); stated by handoff-dropin-state; then drop-in: PASS in the clean checkout at b63ac27 (largest latency change 38.6 ps); handoff-dropin-bad exit 0 with the hclk copy from release 1.3's set
