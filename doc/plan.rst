@@ -1857,7 +1857,10 @@ split 4 and 4; the gates then take 15.5 mW. Sign-off reads the trunk 0.23 to
 0.40 ns later than the tree stage's estimate at the slow corner, mostly from
 the via resistance, which the estimate takes at a tenth of sign-off's
 (pnr-11-estimate). The main flow therefore keeps release 1.4's tree and no
-synthesis gates until a layout meets both lines.
+synthesis gates until a layout meets both lines. Release 1.5 is that flow: it
+reads 168.75 mW in the window, overflow 1 on 1 and 2 on 2, core_clk trunk wire
+379.8 mm, and its latency against the rebalanced figures of the next section
+(release-1.5).
 
 Clock latency of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
