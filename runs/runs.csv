@@ -144,3 +144,4 @@ record-15,2026-12-27,136e45a,signoff,0.305,0.000,0.059,2,0,,2149019,make final w
 release-1.5,2026-12-27,5c0ecf2,signoff,0.305,0.000,0.059,2,0,99141,2149019,make signoff from a clean checkout: SIGNOFF OPEN (29 checks passed with record 16/16; goals open: power_mw 168.75 against 147.98 and ir_drop_pct 0.225 against 0.132) and every own check in 2612 s; DEF 441a8779 GDS fc69c86a netlist f5e283b3 equal to the main build's
 power-whole-15,2026-12-27,5c0ecf2,signoff,,,,,,,,power of the release 1.5 layout over the whole workload run (make power-whole on the main build of the same bytes): 102.94 mW; in the window 168.75 mW
 handoff-08-release,2026-12-27,5c0ecf2,handoff,,,,,,,,make handoff in the clean checkout of release 1.5: 27 files in 1845 s; handoff-dropin against release 1.4's set with hclk's latency against release 1.2's and core_clk's against the rebalanced figures failed on 805 antenna figures of 230 pins alone (main build's set); stated by handoff-dropin-state; then drop-in: PASS in the clean checkout at b63ac27 (largest latency change 38.6 ps); handoff-dropin-bad exit 0 with the hclk copy from release 1.3's set
+ci-dry-24,2026-12-27,81bef23,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 records: exit 0 in 1598 s beside the extra-rule DRC run; proofs four at a time; beats pass; tree-latency passes by 0.151 0.096 0.075 ns and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
