@@ -24,7 +24,10 @@ func and 257 in shift, and each standalone SDC was timed in the open timer again
 repository's (2,132 and 2,112 worst slacks, largest gap 0.0000 ns). Every bad input of the
 hand-off's checks failed as it must. ``pins.csv`` equals release 1.4's byte for byte. The
 main build's set, written before from the same layout, differs only in the SPEF's date
-line, the grade log and the integration notes. ``figures.rst`` against release 1.4's set
+line, the grade log and the integration notes. Once the release's documents had landed,
+``make handoff`` ran again in the clean checkout at ``01aaa7e`` (exit 0 after 88 s): it
+copied the integration notes and the stated differences of release 1.5 into the set and
+left every file of the layout as it was. ``figures.rst`` against release 1.4's set
 (handoff-07-release):
 
 .. list-table::
