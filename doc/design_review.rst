@@ -522,7 +522,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - global route of the first release 1.5 placement with the designed
        trunk: 4 tracks on 4 edges and 6 on 6, 1,063 trunk nets and 466.4 mm
        (pnr-10-trunk); the routing budget in the plan holds leaf cells to
-       2,400; a gated layout's global route (open)
+       2,400; the best gated layout routed globally with 4 on 4 and 6 on 6,
+       1,180 trunk nets and 563.2 mm (pnr-15-lane-taps); release 1.5, without
+       gates, 1 on 1 and 2 on 2 with 962 trunk nets (release-1.5)
    * - I5
      - The drop follows local current (0.225% over the whole run at 56% of
        the window's power). The VSS peak lies under the hclk region, which no
@@ -535,7 +537,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        each peak, that no remedy without tracks closes 0.132%, and that four
        cut columns close the three peaks but not the block.
      - the trace of each peak, ``make ir-trace`` with its bad rail
-       (ir-02-trace-1.4); sign-off's IR in the window on release 1.5 (open)
+       (ir-02-trace-1.4); sign-off's IR in the window on release 1.5, 0.225%
+       on VDD and 0.160% on VSS against the goal of 0.132%, which stays open
+       (release-1.5)
    * - I6
      - The root trim adds ``sg13g2_buf_1`` cells of 0.09 to 0.105 ns at the
        slow corner and reads only the slow estimate, while routing adds 15 to
@@ -569,8 +573,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - ir-02-trace-1.4 (a 2 um Metal4 strap reads 0.139 to 0.156% by the
        model, four cut columns 0.111 to 0.128% in sign-off); the clock rail
        step, VDD 0.246% to 0.206% and VSS 0.254% to 0.160% in the window by
-       sign-off (ir-03-clock-rails); global route with the wider stacks
-       (open)
+       sign-off (ir-03-clock-rails); the wider stacks were not built, and
+       the drop goal stays open (release-1.5)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the
