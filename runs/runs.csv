@@ -146,3 +146,4 @@ power-whole-15,2026-12-27,5c0ecf2,signoff,,,,,,,,power of the release 1.5 layout
 handoff-08-release,2026-12-27,5c0ecf2,handoff,,,,,,,,make handoff in the clean checkout of release 1.5: 27 files in 1845 s; handoff-dropin against release 1.4's set with hclk's latency against release 1.2's and core_clk's against the rebalanced figures failed on 805 antenna figures of 230 pins alone (main build's set); stated by handoff-dropin-state; then drop-in: PASS in the clean checkout at b63ac27 (largest latency change 38.6 ps); handoff-dropin-bad exit 0 with the hclk copy from release 1.3's set
 ci-dry-24,2026-12-27,81bef23,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 records: exit 0 in 1598 s beside the extra-rule DRC run; proofs four at a time; beats pass; tree-latency passes by 0.151 0.096 0.075 ns and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-25,2026-12-27,6edda1d,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 documents: exit 0 in 1315 s beside the extra-rule DRC run; tree-latency passes and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
+drc-extra-1.5,2026-12-27,5c0ecf2,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.5 GDS fc69c86a: 862 rules; 0 markers; 3780 s (a first attempt beside --release and the hand-off was stopped by memory after 939 s)
