@@ -95,8 +95,8 @@ same tree:
      - 0.863 / 0.540 / 0.365 (+7, -17, -29 ps)
 
 In the first trial the flow's session read the typical and fast corners 124
-and 173 ps later than sign-off on core_clk, since the trunks were still on the
-default layers, and the rail step then made core_clk 27 ps earlier. After the
+and 173 ps later than sign-off on core_clk, while the trunks were still priced
+on the default layers, and the rail step then made core_clk 27 ps earlier. After the
 rail step the estimate with the trunk rule matches the tree stage check's
 (1.880 ns on the first candidate), and sign-off read that tree 0.283, 0.162
 and 0.114 ns later at the three corners, which became the aims' offsets. In
