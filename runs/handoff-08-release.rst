@@ -105,4 +105,4 @@ The first run of the bad inputs made the hclk copy from release 1.4's set, where
 hclk buffer one size smaller moves hclk by 19 ps only (0.890 ns), so that copy passed the
 latency item and the target failed. The copy is now made from release 1.3's set, where the
 same change gives 0.929 ns; against release 1.4's set as the base set it also fails the
-antenna and drop items, which the case does not read. BADRUN
+antenna and drop items, which the case does not read.
