@@ -642,7 +642,7 @@ Each file is timed in a session that has only the set and the kit, at each
 corner and without a role, and compared with a session on the repository's
 SDC, both in the open timer: the worst setup and hold slack of each pair of
 clocks, of the ports of each clock, of the recovery and removal checks and of
-every port. In handoff-07-release all 2,132 figures of ``func.sdc`` and 2,112 of
+every port. In handoff-08-release all 2,132 figures of ``func.sdc`` and 2,112 of
 ``shift.sdc`` agreed to within 0.0005 ns, the check's tolerance, and in fact
 exactly.
 
@@ -704,7 +704,7 @@ output, may be more pessimistic than the block's by 2% of the figure or
 Each view's clock to output must also be at least 5% below that of every
 slower view of its mode.
 
-.. list-table:: View against the block (handoff-07-release)
+.. list-table:: View against the block (handoff-08-release)
    :header-rows: 1
 
    * - Corner
@@ -714,24 +714,24 @@ slower view of its mode.
      - Latest output arrival in the block's own timing, ``core_clk`` and ``hclk`` (func)
    * - slow
      - 517, 514
-     - 0.0628 ns
-     - 0.0009 ns
-     - 5.865 ns (``scan_out[8]``), 2.517 ns (``ahb_hreadyout``)
+     - 0.0621 ns
+     - 0.0024 ns
+     - 6.124 ns (``scan_out[8]``), 2.247 ns (``ahb_hrdata[22]``)
    * - typical
      - 517, 514
-     - 0.0191 ns
-     - 0.0015 ns
-     - 3.480 ns (``scan_out[8]``), 1.439 ns (``ahb_hreadyout``)
+     - 0.0173 ns
+     - 0.0019 ns
+     - 3.594 ns (``scan_out[8]``), 1.343 ns (``ahb_hrdata[22]``)
    * - fast
      - 517, 514
-     - 0.0157 ns
+     - 0.0136 ns
      - 0.0008 ns
-     - 2.298 ns (``scan_out[8]``), 0.918 ns (``ahb_hreadyout``)
+     - 2.336 ns (``scan_out[8]``), 0.886 ns (``ahb_hrdata[22]``)
 
 The hand-off's checks hold each output's clock to output in the typical and
 fast views at least 5% below the slower views' (section Timing views); the
 margins by output were printed for release 1.3 and were not worked out again
-for release 1.4.
+for releases 1.4 and 1.5.
 
 The pessimism comes from the scaled resistance, which also slows the slews at
 the loads and so the cells after them.
