@@ -740,15 +740,16 @@ Scan and modes
 --------------
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
-to 14 run on ``core_clk`` and hold 1,160 or 1,161 flops each, 197 of them
-spare registers. Chain 15 runs on ``hclk`` and holds the 267 ``hclk`` flops and
-18 spare registers. The SRAMs are not scanned, and their
+to 14 run on ``core_clk`` and hold 1,161 or 1,162 flops each, 17,423 in all,
+202 of them spare registers. Chain 15 runs on ``hclk`` and holds the 267
+``hclk`` flops and 12 spare registers (release 1.5's scan shift check). The SRAMs are not scanned, and their
 contents are undefined after a scan test.
 
 The chains are stitched by location after placement, so their order is that
-of the release's layout and is given by its netlist. Release 1.3 was placed
-anew, so its chains differ from release 1.2's in order, although each keeps
-its ports, and test patterns must be generated again from its netlist.
+of the release's layout and is given by its netlist. Releases 1.3, 1.4 and 1.5
+were each placed anew, so their chains differ from the release before in
+order and length, although each keeps its ports, and test patterns must be
+generated again from the release's netlist.
 
 .. list-table::
    :header-rows: 1
