@@ -836,8 +836,8 @@ Release 1.5 is a full-layer respin for power (Baize-SGW plan, section Release
 1.5 change). The function and the register map are release 1.4's, and the ID
 reads 0x5347_0500. Stage data registers now load only when the stage before
 hands over an item, and the image banks no longer read a word that the
-forwarded merge replaces, so every ingress and egress beat of the workload run
-still falls on release 1.3's cycle. The block is synthesized, placed and
+forwarded merge replaces. Every ingress and egress beat of the workload run
+still falls on release 1.3's cycle with release 1.3's data (``make beats``). The block is synthesized, placed and
 routed anew, so every layer of the GDS changes and the chip needs a full new
 mask set. Its power in the window of sustained traffic is 168.8 mW at the
 typical corner (release 1.4: 187.1 mW), and over the whole workload run
