@@ -25,7 +25,7 @@ repository's (2,132 and 2,112 worst slacks, largest gap 0.0000 ns). Every bad in
 hand-off's checks failed as it must. ``pins.csv`` equals release 1.4's byte for byte. The
 main build's set, written before from the same layout, differs only in the SPEF's date
 line, the grade log and the integration notes. Once the release's documents had landed,
-``make handoff`` ran again in the clean checkout at ``01aaa7e`` (exit 0 after 88 s): it
+``make handoff`` ran again in the clean checkout at ``01aaa7e`` and at ``55e2fdc`` (exit 0): it
 copied the integration notes and the stated differences of release 1.5 into the set and
 left every file of the layout as it was. ``figures.rst`` against release 1.4's set
 (handoff-07-release):
