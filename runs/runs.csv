@@ -147,3 +147,4 @@ handoff-08-release,2026-12-27,5c0ecf2,handoff,,,,,,,,make handoff in the clean c
 ci-dry-24,2026-12-27,81bef23,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 records: exit 0 in 1598 s beside the extra-rule DRC run; proofs four at a time; beats pass; tree-latency passes by 0.151 0.096 0.075 ns and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-25,2026-12-27,6edda1d,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 documents: exit 0 in 1315 s beside the extra-rule DRC run; tree-latency passes and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
 drc-extra-1.5,2026-12-27,5c0ecf2,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.5 GDS fc69c86a: 862 rules; 0 markers; 3780 s (a first attempt beside --release and the hand-off was stopped by memory after 939 s)
+ci-dry-26,2026-12-27,ea50706,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the extra-rule DRC record: exit 0 in 1428 s; tree-latency passes and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT; later commits change documents and records only
