@@ -61,8 +61,30 @@ set_dont_touch [get_nets -of_objects $revision]
 # An SDC may only open files below its own folder, so the helper's and the grade's folders are named.
 read_sdc -read_dir /opt/signoff -read_dir [file normalize build/grade] constraints/func.sdc
 
+# CLOCK GATING
+# Every load condition becomes one group of kit gates with no cut at a number of bits, and the
+# layout splits each group by place into leaves of at most eight registers. Registers already
+# behind a gate of the RTL get none, so no gate sits below another. The crossing, the reset
+# synchronizers, the SRAM capture registers and the AHB slave keep a free-running clock.
+# gatesyn gates no enable that an exception or an untimed input reaches. The reset exception and
+# the scan and test ports, constant in operation, reach nearly every core_clk enable through the
+# reset bypass, so for synthesis alone they are timed as core_clk inputs at 0 ns.
+unset_path_exceptions -from [get_ports core_rst_n]
+set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n test_mode scan_en}]
+set_clock_gating -cells sg13g2_slgcp_1 -not_behind_gates -except {
+    u_ahb.*
+    u_cdc.*
+    u_core_reset_sync.*
+    u_route_table.capture
+    u_ingress_buffer_*.capture
+    u_egress_buffer_*.capture
+    u_image_bank_*.capture
+    u_descriptor_bank_*.capture
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
+write_hints $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
