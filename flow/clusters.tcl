@@ -113,3 +113,75 @@ proc build_tree {root loads fanout master prefix} {
     }
     return $added
 }
+
+# Splits {x y object} items into the fewest groups of at most size, as even as the count allows,
+# by cutting across the longer side of their box, so that a pool of 8 with a size of 7 gives 4 and
+# 4 rather than 7 and 1.
+proc even_split {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($count * ($groups / 2) + $groups / 2) / $groups}]
+    return [concat [even_split [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [even_split [lrange $sorted $first end] $size]]
+}
+
+# Shares the registers behind gates on one enable out over groups of {x y pin} items: each group
+# takes one of the gates, or a copy of the first, at its centre, and a gate left over goes.
+# Returns the counts of groups, copies and gates removed.
+proc share_out_gates {gates groups} {
+    set block [ord::get_db_block]
+    set first [lindex $gates 0]
+    set copies 0
+    set index 0
+    foreach group $groups {
+        if {$index < [llength $gates]} {
+            set gate [lindex $gates $index]
+            set net [[$gate findITerm GCLK] getNet]
+        } else {
+            set suffix $index
+            while {[$block findInst "[$first getName]_leaf$suffix"] ne "NULL"} {
+                incr suffix
+            }
+            set gate [odb::dbInst_create $block [$first getMaster] "[$first getName]_leaf$suffix"]
+            set net [odb::dbNet_create $block "[$first getName]_leaf${suffix}_clock"]
+            foreach iterm [$gate getITerms] {
+                switch [[$iterm getMTerm] getSigType] {
+                    POWER { $iterm connect [$block findNet VDD] }
+                    GROUND { $iterm connect [$block findNet VSS] }
+                }
+            }
+            foreach pin {GATE SCE CLK} {
+                [$gate findITerm $pin] connect [[$first findITerm $pin] getNet]
+            }
+            [$gate findITerm GCLK] connect $net
+            incr copies
+        }
+        foreach item $group {
+            set iterm [lindex $item 2]
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lassign [centre_of $group] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    set removed 0
+    foreach gate [lrange $gates $index end] {
+        set net [[$gate findITerm GCLK] getNet]
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return [list [llength $groups] $copies $removed]
+}

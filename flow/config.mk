@@ -75,6 +75,11 @@ export TIE_FANOUT = 8
 # The chains are stitched by our own script after global placement, so timing-driven placement
 # is free to run.
 export PLACE_DENSITY = 0.68
+# Registers behind one enable are drawn into the fewest even groups of at most GATE_GROUP_SIZE
+# within GATE_GROUP_SPAN um (half perimeter) after global placement, each behind one gate, so that
+# most keep the tree stage's leaf rule (CLOCK_LEAF_RULE) after legalization.
+export GATE_GROUP_SIZE = 8
+export GATE_GROUP_SPAN = 30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placed.tcl
@@ -95,7 +100,15 @@ export RESET_TREE_INVERTER = sg13g2_inv_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS)
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS) \
+	-clk_nets "$(CLOCK_LEAF_CLOCK) hclk"
+# Every core_clk register passes one leaf cell, its clock gate or, for a free-running group, a
+# buffer in the gate's place, and the builder builds from the port to the leaf cells alone. A leaf
+# drives at most 8 registers within 40 um or 7 within 60 um (half perimeter), which keeps the
+# gate's slew under 150 ps at the typical corner (runs/pnr-13-gate-groups.rst).
+export CLOCK_LEAF_CLOCK = core_clk
+export CLOCK_LEAF_RULE = 8:40 7:60
+export CLOCK_LEAF_BUFFER = sg13g2_buf_1
 # Mean latency at the slow, typical and fast corners on which the chip balances its tree (sign-off's
 # figure). hclk keeps release 1.2's. The builder's core_clk tree came out 2.163 ns at the slow
 # corner on release 1.5's placement, past release 1.2's 2.072 ns, and no root delay can take time

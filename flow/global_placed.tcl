@@ -8,6 +8,7 @@ foreach name $spare_flops {
     [[ord::get_db_block] findInst $name] setDoNotTouch 0
 }
 
+source $flow_dir/gate_groups.tcl
 source $flow_dir/spare_domains.tcl
 source $flow_dir/spare_gate.tcl
 source $flow_dir/scan_stitch.tcl

@@ -30,3 +30,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 952 "$spare_flops spare registers open to the tree builder."
+
+# LEAF CELLS
+source [file join [file dirname [info script]] clock_leaves.tcl]
