@@ -37,40 +37,31 @@ proc within_rule {group} {
     return 0
 }
 
-# Groups of {x y pin} items, the fewest even groups of at most leaf_most, and a group that breaks
-# the rule split again into the fewest even parts that keep it.
+# Groups of {x y pin} items: the fewest even groups whose size lets all but an eighth of them keep
+# the rule, and each group that still breaks it split again the same way.
 proc leaf_groups {items} {
     upvar #0 leaf_most leaf_most
-    set groups {}
-    foreach group [even_split $items $leaf_most] {
-        if {[within_rule $group]} {
-            lappend groups $group
-            continue
+    if {[within_rule $items] && [llength $items] <= $leaf_most} {
+        return [list $items]
+    }
+    for {set size $leaf_most} {$size > 1} {incr size -1} {
+        set parts [even_split $items $size]
+        set broken [lmap part $parts {if {[within_rule $part]} continue; set part}]
+        if {[llength $broken] * 8 <= [llength $parts]} {
+            break
         }
-        for {set size [expr {(([llength $group] + 1) / 2)}]} {1} {set size [expr {($size + 1) / 2}]} {
-            set parts [even_split $group $size]
-            set kept 1
-            foreach part $parts {
-                if {![within_rule $part]} {
-                    set kept 0
-                }
-            }
-            if {$kept || $size == 1} {
-                break
-            }
-        }
-        foreach part $parts {
-            if {[within_rule $part]} {
-                lappend groups $part
-            } else {
-                set groups [concat $groups [leaf_groups $part]]
-            }
-        }
+    }
+    if {$size == 1} {
+        return [lmap item $items {list $item}]
+    }
+    set groups [lmap part $parts {if {![within_rule $part]} continue; set part}]
+    foreach part $broken {
+        set groups [concat $groups [leaf_groups $part]]
     }
     return $groups
 }
 
-proc place_at {inst group} {
+proc place_at_centre {inst group} {
     lassign [centre_of $group] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -132,7 +123,7 @@ dict for {key gates} $pools {
     if {$within} {
         foreach {gate own} $owned {
             if {[llength $own] > 0} {
-                place_at $gate $own
+                place_at_centre $gate $own
             }
         }
         incr gate_count [llength $gates]
@@ -182,7 +173,7 @@ dict for {unit items} $units {
             [lindex $item 2] disconnect
             [lindex $item 2] connect $net
         }
-        place_at $inst $group
+        place_at_centre $inst $group
         incr buffer_count
         incr buffer_registers [llength $group]
     }

@@ -127,7 +127,9 @@ proc inst_shares {inst} {
 }
 
 # CLOCK TREE CELLS
-# Every buffer, inverter and gate from each clock's port down to the registers, with its clock.
+# Every buffer, inverter and gate from each clock's port down to the registers, with its clock. Where
+# the flow sets ::rail_clocks, the step takes the cells of those clocks, and the fixed cells of the
+# others as loads on the stacks.
 proc clock_tree_cells {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -179,6 +181,9 @@ proc format_means {means} {
 # the moves.
 detailed_placement
 set tree [clock_tree_cells]
+if {[info exists ::rail_clocks]} {
+    set tree [dict filter $tree script {inst clock} {expr {$clock in $::rail_clocks || [$inst isFixed]}}]
+}
 set before [clock_means]
 
 # Power at the slow corner, with the clocks' own activity, stands for each cell's window current.

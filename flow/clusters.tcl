@@ -22,6 +22,15 @@ proc centre_of {items} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # Place of a pin of an instance or of the block, in database units.
 proc pin_place {pin} {
     if {[string match *dbBTerm* $pin]} {

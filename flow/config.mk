@@ -80,6 +80,9 @@ export PLACE_DENSITY = 0.68
 # most keep the tree stage's leaf rule (CLOCK_LEAF_RULE) after legalization.
 export GATE_GROUP_SIZE = 8
 export GATE_GROUP_SPAN = 30
+# Setup slack that every gate enable keeps at placement with ideal clocks, for the gate's own delay
+# (about 0.30 ns at the slow corner with the derate).
+export GATE_ENABLE_SLACK = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placed.tcl
@@ -101,7 +104,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CTS_LIMIT_ARGS) \
-	-clk_nets "$(CLOCK_LEAF_CLOCK) hclk"
+	-clk_nets $(CLOCK_LEAF_CLOCK)
 # Every core_clk register passes one leaf cell, its clock gate or, for a free-running group, a
 # buffer in the gate's place, and the builder builds from the port to the leaf cells alone. A leaf
 # drives at most 8 registers within 40 um or 7 within 60 um (half perimeter), which keeps the
@@ -116,9 +119,12 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_1
 # release 1.2's ratios of 0.650 and 0.459 (Baize-SGW plan, section Release 1.5 change). With its
 # registers beside the AHB pins, hclk comes out early, so its tree takes a stronger first inverter,
 # and its root delay's last stage beside the port stands where release 1.4's root buffer stood.
-export CLOCK_LATENCY = core_clk:2.260:1.469:1.037 hclk:0.856:0.557:0.394
+export CLOCK_LATENCY = core_clk:2.380:1.547:1.092 hclk:0.856:0.557:0.394
 export CLOCK_ROOT_BUFFERS =
-export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
+export CLOCK_ROOT_CELLS =
+# hclk is held within 50 ps of its figures at every corner, and within 15 ps inside that by the
+# estimate. Its tree is built in a run of its own and fixed before core_clk's (flow/hclk_tree.tcl).
+export CLOCK_WINDOW = hclk:0.050:0.015
 
 # Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners once the
 # trunks keep to their rule, read on release 1.5's first candidate (core_clk 2.163, 1.413 and
@@ -126,16 +132,16 @@ export CLOCK_ROOT_CELLS = hclk:sg13g2_inv_16
 # The estimate prices the trunks on Metal4 and Metal5 at the rule's width without their vias.
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
-export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.283:0.162:0.114 hclk:0.071:0.025:0.014
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.368:0.226:0.164 hclk:0.072:0.034:0.022
 # On the second candidate sign-off read the root delay itself 1.26, 1.12 and 1.05 times the
 # estimate on core_clk and 1.23, 1.21 and 1.17 times on hclk (a 300 um and a 490 um detour). The
 # estimate takes a via at a tenth of sign-off's resistance (runs/pnr-11-estimate.rst).
 export CLOCK_ROOT_SIGNOFF_SCALE = 1.25:1.16:1.11
-export CLOCK_ROOT_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_ROOT_DELAY_CELL = core_clk:sg13g2_buf_1 hclk:sg13g2_buf_1
 export CLOCK_ROOT_DELAY_LAST = sg13g2_buf_8
 export CLOCK_ROOT_DELAY_MOST = 3
 export CLOCK_ROOT_DETOUR_STEP = 60
-export CLOCK_ROOT_DETOUR_MOST = 600
+export CLOCK_ROOT_DETOUR_MOST = 900
 export CLOCK_ROOT_TOLERANCE = 0.04
 # The builder's root chain of core_clk took inv_8 and inv_4 on this placement, and the clock came
 # out 174 ps late by the placement's estimate; with the chain at the strongest sizes it reads
@@ -152,6 +158,7 @@ export CLOCK_TRUNK_RULE = $(PROJECT_DIR)/build/grade/clock_trunk_ndr.tcl
 export SRAM_CLOCK = core_clk
 export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_INVERTER = sg13g2_inv_2
 export SRAM_CLOCK_REACH = 1000
 export SRAM_CLOCK_ROUNDS = 3
 export SRAM_CLOCK_GUESS = 0.2

@@ -25,15 +25,6 @@ proc rise_arrival {pin clock corner} {
     return [expr {($early + $late) / 2}]
 }
 
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # HCLK REGION
 # Tree cells that serve the hclk registers alone join their region, so that placement keeps them
 # beside the registers rather than at the region's edge.
@@ -178,8 +169,8 @@ foreach clock [all_clocks] {
                 if {$trunk} {
                     lappend trunks $net
                 }
-                if {$clock_name eq $::env(SRAM_CLOCK) && !$inverted && !$gated} {
-                    lappend upright $net
+                if {$clock_name eq $::env(SRAM_CLOCK) && !$gated} {
+                    lappend upright $net $inverted
                 }
             }
             set front $next
@@ -189,18 +180,21 @@ foreach clock [all_clocks] {
 
 # SRAM CLOCK BRANCHES
 # Each SRAM clock pin gets a buffer of its own on a tree net near it, at the level that makes it
-# arrive the lead ahead of the mean register leaf at the slow corner. Only nets of the clock's own
-# polarity and outside the clock gates qualify. The buffer's delay is first taken as a guess, then
-# as measured, and the pick is made again.
+# arrive the lead ahead of the mean register leaf at the slow corner. Only nets outside the clock
+# gates qualify. The builder's last level drives the leaf cells through inverters, so the nets of
+# the clock's own polarity at the lead's level are full, and a branch on an inverted net starts
+# with an inverter. The branch's delay is first taken as a guess, then as measured, and the pick
+# is made again among nets of the same polarity.
 set corner slow
 set lead $::env(SRAM_CLOCK_LEAD)
 set leaves [mean_clock_arrival $::env(SRAM_CLOCK) $corner]
 set target [expr {$leaves - $lead}]
 set buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set inverter [$db findMaster $::env(SRAM_CLOCK_INVERTER)]
 set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 
 set candidates {}
-foreach net $upright {
+foreach {net inverted} $upright {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         set time [rise_arrival [get_ports [[lindex [$net getBTerms] 0] getName]] $::env(SRAM_CLOCK) $corner]
@@ -211,7 +205,7 @@ foreach net $upright {
     foreach bterm [$net getBTerms] {
         lappend places [pin_place $bterm]
     }
-    lappend candidates [list $net $time $places]
+    lappend candidates [list $net $time $places $inverted]
 }
 
 proc nearest {places x y} {
@@ -227,19 +221,23 @@ proc nearest {places x y} {
 }
 
 # Picks the tree net whose arrival plus the branch's own delay comes nearest the target, among
-# those within reach of the pin that have a load to spare, and returns the net and its nearest place.
-proc pick_tree_net {x y delay} {
+# those within reach of the pin that have a load to spare and, unless polarity is any, that
+# polarity, and returns the net, its nearest place and its polarity.
+proc pick_tree_net {x y delay polarity} {
     upvar candidates candidates target target reach reach
     set best {}
     foreach candidate $candidates {
-        lassign $candidate net time places
+        lassign $candidate net time places inverted
+        if {$polarity ne "any" && $inverted != $polarity} {
+            continue
+        }
         lassign [nearest $places $x $y] distance px py
         if {$distance > $reach || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
             continue
         }
-        set miss [expr {abs($time + $delay - $target)}]
+        set miss [expr {abs($time + $delay * (1 + $inverted * 0.5) - $target)}]
         if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $net $px $py]
+            set best [list $miss $net $px $py $inverted]
         }
     }
     if {$best eq ""} {
@@ -253,16 +251,28 @@ set branches {}
 foreach iterm [$waiting getITerms] {
     set inst [$iterm getInst]
     lassign [pin_place $iterm] x y
-    lassign [pick_tree_net $x $y $::env(SRAM_CLOCK_GUESS)] net px py
+    lassign [pick_tree_net $x $y $::env(SRAM_CLOCK_GUESS) any] net px py inverted
     set cell [odb::dbInst_create $block $buffer "sram_clock_[$inst getName]"]
     set branch [odb::dbNet_create $block "sram_clock_[$inst getName]_net"]
     $cell setLocation $px $py
     $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
+    set first $cell
+    if {$inverted} {
+        set first [odb::dbInst_create $block $inverter "sram_clock_[$inst getName]_invert"]
+        set turned [odb::dbNet_create $block "sram_clock_[$inst getName]_invert_net"]
+        $first setLocation $px $py
+        $first setPlacementStatus PLACED
+        [$first findITerm Y] connect $turned
+        [$cell findITerm A] connect $turned
+        lappend trunks $turned
+    } else {
+        [$cell findITerm A] connect $net
+    }
     [$cell findITerm X] connect $branch
+    [$first findITerm A] connect $net
     $iterm disconnect
     $iterm connect $branch
-    lappend branches [list $iterm $cell $net $x $y]
+    lappend branches [list $iterm $cell $first $x $y $inverted]
 }
 odb::dbNet_destroy $waiting
 estimate_parasitics -placement
@@ -274,15 +284,16 @@ foreach candidate $candidates {
 for {set round 0} {$round < $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
     set moved 0
     foreach branch $branches {
-        lassign $branch iterm cell - x y
-        set net [[$cell findITerm A] getNet]
+        lassign $branch iterm cell first x y inverted
+        set net [[$first findITerm A] getNet]
         set pin [get_pins [$iterm getName]]
         set delay [expr {[rise_arrival $pin $::env(SRAM_CLOCK) $corner] - [dict get $time_of $net]}]
-        [$cell findITerm A] disconnect
-        lassign [pick_tree_net $x $y $delay] better px py
-        [$cell findITerm A] connect $better
+        [$first findITerm A] disconnect
+        lassign [pick_tree_net $x $y [expr {$delay / (1 + $inverted * 0.5)}] $inverted] better px py
+        [$first findITerm A] connect $better
         if {$better ne $net} {
             $cell setLocation $px $py
+            $first setLocation $px $py
             incr moved
         }
     }
@@ -293,6 +304,7 @@ for {set round 0} {$round < $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
 }
 foreach branch $branches {
     [lindex $branch 1] setDoNotTouch 1
+    [lindex $branch 2] setDoNotTouch 1
 }
 
 utl::info FLW 963 [format "SRAM clock lead aimed at %.3f ns, register leaves at %.3f ns (%s corner)." \
@@ -305,7 +317,13 @@ foreach branch $branches {
 
 # TRUNK RULE
 # Trunks take the grade's non-default rule and keep to its layers, which global routing reads.
-source $::env(CLOCK_TRUNK_RULE)
+# hclk's tree stage made the rule already, and a rule can't be made twice.
+set rule_file [open $::env(CLOCK_TRUNK_RULE)]
+regexp -line {^set clock_trunk_layers \{(.*)\}$} [read $rule_file] -> clock_trunk_layers
+close $rule_file
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    source $::env(CLOCK_TRUNK_RULE)
+}
 foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -316,6 +334,7 @@ if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
     source $::env(TRUNK_ROUTING_TCL)
 }
 
+set ::rail_clocks core_clk
 source [file join [file dirname [info script]] clock_rails.tcl]
 source [file join [file dirname [info script]] root_delay.tcl]
 

@@ -31,5 +31,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "$spare_flops spare registers open to the tree builder."
 
-# LEAF CELLS
+# HCLK TREE AND CORE_CLK LEAF CELLS
+source [file join [file dirname [info script]] hclk_tree.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]

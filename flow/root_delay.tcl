@@ -11,10 +11,6 @@
 global root_corners root_aims root_untrimmed
 set root_corners {slow typical fast}
 
-proc library_names {paths} {
-    lmap path $paths {file rootname [file tail $path]}
-}
-
 proc clock_means {clock} {
     upvar #0 root_corners root_corners
     estimate_parasitics -placement
@@ -25,22 +21,7 @@ proc clock_means {clock} {
     return $means
 }
 
-# TYPICAL CORNER
-# The flow loads the slow and fast corners only. The typical libraries are read into the slow
-# corner, which then takes their delays, so the slow scene is defined again from its own libraries
-# and checked against its figure before.
-estimate_parasitics -placement
-set slow_before [mean_clock_arrival core_clk slow]
-foreach path $::env(LIB_FILES) {
-    read_liberty -corner slow $path
-}
-define_scene slow -liberty [library_names $::env(SLOW_LIB_FILES)]
-define_scene typical -liberty [library_names $::env(LIB_FILES)]
-estimate_parasitics -placement
-if {abs([mean_clock_arrival core_clk slow] - $slow_before) > 0.0005} {
-    utl::error FLW 930 [format "The slow corner moved from %.4f to %.4f ns when the typical one was added." \
-        $slow_before [mean_clock_arrival core_clk slow]]
-}
+source [file join [file dirname [info script]] corners.tcl]
 
 proc take_out {inst} {
     set input [[$inst findITerm A] getNet]
@@ -69,6 +50,15 @@ proc remove_root_delay {clock} {
     }
 }
 
+# CLOCK_ROOT_DELAY_CELL names a cell for each clock as clock:cell.
+proc delay_cell_of {clock} {
+    set item [lsearch -inline -glob $::env(CLOCK_ROOT_DELAY_CELL) $clock:*]
+    if {$item eq ""} {
+        utl::error FLW 933 "CLOCK_ROOT_DELAY_CELL names no delay cell for $clock."
+    }
+    lindex [split $item :] 1
+}
+
 # The last stage stands detour um east of the port along the north edge, where both clock ports
 # lie, so that the wire from the delay cells to it and on to the tree runs that far and back.
 proc set_root_delay {clock cells detour} {
@@ -85,7 +75,7 @@ proc set_root_delay {clock cells detour} {
     set core [$block getCoreArea]
     set x [expr {min($x + round($detour * [$block getDefUnits]), [$core xMax] - [$last getWidth])}]
     $inst setLocation $x $y
-    set coarse [$db findMaster $::env(CLOCK_ROOT_DELAY_CELL)]
+    set coarse [$db findMaster [delay_cell_of $clock]]
     for {set index 0} {$index < $cells} {incr index} {
         root_buffer $clock $coarse clock_root_delay_${clock}_$index
     }
@@ -157,6 +147,8 @@ foreach item $::env(CLOCK_LATENCY) {
         for {set detour 0} {$detour <= $::env(CLOCK_ROOT_DETOUR_MOST)} {incr detour $::env(CLOCK_ROOT_DETOUR_STEP)} {
             set means [means_with $clock $cells $detour]
             set miss [worst_miss $clock $means]
+            utl::info FLW 932 [format "%s with %d cells and %d um: %s, %.3f ns from its aim." $clock $cells $detour \
+                [figures [predicted $clock $means]] $miss]
             if {$miss < [lindex $best 0]} {
                 set best [list $miss $cells $detour $means]
             }
@@ -173,10 +165,17 @@ foreach item $::env(CLOCK_LATENCY) {
     set trimmed [means_with $clock $cells $detour]
 
     utl::info FLW 935 "$clock untrimmed: [figures $untrimmed]; aimed at [figures [dict get $root_aims $clock]]."
-    utl::info FLW 936 "$clock root delay: [expr {$cells < 0 ? "none" : "$cells $::env(CLOCK_ROOT_DELAY_CELL), $::env(CLOCK_ROOT_DELAY_LAST) $detour um out"}]."
+    utl::info FLW 936 "$clock root delay: [expr {$cells < 0 ? "none" : "$cells [delay_cell_of $clock], $::env(CLOCK_ROOT_DELAY_LAST) $detour um out"}]."
     utl::info FLW 937 "$clock trimmed: [figures $trimmed], [figures [predicted $clock $trimmed]] with the delay scaled."
     if {[worst_miss $clock $trimmed] > $::env(CLOCK_ROOT_TOLERANCE)} {
         utl::error FLW 938 [format "%s ends %.3f ns from its aim at a corner, over %.3f ns." \
             $clock [worst_miss $clock $trimmed] $::env(CLOCK_ROOT_TOLERANCE)]
     }
+}
+
+# WINDOWS
+source [file join [file dirname [info script]] clock_window.tcl]
+foreach item $::env(CLOCK_WINDOW) {
+    set clock [lindex [split $item :] 0]
+    check_clock_window $clock "the root delay" both [predicted $clock [clock_means $clock]]
 }
