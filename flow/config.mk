@@ -46,6 +46,13 @@ export ROW_MIN_WIDTH = 20
 # bank 2 and the notch.
 export NOTCH_BAND = 7.3
 
+# Every VDD rail between image banks 3 and 2 has its one via stack in the strap column at
+# IMAGE_STACK_X (um), and a stack of two cut columns (42 ohm) keeps within the drop goal up to
+# 37.7 uA only. Four columns (21 ohm) take the image channel's peak to 0.110% by the drop trace's
+# model, and each stack then closes two more Metal2 and two more Metal4 tracks.
+export IMAGE_STACK_X = 1497.88
+export IMAGE_STACK_COLUMNS = 4
+
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/revision_cells.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

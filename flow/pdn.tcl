@@ -61,3 +61,104 @@ add_pdn_connect -grid sram_rows -layers {Metal5 TopMetal1}
 define_pdn_grid -name sram_columns -macro -cells $srams -orient {R90 R270 MXR90 MYR90} -halo 2.0 \
     -voltage_domains CORE
 add_pdn_connect -grid sram_columns -layers {Metal4 TopMetal1}
+
+# IMAGE CHANNEL STACKS
+# Every VDD rail between image banks 3 and 2 is fed by one stack, in the strap column at
+# IMAGE_STACK_X, so those stacks take IMAGE_STACK_COLUMNS cut columns. pdngen sets the cut count
+# for a whole grid, so its vias there are replaced once the flow's pdngen returns.
+proc widen_image_stacks {args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set columns $::env(IMAGE_STACK_COLUMNS)
+    set column_x [expr {round($::env(IMAGE_STACK_X) * $dbu)}]
+
+    # channel between the banks
+    set boxes {}
+    foreach role {image_bank_3 image_bank_2} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])u_${role}(\[./_\]|\$)" [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            utl::error FLW 924 "Image channel stacks: [llength $found] SRAMs match $role."
+        }
+        lappend boxes [[lindex $found 0] getBBox]
+    }
+    lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes] west east
+    set x0 [$west xMax]
+    set x1 [$east xMin]
+    set y0 [expr {max([$west yMin], [$east yMin])}]
+    set y1 [expr {min([$west yMax], [$east yMax])}]
+    if {$column_x <= $x0 || $column_x >= $x1} {
+        utl::error FLW 924 "Image channel stacks: x $::env(IMAGE_STACK_X) um lies outside the channel."
+    }
+
+    # stacks of the column
+    set stacks [dict create]
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            if {$x == $column_x && $y > $y0 && $y < $y1} {
+                dict lappend stacks $y [list $swire $box]
+            }
+        }
+    }
+    if {[dict size $stacks] == 0} {
+        utl::error FLW 925 "Image channel stacks: no VDD stack at x $::env(IMAGE_STACK_X) um between the banks."
+    }
+    dict for {y vias} $stacks {
+        set cuts [lmap pair $vias {[[[[lindex $pair 1] getBlockVia] getViaParams] getCutLayer] getName}]
+        if {[lsort $cuts] ne {TopVia1 Via1 Via2 Via3 Via4}} {
+            utl::error FLW 925 [format "Image channel stacks: the stack at (%.3f, %.3f) um has the cuts {%s}." \
+                $::env(IMAGE_STACK_X) [expr {$y / double($dbu)}] $cuts]
+        }
+    }
+
+    # wider vias
+    # The TopVia1 array keeps the strap's width on TopMetal1, so its enclosure there shrinks.
+    set wide [dict create]
+    foreach pair [lindex [dict values $stacks] 0] {
+        set via [[lindex $pair 1] getBlockVia]
+        set params [$via getViaParams]
+        set old [$params getNumCutCols]
+        set size [$params getXCutSize]
+        set space [$params getXCutSpacing]
+        set name [regsub {_1_\d+(_\d+_\d+)$} [$via getName] "_1_${columns}\\1"]
+        if {[$params getNumCutRows] != 1 || $old >= $columns || $name eq [$via getName]} {
+            utl::error FLW 925 "Image channel stacks: [$via getName] has [$params getNumCutRows] by $old cuts."
+        }
+        if {[[$params getCutLayer] getName] eq "TopVia1"} {
+            set pad [expr {$old * $size + ($old - 1) * $space + 2 * [$params getXTopEnclosure]}]
+            $params setXTopEnclosure [expr {($pad - $columns * $size - ($columns - 1) * $space) / 2}]
+        }
+        $params setNumCutCols $columns
+        set copy [odb::dbVia_create $block $name]
+        if {$copy eq "NULL"} {
+            utl::error FLW 925 "Image channel stacks: the via $name exists already."
+        }
+        $copy setViaGenerateRule [$via getViaGenerateRule]
+        $copy setViaParams $params
+        dict set wide [$via getName] $copy
+    }
+
+    set count 0
+    dict for {y vias} $stacks {
+        foreach pair $vias {
+            lassign $pair swire box
+            set copy [dict get $wide [[$box getBlockVia] getName]]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $copy $column_x $y $shape
+            incr count
+        }
+    }
+    utl::info FLW 926 [format "%d VDD stacks at x %.3f um between y %.3f and %.3f um widened to %d cut columns (%d vias)." \
+        [dict size $stacks] $::env(IMAGE_STACK_X) [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        $columns $count]
+}
+trace add execution pdngen leave widen_image_stacks
