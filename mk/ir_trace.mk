@@ -17,12 +17,18 @@ ir-trace:
 		$(IR_TRACE_ARGS) --json $(IR_TRACE_OUT)/trace.json > $(IR_TRACE_OUT)/trace.txt
 	@echo "ir trace: $(IR_TRACE_OUT)/trace.txt"
 
-# The same rail traces with its via stack and fails without it.
+# The same rail traces with its via stack, also where the current map breaks it into pieces off
+# its centre line, and fails without its stack or where the DEF cuts it 0.5 um east of the stack.
 ir-trace-bad:
 	@mkdir -p $(IR_TRACE_OUT)/cases
 	python3 scripts/ir_trace.py $(IR_TRACE_CASES)/one_stack --nets VDD --power $(IR_TRACE_CASES)/instances.tsv \
 		--def $(IR_TRACE_CASES)/rail.def --lef $(IR_TRACE_LEF) > $(IR_TRACE_OUT)/cases/one_stack.txt
+	python3 scripts/ir_trace.py $(IR_TRACE_CASES)/split_rail --nets VDD --power $(IR_TRACE_CASES)/instances.tsv \
+		--def $(IR_TRACE_CASES)/rail.def --lef $(IR_TRACE_LEF) > $(IR_TRACE_OUT)/cases/split_rail.txt
 	! python3 scripts/ir_trace.py $(IR_TRACE_CASES)/no_stack --nets VDD --power $(IR_TRACE_CASES)/instances.tsv \
 		--def $(IR_TRACE_CASES)/rail.def --lef $(IR_TRACE_LEF) > $(IR_TRACE_OUT)/cases/no_stack.txt
 	grep -q '^FAIL  VDD: the rail at y 7.56 um from 0.00 to 40.00 um has no via stack$$' $(IR_TRACE_OUT)/cases/no_stack.txt
-	@echo "ir trace: traces the rail with its stack and fails on the rail without one"
+	! python3 scripts/ir_trace.py $(IR_TRACE_CASES)/cut_rail --nets VDD --power $(IR_TRACE_CASES)/instances.tsv \
+		--def $(IR_TRACE_CASES)/cut_rail.def --lef $(IR_TRACE_LEF) > $(IR_TRACE_OUT)/cases/cut_rail.txt
+	grep -q '^FAIL  VDD: the rail at y 7.56 um from 26.50 to 40.00 um has no via stack$$' $(IR_TRACE_OUT)/cases/cut_rail.txt
+	@echo "ir trace: traces the rail with its stack, whole or in the map's pieces, and fails without the stack or across a cut"

@@ -41,6 +41,17 @@ def buffers(count):
 
 # INPUT FILES
 
+def joined(pieces, units):
+    """Spans in um of the rail shapes at one y that touch or overlap."""
+    spans = []
+    for x0, x1 in sorted(pieces):
+        if spans and x0 <= spans[-1][1]:
+            spans[-1][1] = max(spans[-1][1], x1)
+        else:
+            spans.append([x0, x1])
+    return [[x0 / units, x1 / units] for x0, x1 in spans]
+
+
 def read_lef(path):
     layers = {}
     name = None
@@ -83,7 +94,7 @@ def read_lef(path):
 def read_def(path, nets):
     """Masters, via definitions, the supply shapes of the given nets and the pins of every net."""
     result = {"units": None, "vias": {}, "masters": {}, "rail_width": {}, "strap_width": {},
-              "stack_vias": {net: {} for net in nets}, "pins": {}}
+              "stack_vias": {net: {} for net in nets}, "pins": {}, "rails": {net: {} for net in nets}}
     section = None
     net = None
     supply = None
@@ -158,6 +169,11 @@ def read_def(path, nets):
                     result["stack_vias"][supply].setdefault((x, y), []).append(tail[0])
                 elif "FOLLOWPIN" in rest and layer == "Metal1":
                     result["rail_width"].setdefault(supply, width)
+                    if len(points) != 2 or "*" in points[0] or points[1][1] not in ("*", points[0][1]):
+                        raise TraceError(f"{path}: can't read the rail {text[:80]}")
+                    x0, y = int(points[0][0]), int(points[0][1])
+                    x1 = x0 if points[1][0] == "*" else int(points[1][0])
+                    result["rails"][supply].setdefault(y, []).append((min(x0, x1), max(x0, x1)))
                 elif layer == "TopMetal1" and width > 0:
                     result["strap_width"].setdefault(supply, width)
             elif section == "NETS":
@@ -175,6 +191,8 @@ def read_def(path, nets):
     if not result["units"] or not result["masters"]:
         raise TraceError(f"{path}: no UNITS or COMPONENTS")
     for net in nets:
+        result["rails"][net] = {y / result["units"]: joined(pieces, result["units"])
+                                for y, pieces in result["rails"][net].items()}
         if not result["stack_vias"][net]:
             raise TraceError(f"{path}: no via of net {net} in SPECIALNETS")
         if net not in result["rail_width"] or net not in result["strap_width"]:
@@ -182,9 +200,13 @@ def read_def(path, nets):
     return result
 
 
-def read_currents(path):
-    """Horizontal Metal1 rail pieces, every via and every TopMetal1 piece of one net."""
-    rails = {}
+def read_currents(path, rails):
+    """Every via and every TopMetal1 piece of one net, beside the DEF's rail spans of that net.
+
+    The map's Metal1 nodes follow the cells' pin shapes, some a few nanometres off the rail's
+    centre line and some inside the cells, so its Metal1 pieces can break a rail that the DEF draws
+    whole. A rail's extent is therefore read from the DEF alone."""
+    metal1 = 0
     vias = {}
     top = {}
     try:
@@ -203,16 +225,13 @@ def read_currents(path):
             except (ValueError, IndexError):
                 raise TraceError(f"{path}:{number}: can't parse {row}")
             if layer0 == layer1 == "Metal1":
-                if y0 == y1:
-                    rails.setdefault(y0, []).append((min(x0, x1), max(x0, x1), amps))
+                metal1 += 1
             elif layer0 == layer1 == "TopMetal1":
                 top.setdefault(x0, []).append((min(y0, y1), max(y0, y1), amps))
             elif layer0 != layer1:
                 vias.setdefault((layer0, layer1), {})[(x0, y0)] = (x1, y1, amps)
-    if not rails:
+    if not metal1:
         raise TraceError(f"{path}: no Metal1 rail")
-    for key in rails:
-        rails[key].sort()
     return {"rails": rails, "vias": vias, "top": top}
 
 
@@ -327,21 +346,11 @@ def classify(instance, layout, trees):
 
 # TRACE
 
-def spans_of(pieces):
-    spans = []
-    for x0, x1, _ in pieces:
-        if spans and x0 - spans[-1][1] <= GAP:
-            spans[-1][1] = max(spans[-1][1], x1)
-        else:
-            spans.append([x0, x1])
-    return spans
-
-
 def rail_for(currents, x, y):
     best = None
     for rail_y in currents["rails"]:
         if abs(rail_y - y) <= RAIL_BAND + 0.01:
-            for span in spans_of(currents["rails"][rail_y]):
+            for span in currents["rails"][rail_y]:
                 if span[0] - GAP <= x <= span[1] + GAP and (best is None or abs(rail_y - y) < abs(best[0] - y)):
                     best = (rail_y, span)
     if best is None:
@@ -353,7 +362,7 @@ def stacks_on(currents, rail_y, span):
     # Via1 may land on a cell's pin beside the rail, so the stack is found by its Metal2 end.
     landing = currents["vias"].get(("Metal1", "Metal2"), {})
     return sorted((x, x2, amps, y) for (x, y), (x2, y2, amps) in landing.items()
-                  if y2 == rail_y and span[0] - GAP <= x2 <= span[1] + GAP)
+                  if abs(y2 - rail_y) < 1e-4 and span[0] - GAP <= x2 <= span[1] + GAP)
 
 
 def stack_levels(currents, layout, layers, net, x_m1, y_m1, x_m2, rail_y, units):
@@ -489,10 +498,10 @@ class Channel:
         self.nodes = []
         self.rails = {}
         low_x, high_x = peak["x"] - options.window_x, peak["x"] + options.window_x
-        for rail_y, pieces in currents["rails"].items():
+        for rail_y, spans in currents["rails"].items():
             if abs(rail_y - peak["rail_y"]) > options.window_y:
                 continue
-            for span in spans_of(pieces):
+            for span in spans:
                 a, b = max(span[0], low_x), min(span[1], high_x)
                 if b - a < self.step:
                     continue
@@ -967,7 +976,8 @@ def main():
         lines = []
         results = []
         for net in options.nets:
-            data = (read_currents(folder / f"{net}.current.csv"), read_voltages(folder / f"{net}.voltage.csv"),
+            data = (read_currents(folder / f"{net}.current.csv", layout["rails"][net]),
+                    read_voltages(folder / f"{net}.voltage.csv"),
                     supplies[net][0], nominal, power)
             for target_net, target in targets:
                 if target_net != net:
