@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import csv
 import json
 import math
@@ -487,6 +488,43 @@ def trace_peak(net, target, data, layout, layers, options):
             "cells": cells, "profile": profile, "ohms_per_um": ohms_per_um}
 
 
+# LOADED STACKS
+
+def loaded_stacks(net, data, layout, layers, limit):
+    """Every stack of the net above the limit, its drop by level and the worst pin of its rail span."""
+    currents, pins, supply, _, _ = data
+    sign = 1.0 if supply > 0 else -1.0
+    heights = sorted(currents["rails"])
+
+    def rail_near(y, band):
+        index = bisect.bisect_left(heights, y)
+        near = [h for h in heights[max(index - 1, 0):index + 1] if abs(h - y) <= band]
+        return min(near, key=lambda h: abs(h - y)) if near else None
+
+    on_rail = {}
+    for name, x, y, volts in pins:
+        rail_y = rail_near(y, RAIL_BAND)
+        if rail_y is not None:
+            on_rail.setdefault(rail_y, []).append((sign * (supply - volts), name, x))
+    rows = []
+    for (x_m1, y_m1), (x_m2, y_m2, amps) in currents["vias"].get(("Metal1", "Metal2"), {}).items():
+        if amps <= limit:
+            continue
+        rail_y = rail_near(y_m2, 1e-4)
+        span = next((span for span in currents["rails"].get(rail_y, []) if span[0] - GAP <= x_m2 <= span[1] + GAP),
+                    None)
+        if span is None:
+            raise TraceError(f"{net}: the Via1 at ({x_m2:.2f}, {y_m2:.2f}) um lands on no rail of the DEF")
+        levels, _ = stack_levels(currents, layout, layers, net, x_m1, y_m1, x_m2, rail_y, layout["units"])
+        worst = max((pin for pin in on_rail.get(rail_y, []) if span[0] - GAP <= pin[2] <= span[1] + GAP),
+                    default=(None, "-", None))
+        rows.append({"net": net, "x": x_m2, "y": rail_y, "amps": amps, "cuts": levels[0]["cuts"],
+                     "ohms": sum(level["ohms"] for level in levels),
+                     "volts": sum(level["volts"] for level in levels), "span": span,
+                     "worst_drop": worst[0], "worst_instance": worst[1]})
+    return sorted(rows, key=lambda row: -row["amps"])
+
+
 # BUDGET
 
 class Channel:
@@ -918,6 +956,19 @@ def report(peak, layout, trees, plan):
     return lines
 
 
+def stack_report(net, rows, limit, nominal):
+    lines = [f"{net} stacks over {limit * 1e6:.1f} uA: {len(rows)}", "-" * 60, ""]
+    if rows:
+        lines += table(("x um", "y um", "rail span um", "cuts", "ohm", "uA", "stack mV", "rail's worst mV",
+                        "%", "instance"),
+                       [(f"{row['x']:.2f}", f"{row['y']:.2f}", f"{row['span'][0]:.2f} to {row['span'][1]:.2f}",
+                         row["cuts"], f"{row['ohms']:.1f}", f"{row['amps'] * 1e6:.2f}", f"{row['volts'] * 1e3:.3f}",
+                         "-" if row["worst_drop"] is None else f"{row['worst_drop'] * 1e3:.3f}",
+                         "-" if row["worst_drop"] is None else f"{row['worst_drop'] / nominal * 100:.3f}",
+                         row["worst_instance"]) for row in rows])
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the static drop at its peaks from sign-off's maps.")
     parser.add_argument("ir", help="sign-off's ir folder")
@@ -931,6 +982,7 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0)
     parser.add_argument("--cells", type=int, default=15)
     parser.add_argument("--goal-pct", type=float, default=0.132)
+    parser.add_argument("--stack-limit", type=float, default=37.7, help="list the stacks that carry more, in uA")
     parser.add_argument("--budget", action="store_true")
     parser.add_argument("--window-x", type=float, default=200.0)
     parser.add_argument("--window-y", type=float, default=45.0)
@@ -975,6 +1027,7 @@ def main():
                 raise TraceError(f"{options.layout}: no buffer on the {tree} tree")
         lines = []
         results = []
+        loaded = []
         for net in options.nets:
             data = (read_currents(folder / f"{net}.current.csv", layout["rails"][net]),
                     read_voltages(folder / f"{net}.voltage.csv"),
@@ -992,6 +1045,10 @@ def main():
                 print(f"traced {net} at {peak['instance']}: {peak['drop'] * 1e3:.3f} mV, "
                       f"{next(s for s in peak['sides'] if s['side'] == peak['path'])['total'] * 1e3:.3f} mV "
                       f"along the {peak['path']} stack", file=sys.stderr)
+            rows = loaded_stacks(net, data, layout, layers, options.stack_limit * 1e-6)
+            lines += stack_report(net, rows, options.stack_limit * 1e-6, nominal)
+            loaded += rows
+            print(f"{net}: {len(rows)} stacks over {options.stack_limit:.1f} uA", file=sys.stderr)
         if options.widen_def:
             if not options.budget:
                 raise TraceError("--widen-def needs --budget")
@@ -1003,7 +1060,7 @@ def main():
         return 1
     print("\n".join(lines))
     if options.json:
-        Path(options.json).write_text(json.dumps(results, indent=1, default=str))
+        Path(options.json).write_text(json.dumps({"peaks": results, "stacks": loaded}, indent=1, default=str))
     return 0
 
 
