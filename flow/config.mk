@@ -48,8 +48,9 @@ export NOTCH_BAND = 7.3
 
 # Every VDD rail between image banks 3 and 2 has its one via stack in the strap column at
 # IMAGE_STACK_X (um), and a stack of two cut columns (42 ohm) keeps within the drop goal up to
-# 37.7 uA only. Four columns (21 ohm) take the image channel's peak to 0.110% by the drop trace's
-# model, and each stack then closes two more Metal2 and two more Metal4 tracks.
+# 37.7 uA only. With four columns (21 ohm) sign-off read the channel's worst pin at 1.606 mV
+# against 2.705 mV, and each stack closes two more Metal2 and two more Metal4 tracks
+# (runs/ir-04-stacks.rst).
 export IMAGE_STACK_X = 1497.88
 export IMAGE_STACK_COLUMNS = 4
 
