@@ -642,6 +642,10 @@ answers while core_clk is stopped or in reset.
      - 0x05
      - 0x00
      - 0x5347_0500
+   * - 1.6
+     - 0x06
+     - 0x00
+     - 0x5347_0600
 
 Each metal_revision bit has one tie-high and one tie-low cell in the base
 layers. The bit's loads connect to one of them and the other's output is
