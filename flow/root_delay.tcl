@@ -138,8 +138,9 @@ foreach item $::env(CLOCK_LATENCY) {
     }
 
     # Every setting is measured, because the legalizer moves the last stage by more than the detour's
-    # steps, so the delay does not grow evenly with the detour. More delay cells are tried only
-    # while the last stage beside the port still leaves the slow corner short.
+    # steps, so the delay does not grow evenly with the detour. A longer detour is tried only while
+    # the slow corner is not yet past its aim, and more delay cells only while the last stage
+    # beside the port still leaves it short.
     set untrimmed [clock_means $clock]
     dict set root_untrimmed $clock $untrimmed
     set best [list [worst_miss $clock $untrimmed] -1 0 $untrimmed]
@@ -152,8 +153,7 @@ foreach item $::env(CLOCK_LATENCY) {
             if {$miss < [lindex $best 0]} {
                 set best [list $miss $cells $detour $means]
             }
-            if {$detour == 0 && [dict get [predicted $clock $means] slow] \
-                    > [dict get $root_aims $clock slow] + $::env(CLOCK_ROOT_TOLERANCE)} {
+            if {[dict get [predicted $clock $means] slow] > [dict get $root_aims $clock slow] + $::env(CLOCK_ROOT_TOLERANCE)} {
                 break
             }
         }
