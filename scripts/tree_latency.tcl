@@ -1,5 +1,6 @@
 # The untrimmed figure is the mean latency with the root delay taken out. It must lie under the
-# target at every corner, because the root delay can only add.
+# target at every corner, because the root delay can only add. hclk must lie in its window with the
+# root delay, which sign-off reads TREE_SCALE times the estimate.
 proc fail {message} {
     puts "FAIL  $message"
     exit 1
@@ -14,10 +15,15 @@ proc setting {name} {
 set database [setting TREE_ODB]
 set targets [split [setting TREE_TARGET] :]
 set offsets [split [setting TREE_OFFSET] :]
+set hclk_targets [split [setting TREE_HCLK_TARGET] :]
+set hclk_offsets [split [setting TREE_HCLK_OFFSET] :]
+set scales [split [setting TREE_SCALE] :]
+lassign [split [setting TREE_WINDOW] :] half margin
 set trunk_rule [setting CLOCK_TRUNK_RULE]
 set clock core_clk
 set corners {slow typical fast}
-foreach name {TREE_TARGET TREE_OFFSET} values [list $targets $offsets] {
+foreach name {TREE_TARGET TREE_OFFSET TREE_HCLK_TARGET TREE_HCLK_OFFSET TREE_SCALE} \
+        values [list $targets $offsets $hclk_targets $hclk_offsets $scales] {
     if {[llength $values] != 3} {
         fail "$name is not slow:typical:fast"
     }
@@ -220,6 +226,12 @@ foreach inst [$block getInsts] {
     incr removed
 }
 set untrimmed [expr {$removed > 0 ? [means $clock] : $trimmed}]
+set hclk_untrimmed [expr {$removed > 0 ? [means hclk] : $hclk}]
+foreach value [list $half $margin] {
+    if {![string is double -strict $value]} {
+        fail "TREE_WINDOW is not half width:margin"
+    }
+}
 
 # By sign-off's measure, the estimate plus the offset measured at each corner.
 proc signoff_of {values} {
@@ -230,7 +242,19 @@ puts "$clock target: [figures $targets] ns"
 puts "$clock offset of sign-off over the estimate: [figures $offsets] ns"
 puts "$clock untrimmed: [figures $untrimmed] ns by the estimate, [figures [signoff_of $untrimmed]] ns by sign-off's measure (root delay of $removed cells taken out)"
 puts "$clock trimmed: [figures $trimmed] ns by the estimate, [figures [signoff_of $trimmed]] ns by sign-off's measure"
-puts "hclk: [figures $hclk] ns by the estimate"
+set hclk_signoff [lmap trimmed_value $hclk untrimmed_value $hclk_untrimmed scale $scales offset $hclk_offsets {
+    expr {$untrimmed_value + $scale * ($trimmed_value - $untrimmed_value) + $offset}
+}]
+puts "hclk: [figures $hclk] ns by the estimate, [figures $hclk_untrimmed] ns untrimmed, [figures $hclk_signoff] ns by sign-off's measure"
+
+set outside {}
+foreach corner $corners value $hclk_signoff target $hclk_targets {
+    set low [expr {$target - $half + $margin}]
+    set high [expr {$target + $half - $margin}]
+    if {$value < $low || $value > $high} {
+        lappend outside [format "%s %.3f ns outside %.3f to %.3f" $corner $value $low $high]
+    }
+}
 
 set over {}
 foreach corner $corners value [signoff_of $untrimmed] target $targets {
@@ -241,5 +265,10 @@ foreach corner $corners value [signoff_of $untrimmed] target $targets {
 if {[llength $over] > 0} {
     fail "$clock untrimmed latency is over the target by sign-off's measure: [join $over {, }]"
 }
+if {[llength $outside] > 0} {
+    fail "hclk is outside its window by sign-off's measure: [join $outside {, }]"
+}
 puts [format "pass  %s untrimmed latency under the target at every corner by sign-off's measure, by %s ns" $clock \
     [join [lmap value [signoff_of $untrimmed] target $targets {format %.3f [expr {$target - $value}]}] ", "]]
+puts [format "pass  hclk within its window at every corner by sign-off's measure, %s ns from its figures" \
+    [join [lmap value $hclk_signoff target $hclk_targets {format %+.3f [expr {$value - $target}]}] ", "]]
