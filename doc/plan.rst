@@ -1930,6 +1930,215 @@ Order of work
 * Each means is judged on the placed design and at global route against its
   line above, power by sign-off's figure in the window.
 
+Release 1.6 change
+------------------
+
+Release 1.6 is a full-layer respin of release 1.5's RTL for the same two
+goals: 147.98 mW in the window of sustained traffic and a static drop of
+0.132%. Release 1.5 reads 168.75 mW and 0.225% on VDD (0.160% on VSS). Its
+held stage registers are multiplexers that still take every clock edge, so
+release 1.6 turns every load condition into clock gates that sit at the
+leaves of the tree. The function is release 1.5's with ID 0x5347_0600, and
+every ingress and egress beat of the workload run stays on release 1.3's
+cycle.
+
+Gates
+~~~~~
+
+Synthesis gates each load condition as one group with no cut at a number of
+bits. On release 1.5's RTL that gives 1,919 gates for 10,991 bits beside the
+292 gates of the RTL, 570 enables over 15,343 registers in all. The crossing,
+the reset synchronizers, the SRAM capture registers, the AHB slave and the
+spare registers keep a free-running clock.
+
+* A gate is the leaf of the tree. It drives at most 8 registers within 40 µm
+  or 7 within 60 µm (half perimeter), which holds the gate's own slew under
+  sign-off's 150 ps at the typical corner (pnr-13-gate-groups). No driver
+  stands below a gate.
+* A free-running group takes an ``sg13g2_buf_1`` in the gate's place, so every
+  core_clk register sits one leaf cell below the builder's tree.
+* Placement draws the registers of one enable into the fewest even groups of 8
+  within 30 µm after global placement. The tree stage splits an enable again,
+  into the fewest even groups that keep the leaf rule, only where legalization
+  has spread a group past it.
+* The only load conditions split by byte are the lanes' 64 destination bytes,
+  each behind its own RTL gate. Each byte loads on its own write enable, which
+  is a reason in the function, so no condition is widened.
+* A gate's clock arrives a gate delay (about 0.30 ns at the slow corner with
+  the derate) before its registers'. Every gate enable must keep 0.30 ns of
+  setup slack at placement with ideal clocks, and the placement report lists
+  any that does not.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget is taken from sign-off's power in the window. The gated trial
+(pnr-17-gate-trial) is release 1.5's RTL with these gates on release 1.5's
+floorplan and flow, and it is the layout nearest to the release. The budget
+closes at 135.3 mW, 8.7 mW under the goal less 4 mW for layout spread.
+
+.. list-table:: Power by kind (mW)
+   :header-rows: 1
+
+   * - Line
+     - Budget
+     - pnr-15-lane-taps
+     - Release 1.5
+     - pnr-17-gate-trial
+   * - registers
+     - 58.4
+     - 58.39
+     - 87.94
+     - 57.64
+   * - logic, ties and spare logic
+     - 18.2
+     - 18.22
+     - 24.17
+     - 17.39
+   * - SRAMs
+     - 29.1
+     - 48.83 (bank reads not yet left out)
+     - 29.09
+     - 29.09
+   * - builder's tree and leaf buffers
+     - 18.0
+     - 21.15 (18.74 and 2.41)
+     - 25.68, with the next line
+     - 15.92 (13.31 and 2.61)
+   * - SRAM branches, root delay (trunk and taps in pnr-15)
+     - 2.5
+     - 2.62
+     - in the line above
+     - 0.39
+   * - gates
+     - 7.5 (about 1,700)
+     - 15.46
+     - 0.66 (292)
+     - 13.82 (3,229)
+   * - hold buffers
+     - 0.4
+     -
+     -
+     - 0.38 (1,565 delay cells)
+   * - spare cells and fill
+     - 1.2
+     - in the logic line
+     - 1.21
+     - 1.20
+   * - all
+     - 135.3
+     - 164.66
+     - 168.75
+     - 135.83
+
+The gates are the line furthest from its budget: most enables are 8 bits or
+64 bits wide, and 8 registers rarely legalize within 40 µm, so an 8-bit
+enable takes two gates of 4. The trial's gates cost 4.28 µW each. Every other
+line is at or under its budget, and the whole is 12.15 mW under the goal.
+
+.. list-table:: Power by unit, registers and logic (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5
+     - pnr-17-gate-trial
+   * - lanes 0 to 3
+     - 59.15
+     - 41.25
+   * - image bank pipelines 0 to 3
+     - 21.27
+     - 15.61
+   * - the 13 SRAM units (macro and capture registers; release 1.5 with
+       the branch)
+     - 35.66
+     - 35.73
+   * - ``u_image_xbar``
+     - 4.41
+     - 3.23
+   * - ``u_dispatch``, ``u_egress``, ``u_route``, ``u_ingress``
+     - 16.87
+     - 5.27
+   * - ``u_regs``, ``u_cdc``, ``u_ahb``, reset synchronizer
+     - 3.84
+     - 3.42
+   * - clock network
+     - 26.34
+     - 30.12
+
+Routing budget
+~~~~~~~~~~~~~~
+
+The leaf gates take the place of the builder's leaf buffers, so the tree
+above them has about as many trunk nets as release 1.5's. The four-cut stacks
+of the image channel take 2 more Metal2 and 2 more Metal4 tracks at each of
+their 104 places (220 of each in the router's count, ir-04-stacks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Budget
+     - Release 1.5
+   * - overflow, first route after the tree
+     - 4 on 4 at most (release 1.4)
+     - 1 on 1
+   * - overflow, full route
+     - 7 on 7 at most (release 1.4)
+     - 2 on 2
+   * - core_clk trunk nets
+     - 1,100
+     - 962
+   * - core_clk trunk wire, all layers
+     - 480 mm
+     - 379.8 mm
+   * - hclk trunk wire
+     - 9 mm
+     - 7.29 mm
+   * - four-cut stacks, Metal2 and Metal4 router tracks
+     - 220 each
+     - none
+
+hclk's budget grows by its root delay's detour, which may now reach 900 µm
+out and back.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The gated trial read core_clk at 2.385, 1.553 and 1.088 ns by sign-off with a
+root delay of a 300 µm detour. Taking the root delay out by its own reading
+leaves about 2.199, 1.443 and 1.017 ns untrimmed, 0.061, 0.026 and 0.020 ns
+under release 1.5's figures (2.260, 1.469 and 1.037 ns), where the plan asks
+for 0.10 to 0.15 ns. The chip therefore rebalances core_clk a last time, to
+2.380 ns at the slow corner with 1.547 and 1.092 ns at the typical and fast
+ones (0.650 and 0.459 of it). Against release 1.2's 2.072 ns the chip's added
+delay is D = 0.308 ns, and with the grade's 0.16 spread between late and
+early derates on the uncommon paths the interface pays 0.16 x 0.308 ns,
+49 ps. The untrimmed tree then lies 0.181, 0.104 and 0.075 ns under the
+figures. Its fast/slow ratio is 0.462 against the figures' 0.459.
+
+Sign-off read the trial 0.368, 0.226 and 0.164 ns over the tree stage's
+estimate at the slow, typical and fast corners, with the root delay counted
+at release 1.5's scale (1.25, 1.16 and 1.11 times the estimate). The tree
+stage aims with these offsets.
+
+hclk keeps release 1.2's 0.856, 0.557 and 0.394 ns and is held within 50 ps
+of them in both directions at every corner, with 15 ps inside that for the
+estimate (0.821 to 0.891, 0.522 to 0.592 and 0.359 to 0.429 ns by the tree
+stage's reading). Its tree is built in a run of its own, taken through the
+clock rail step and fixed in place before core_clk's tree is built, and its
+root delay is trimmed last. The window is checked after the tree and after
+the rail step (upper bound) and after the root delay (both bounds).
+
+Static drop
+~~~~~~~~~~~
+
+The image channel's 104 VDD stacks at x 1497.88 µm have four cut columns
+(ir-04-stacks). On release 1.5's RTL without gates they take the VDD drop
+from 0.225% to 0.171%, with the worst pin of the channel at 1.606 mV against
+the goal's 1.584 mV. Gating the image pipelines takes about a sixth off the
+current there. The drop trace now reads the rails from the layout, and no
+rail piece is without a stack.
+
 Sign-off
 --------
 
