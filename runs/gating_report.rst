@@ -2,7 +2,7 @@ Clock gating of the synthesized netlist
 =======================================
 
 ``make gating-report`` writes this page with ``scripts/gating_report.py`` from
-the synthesized netlist with sha256 06c4372ce361 and the workload run's power
+the synthesized netlist with sha256 960bfa7347a9 and the workload run's power
 window, 107768.766 to 139144.434 ns (4,079 core_clk cycles).
 
 A register is gated when its clock pin is driven by a clock gate's output,
@@ -21,22 +21,22 @@ Units
 Unit                                    Registers  Behind RTL gates  Behind synthesis gates  Gates  Duty in the window  Duty over the run
 ======================================  =========  ================  ======================  =====  ==================  =================
 ``u_core_reset_sync``                   2          0                 0                       0      –                   –
-``u_ingress``                           323        0                 0                       0      –                   –
-``u_route``                             754        0                 0                       0      –                   –
+``u_ingress``                           323        0                 218                     38     23.1%               4.8%
+``u_route``                             754        0                 693                     123    2.0%                0.7%
 ``u_route_table``                       64         0                 0                       0      –                   –
-``u_dispatch``                          1,161      0                 0                       0      –                   –
+``u_dispatch``                          1,161      0                 1,104                   194    3.4%                0.7%
 ``u_ingress_buffer_0,1``                128        0                 0                       0      –                   –
-``lanes[0..3].u_lane``                  10,212     4,352             0                       292    2.4%                0.5%
+``lanes[0..3].u_lane``                  10,212     4,352             5,520                   1,244  24.1%               5.2%
 ``u_descriptor_bank_0..3``              256        0                 0                       0      –                   –
-``u_image_xbar``                        345        0                 0                       0      –                   –
-``image_banks[0..3].u_image_pipeline``  2,276      0                 0                       0      –                   –
+``u_image_xbar``                        345        0                 340                     59     27.3%               5.7%
+``image_banks[0..3].u_image_pipeline``  2,276      0                 2,204                   376    60.1%               12.6%
 ``u_image_bank_0..3``                   256        0                 0                       0      –                   –
-``u_egress``                            864        0                 0                       0      –                   –
+``u_egress``                            864        0                 833                     163    15.2%               9.3%
 ``u_egress_buffer_0,1``                 128        0                 0                       0      –                   –
-``u_regs``                              302        0                 0                       0      –                   –
+``u_regs``                              302        0                 79                      14     0.0%                1.5%
 ``u_cdc``                               236        0                 0                       0      –                   –
 ``u_ahb``                               181        0                 0                       0      –                   –
-all                                     17,488     4,352             0                       292    2.4%                0.5%
+all                                     17,488     4,352             10,991                  2,211  26.2%               5.9%
 ======================================  =========  ================  ======================  =====  ==================  =================
 
 Gates
@@ -47,6 +47,7 @@ Origin                         Clock     Gates  Registers  Registers per gate  D
 =============================  ========  =====  =========  ==================  ==================  =================  ===========
 RTL, ``u_egress_gate.u_gate``  core_clk  4      256        64                  8.8%                1.8%               scan_en
 RTL, ``u_gate.u_gate``         core_clk  288    4,096      8 to 64             2.0%                0.4%               scan_en
+synthesis                      core_clk  1,919  10,991     3 to 6              35.7%               8.1%               tied low
 =============================  ========  =====  =========  ==================  ==================  =================  ===========
 
 Ungated registers
@@ -62,133 +63,37 @@ input does not depend on its own output loads on every edge. For the rest a
 solver tells a counter from a register that holds its value under a load
 condition, shared by its bits or not.
 
-===================================================  =======  ==========================================================================
-Register                                             Bits     Reason
-===================================================  =======  ==========================================================================
-``u_ingress.beat_data``                              64       load condition left as a multiplexer
-``u_ingress.busy_0``                                 32       a load condition of its own for each bit, none shared
-``u_ingress.busy_1``                                 32       a load condition of its own for each bit, none shared
-``u_ingress.frame_key_q``                            34       load condition left as a multiplexer
-``u_ingress.key``                                    34       load condition left as a multiplexer
-``u_ingress.write_data_q``                           64       load condition left as a multiplexer
-``u_route.look_key``                                 34       load condition left as a multiplexer
-``u_route.port_wdata``                               64       load condition left as a multiplexer
-``u_route.queue_key[0]``                             34       load condition left as a multiplexer
-``u_route.queue_key[1]``                             34       load condition left as a multiplexer
-``u_route.queue_key[2]``                             34       load condition left as a multiplexer
-``u_route.queue_key[3]``                             34       load condition left as a multiplexer
-``u_route.queue_key[4]``                             34       load condition left as a multiplexer
-``u_route.queue_key[5]``                             34       load condition left as a multiplexer
-``u_route.queue_key[6]``                             34       load condition left as a multiplexer
-``u_route.queue_key[7]``                             34       load condition left as a multiplexer
-``u_route.result_entry[0]``                          25       load condition left as a multiplexer
-``u_route.result_entry[1]``                          25       load condition left as a multiplexer
-``u_route.result_entry[2]``                          25       load condition left as a multiplexer
-``u_route.result_entry[3]``                          25       load condition left as a multiplexer
-``u_route.tag_key_1``                                34       load condition left as a multiplexer
-``u_route.tag_key_2``                                34       load condition left as a multiplexer
-``u_route.tag_key_3``                                34       load condition left as a multiplexer
-``u_route.way0_entry``                               23       load condition left as a multiplexer
-``u_route_table.capture``                            64       SRAM capture register
-``u_dispatch.header_q``                              28       load condition left as a multiplexer
-``u_dispatch.load_data_q``                           64       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[0]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[1]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[2]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[3]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[4]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[5]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[6]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[0].entry[7]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[0]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[1]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[2]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[3]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[4]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[5]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[6]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[1].entry[7]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[0]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[1]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[2]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[3]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[4]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[5]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[6]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[2].entry[7]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[0]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[1]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[2]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[3]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[4]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[5]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[6]``                     29       load condition left as a multiplexer
-``u_dispatch.queue[3].entry[7]``                     29       load condition left as a multiplexer
-``u_ingress_buffer_0,1.capture``                     2 x 64   SRAM capture register
-``lanes[0..3].u_lane.destination_header``            4 x 64   a load condition of its own for each bit, none shared
-``lanes[0..3].u_lane.frame_timestamp``               4 x 21   load condition left as a multiplexer
-``lanes[0..3].u_lane.queue_entry``                   4 x 192  a load condition of its own for each bit, none shared
-``lanes[0..3].u_lane.u_extract.byte_select``         4 x 36   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.data``                4 x 64   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.field_mask``          4 x 64   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.group_select``        4 x 48   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.mask``                4 x 64   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.signal_value``        4 x 64   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.window``              4 x 72   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_extract.window_sign_select``  4 x 72   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.field_value``          4 x 64   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.flight_placement``     4 x 88   a load condition of its own for each bit, none shared
-``lanes[0..3].u_lane.u_insert.place_data``           4 x 72   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.place_mask``           4 x 72   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.request_placement``    4 x 22   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.scaled_placement``     4 x 22   load condition left as a multiplexer
-``lanes[0..3].u_lane.u_insert.window_placement``     4 x 22   load condition left as a multiplexer
-``u_descriptor_bank_0..3.capture``                   4 x 64   SRAM capture register
-``u_image_xbar.response[0].rdata_q``                 64       load condition left as a multiplexer
-``u_image_xbar.response[1].rdata_q``                 64       load condition left as a multiplexer
-``u_image_xbar.response[2].rdata_q``                 64       load condition left as a multiplexer
-``u_image_xbar.response[3].rdata_q``                 64       load condition left as a multiplexer
-``u_image_xbar.response[4].rdata_q``                 64       load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.capture_data``  4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.capture_mask``  4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.merge_data``    4 x 64   a load condition of its own for each bit, none shared
-``image_banks[0..3].u_image_pipeline.prior_data``    4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.read_data``     4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.read_mask``     4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.request_data``  4 x 64   load condition left as a multiplexer
-``image_banks[0..3].u_image_pipeline.request_mask``  4 x 64   load condition left as a multiplexer
-``u_image_bank_0..3.capture``                        4 x 64   SRAM capture register
-``u_egress.fifo[0]``                                 66       load condition left as a multiplexer
-``u_egress.fifo[1]``                                 66       load condition left as a multiplexer
-``u_egress.fifo[2]``                                 66       load condition left as a multiplexer
-``u_egress.fifo[3]``                                 66       load condition left as a multiplexer
-``u_egress.fifo[4]``                                 66       load condition left as a multiplexer
-``u_egress.fifo[5]``                                 66       load condition left as a multiplexer
-``u_egress.out_data``                                64       load condition left as a multiplexer
-``u_egress.write_data``                              64       load condition left as a multiplexer
-``u_egress_buffer_0,1.capture``                      2 x 64   SRAM capture register
-``u_regs.count_high[0]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[1]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[2]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[3]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[4]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_high[5]``                             16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[0]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[1]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[2]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[3]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[4]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.count_low[5]``                              16       no load condition in the RTL (can invert its own value, as a counter does)
-``u_regs.rdata_q``                                   64       load condition left as a multiplexer
-``u_cdc.held_wdata``                                 64       crossing unit
-``u_cdc.result``                                     64       crossing unit
-``u_cdc.taken_wdata``                                64       crossing unit
-``u_ahb.address``                                    16       load condition left as a multiplexer
-``u_ahb.holder_data``                                32       load condition left as a multiplexer
-``u_ahb.rdata_q``                                    32       load condition left as a multiplexer
-``u_ahb.staging_data``                               32       load condition left as a multiplexer
-``u_ahb.write_data``                                 32       load condition left as a multiplexer
-===================================================  =======  ==========================================================================
+==================================  ======  ==========================================================================
+Register                            Bits    Reason
+==================================  ======  ==========================================================================
+``u_ingress.busy_0``                32      a load condition of its own for each bit, none shared
+``u_ingress.busy_1``                32      a load condition of its own for each bit, none shared
+``u_route_table.capture``           64      SRAM capture register
+``u_ingress_buffer_0,1.capture``    2 x 64  SRAM capture register
+``u_descriptor_bank_0..3.capture``  4 x 64  SRAM capture register
+``u_image_bank_0..3.capture``       4 x 64  SRAM capture register
+``u_egress_buffer_0,1.capture``     2 x 64  SRAM capture register
+``u_regs.count_high[0]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[1]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[2]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[3]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[4]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_high[5]``            16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[0]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[1]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[2]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[3]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[4]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_regs.count_low[5]``             16      no load condition in the RTL (can invert its own value, as a counter does)
+``u_cdc.held_wdata``                64      crossing unit
+``u_cdc.result``                    64      crossing unit
+``u_cdc.taken_wdata``               64      crossing unit
+``u_ahb.address``                   16      load condition left as a multiplexer
+``u_ahb.holder_data``               32      load condition left as a multiplexer
+``u_ahb.rdata_q``                   32      load condition left as a multiplexer
+``u_ahb.staging_data``              32      load condition left as a multiplexer
+``u_ahb.write_data``                32      load condition left as a multiplexer
+==================================  ======  ==========================================================================
 
 SRAM enables
 ------------
