@@ -1,7 +1,7 @@
 # HCLK REGION MEMBERS
 # The placer keeps every cell that is not a member out of a region. Buffers, gates and delay cells
 # that serve the hclk registers alone therefore join the region, or they crowd its edge, which is
-# where release 1.3's static IR drop peaked.
+# where release 1.3's static IR drop peaked. A fixed cell keeps its place and its group.
 proc join_hclk_region {} {
     set block [ord::get_db_block]
     set group [[$block findRegion hclk_registers] getGroups]
@@ -14,7 +14,8 @@ proc join_hclk_region {} {
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]
+                || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
                 continue
             }
             set loads 0

@@ -74,11 +74,14 @@ source $flow_dir/clock_rails.tcl
 check_clock_window hclk "the clock rail step" upper
 
 # FIXED
+# Cells that the rail step made serve hclk registers alone join the region before they are fixed.
+set joined [join_hclk_region]
+detailed_placement
 lassign [hclk_tree_cells] cells trunks
 foreach inst $cells {
     $inst setPlacementStatus FIRM
 }
-utl::info FLW 845 "[llength $cells] hclk tree cells fixed in place, [llength $trunks] trunk nets."
+utl::info FLW 845 "[llength $cells] hclk tree cells fixed in place ($joined more joined the hclk region), [llength $trunks] trunk nets."
 
 set ::clock_tree_built 0
 unset_propagated_clock [all_clocks]

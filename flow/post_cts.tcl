@@ -16,11 +16,17 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Midway between early and late arrival of the rising clock edge at a pin, in ns.
-proc rise_arrival {pin clock corner} {
+# Midway between early and late arrival of the clock's rising edge at a pin, in ns, as a rising
+# transition there, or as a falling one behind an odd count of inverters.
+proc rise_arrival {pin clock corner {transition r}} {
     with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        utl::error FLW 961 "No rising $clock arrival at [get_full_name $pin]."
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+        utl::error FLW 961 "No $clock arrival at [get_full_name $pin]."
+    }
+    set early [expr {$transition eq "r" ? $rise_early : $fall_early}]
+    set late [expr {$transition eq "r" ? $rise_late : $fall_late}]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        utl::error FLW 961 "No $clock arrival of transition $transition at [get_full_name $pin]."
     }
     return [expr {($early + $late) / 2}]
 }
@@ -193,13 +199,20 @@ set buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
 set inverter [$db findMaster $::env(SRAM_CLOCK_INVERTER)]
 set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 
+# A net whose driver has no arrival of the clock's rising edge is no candidate.
 set candidates {}
+set unread 0
 foreach {net inverted} $upright {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-        set time [rise_arrival [get_ports [[lindex [$net getBTerms] 0] getName]] $::env(SRAM_CLOCK) $corner]
+        set pin [get_ports [[lindex [$net getBTerms] 0] getName]]
     } else {
-        set time [rise_arrival [get_pins [$driver getName]] $::env(SRAM_CLOCK) $corner]
+        set pin [get_pins [$driver getName]]
+    }
+    if {[catch {rise_arrival $pin $::env(SRAM_CLOCK) $corner [expr {$inverted ? "f" : "r"}]} time]} {
+        utl::info FLW 846 "No rising $::env(SRAM_CLOCK) arrival at [get_full_name $pin] ($time); its net is no SRAM branch candidate."
+        incr unread
+        continue
     }
     set places [lmap iterm [$net getITerms] {pin_place $iterm}]
     foreach bterm [$net getBTerms] {
