@@ -53,6 +53,11 @@ export NOTCH_BAND = 7.3
 # (runs/ir-04-stacks.rst).
 export IMAGE_STACK_X = 1497.88
 export IMAGE_STACK_COLUMNS = 4
+# The foot of image bank 2, where the channel's stacks and the gated image pipelines meet, ended
+# the gated layout's routes 9 and 12 tracks over; release 1.4's trial of the same box at 15% took
+# its full route from 7 to 2 tracks over (runs/route-09-overflow-1.4.rst). Density in percent, as
+# GAP_DENSITY.
+export CONGESTION_SPOTS = 1430 1240 1570 1320 15
 
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/revision_cells.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl

@@ -276,6 +276,14 @@ set y0 [lindex [dict get $places route_table] 1]
 set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 [expr {$y0 + $column_h}]] {expr {round($value * $dbu)}}]]
 $blockage setMaxDensity $::env(GAP_DENSITY)
 
+# Spots where the global route of a gated layout ends over the reserve are filled only partly:
+# each CONGESTION_SPOTS entry is a box in um and the density that placement may reach in it.
+foreach {x0 y0 x1 y1 density} $::env(CONGESTION_SPOTS) {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    $blockage setMaxDensity $density
+    utl::info FLW 916 [format "Placement density at most %.1f%% in (%.1f, %.1f) to (%.1f, %.1f) um." $density $x0 $y0 $x1 $y1]
+}
+
 # PINS
 # Every signal pin keeps the place, layer and size of the released layout, so that the block drops
 # into the chip unchanged. The table is generated from that layout by scripts/pin_table.py.
