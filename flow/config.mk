@@ -145,7 +145,7 @@ export CLOCK_WINDOW = hclk:0.050:0.015
 # The estimate prices the trunks on Metal4 and Metal5 at the rule's width without their vias.
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
-export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.368:0.226:0.164 hclk:0.072:0.034:0.022
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.368:0.226:0.164 hclk:0.069:0.022:0.009
 # On the second candidate sign-off read the root delay itself 1.26, 1.12 and 1.05 times the
 # estimate on core_clk and 1.23, 1.21 and 1.17 times on hclk (a 300 um and a 490 um detour). The
 # estimate takes a via at a tenth of sign-off's resistance (runs/pnr-11-estimate.rst).
@@ -192,6 +192,7 @@ export CLOCK_RAIL_REACH = 38
 export CLOCK_RAIL_SPLIT = 3
 export CLOCK_RAIL_SPLIT_LATENCY = 0.01
 export CLOCK_RAIL_MAX_FANOUT = 8
+export HCLK_RAIL_POWER = 4
 
 # HOLD_UNCERTAINTY repeats the constraints' hold uncertainty, because the wider margin at the SRAM
 # inputs is set as a clock uncertainty on their clock pins, which replaces the clock's own.

@@ -69,8 +69,14 @@ if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
 }
 
 # RAIL STEP
+# Legalizing the region's members puts the leaf inverters that the builder placed outside it on
+# the region's edge row, where 13 of them met on one rail and set both drop peaks of the first
+# gated layout, so hclk's cells count as strong from HCLK_RAIL_POWER (uW) up.
 set ::rail_clocks hclk
+set saved_rail_power $::env(CLOCK_RAIL_POWER)
+set ::env(CLOCK_RAIL_POWER) $::env(HCLK_RAIL_POWER)
 source $flow_dir/clock_rails.tcl
+set ::env(CLOCK_RAIL_POWER) $saved_rail_power
 check_clock_window hclk "the clock rail step" upper
 
 # FIXED
