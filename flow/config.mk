@@ -139,9 +139,10 @@ export CLOCK_ROOT_CELLS =
 # estimate. Its tree is built in a run of its own and fixed before core_clk's (flow/hclk_tree.tcl).
 export CLOCK_WINDOW = hclk:0.050:0.015
 
-# Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners once the
-# trunks keep to their rule, read on release 1.5's first candidate (core_clk 2.163, 1.413 and
-# 0.997 ns for 1.880, 1.251 and 0.883; hclk 0.811, 0.502 and 0.340 for 0.740, 0.477 and 0.326).
+# Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, with the
+# root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. core_clk's is from the gated trial and held within
+# 8 ps on the first gated layout (2.402, 1.578 and 1.110 ns for 2.042, 1.353 and 0.948), hclk's is
+# from that layout (0.878, 0.539 and 0.354 ns for 0.809, 0.517 and 0.345; runs/pnr-18-gated.rst).
 # The estimate prices the trunks on Metal4 and Metal5 at the rule's width without their vias.
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
