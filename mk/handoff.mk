@@ -331,11 +331,12 @@ $(HANDOFF_DIR)/drop_in_differences.rst: doc/drop_in_differences.rst
 # read as they stand and none is rebuilt, so build/handoff is compared only after make handoff has
 # written it. Clock arrivals are measured once for each content of a set's netlist, extraction and
 # SDC, and kept in DROPIN_LATENCY.
-DROPIN_BASE ?= build/handoff-1.4
+DROPIN_BASE ?= build/handoff-1.5
 DROPIN_LATENCY_BASE ?= build/handoff-1.2
 
 # From release 1.5 the chip balances core_clk on the figures of flow/config.mk (Baize-SGW
-# integration notes, section Release 1.5 against release 1.4), and hclk stays on the latency base.
+# integration notes, sections Release 1.5 against release 1.4 and Release 1.6 against release
+# 1.5), and hclk stays on the latency base.
 DROPIN_REBALANCED ?= $(shell sed -n 's/^export CLOCK_LATENCY = .*\(core_clk:[0-9.:]*\).*/\1/p' flow/config.mk)
 DROPIN_NEW ?= build/handoff
 DROPIN_ACCEPTED ?= doc/drop_in_differences.rst
