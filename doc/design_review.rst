@@ -13,9 +13,10 @@ as a change of the metal layers alone, rows G1 to G5 from the review of
 release 1.3, a full-layer respin that takes the bit into the RTL and must drop
 into the chip that integrated release 1.2, and rows H1 to H5 from the review of
 release 1.4, a respin for power that must drop into the chip of release 1.3,
-and rows I1 to I7 from the review of release 1.5, which redesigns the
+rows I1 to I7 from the review of release 1.5, which redesigns the
 microarchitecture and core_clk's distribution for the goals that release 1.4
-missed.
+missed, and rows J1 to J6 from the review of release 1.6, which puts clock
+gates at the leaves of the tree for the same goals.
 Each row gives the case that failed,
 what the design now does, and the testbench run, flow run or check that
 covers it.
@@ -575,6 +576,81 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        step, VDD 0.246% to 0.206% and VSS 0.254% to 0.160% in the window by
        sign-off (ir-03-clock-rails); the wider stacks were not built, and
        the drop goal stays open (release-1.5)
+   * - J1
+     - Sign-off holds every net, clock nets included, to a fanout of 8. One
+       driver of about ``sg13g2_buf_4`` for 24 registers below each gate
+       fails it, and one gate per load condition with one driver would give a
+       lane's window stage 174 loads.
+     - serious
+     - No driver level below a gate. The gate is the leaf and drives at most
+       8 registers within 40 um or 7 within 60 um. Gates are filled instead:
+       synthesis gates a load condition whole with no cut at 8 bits, and the
+       layout splits it by place into the fewest even groups that keep the
+       rule. Byte-split conditions with no reason in the function would be
+       widened with a proof; the only byte split is the lanes' destination
+       bytes, each on its own write enable, so none is.
+     - sign-off's electrical (fanout) and clocks groups; the tree stage's leaf
+       rule and the gate count and group sizes at each placement
+       (pnr-17-gate-trial, pnr-18-gated: 2,457 gates at placement, 3,158 after
+       the tree stage's split, against the budget's 1,700)
+   * - J2
+     - The two-tap trunk read 2.241, 1.495 and 1.075 ns untrimmed, over the
+       chip's 1.469 and 1.037 ns. Release 1.5's builder tree has 0.096 and
+       0.075 ns of room at the typical and fast corners, and gated layouts
+       read fast/slow 0.480 to 0.486 against 0.459.
+     - serious
+     - The trunk option is dropped. A tree-stage trial with gates at the
+       leaves, read by sign-off at three corners with the ratio, comes first;
+       short of 0.10 to 0.15 ns of room the chip rebalances a last time, to at
+       most 2.38 ns at the slow corner with release 1.2's ratios.
+     - pnr-17-gate-trial (0.061, 0.026 and 0.020 ns of room, ratio 0.462), the
+       rebalance to 2.380, 1.547 and 1.092 ns in the plan and the integration
+       notes; ``make tree-latency`` and its late-root copy (in CI); the
+       drop-in's latency item
+   * - J3
+     - The plan guarded hclk only against lengthening at the fast corner.
+       Release 1.5 leaves hclk 43 ps late at the slow corner and 21 ps early
+       at the fast one, the trials broke both sides, and the clock rail step
+       moves and splits hclk cells after a tree is fixed.
+     - serious
+     - hclk is held in a window at every corner (0.806 to 0.906, 0.507 to
+       0.607 and 0.344 to 0.444 ns) with an inner margin, checked after its
+       tree, the rail step and the root delay. Its tree is built in a run of
+       its own, taken through the rail step and fixed before core_clk's, and
+       its root delay is trimmed last.
+     - ``flow/hclk_tree.tcl`` and the window checks of the tree stage
+       (``FLW 842``); ``make tree-latency`` and its copy without hclk's root
+       delay (in CI); sign-off latency in pnr-18-gated (+22, -18 and -40 ps);
+       the drop-in's latency item
+   * - J4
+     - Gate enables were the first setup paths to fail (-0.181 ns at a lane 3
+       gate with three taps). A gate's clock arrives a gate delay before its
+       registers', and a driver below it would add its own.
+     - serious
+     - No driver level (J1). Every gate enable keeps 0.30 ns of setup slack
+       at the first placement at the slow corner with the derates; one that
+       falls short is registered a stage earlier with a proof.
+     - the placement report's enable slack (0.748 ns worst on pnr-18-gated, none
+       under 0.30 ns); sign-off's slack group, setup +0.353 ns
+   * - J5
+     - Every VDD rail between image banks 3 and 2 has one stack, and with no
+       clock cell on the peak's rail the model still reads 0.174%. Gating
+       takes about a sixth off the image pipelines' current there.
+     - serious
+     - Four-cut stacks on that column in the first gated layout, with their
+       tracks in the routing budget; every other stack over 37.7 uA traced.
+     - ir-04-stacks; sign-off IR in the window and the drop trace on
+       pnr-18-gated (image channel stacks at 0.88 to 1.16 mV; peaks at the
+       hclk leaf row, fixed by the hclk rail pass); global route with the
+       stacks and the density cap at the foot of image bank 2
+   * - J6
+     - With drivers only below large groups, small groups sit one level
+       shallower, 0.06 to 0.13 ns early at the fast corner, against +0.059 ns
+       of hold on a scan path.
+     - lesser
+     - Taken by J1: every gated group has its gate as the leaf, and a
+       free-running group takes an ``sg13g2_buf_1`` in the gate's place.
+     - hold at the fast corner in sign-off (+0.013 ns on pnr-18-gated)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the
