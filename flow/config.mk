@@ -53,6 +53,11 @@ export NOTCH_BAND = 7.3
 # (runs/ir-04-stacks.rst).
 export IMAGE_STACK_X = 1497.88
 export IMAGE_STACK_COLUMNS = 4
+# Spans where the drop trace of the gated layout found the peaks, each as net:x,...:y low:y high:cut
+# columns in um: the VSS stacks over the descriptor banks' capture registers at the south edge
+# (38.5 uA, 0.136%) and the VDD stacks beside a strong core_clk buffer (33 uA, 0.134%).
+export WIDE_STACKS = VSS:2669.68,2745.28,2820.88,2896.48,2972.08,3047.68:190:275:4 \
+	VDD:2102.68,2178.28:560:640:4
 # The foot of image bank 2, where the channel's stacks and the gated image pipelines meet, ended
 # the gated layout's routes 9 and 12 tracks over; release 1.4's trial of the same box at 15% took
 # its full route from 7 to 2 tracks over (runs/route-09-overflow-1.4.rst). Density in percent, as
@@ -135,9 +140,12 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_1
 export CLOCK_LATENCY = core_clk:2.380:1.547:1.092 hclk:0.856:0.557:0.394
 export CLOCK_ROOT_BUFFERS =
 export CLOCK_ROOT_CELLS =
-# hclk is held within 50 ps of its figures at every corner, and within 15 ps inside that by the
-# estimate. Its tree is built in a run of its own and fixed before core_clk's (flow/hclk_tree.tcl).
-export CLOCK_WINDOW = hclk:0.050:0.015
+# hclk is held within 50 ps of its figures at every corner, and within 10 ps inside that by the
+# estimate, which read hclk within 13 ps of sign-off on the gated layouts once the offsets were
+# their own. Its tree is built in a run of its own and fixed before core_clk's
+# (flow/hclk_tree.tcl). Its tree reads fast/slow at 0.44 against the figures' 0.46, so the root
+# delay leaves it about 35 ps late at the slow corner and early at the fast one.
+export CLOCK_WINDOW = hclk:0.050:0.010
 
 # Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, with the
 # root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. core_clk's is from the gated trial and held within
@@ -166,11 +174,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TRUNK_RULE = $(PROJECT_DIR)/build/grade/clock_trunk_ndr.tcl
 
-# The SRAM clock pins are aimed 0.8 ns ahead of the mean register leaf at the slow corner. On the
+# The SRAM clock pins are aimed 1.0 ns ahead of the mean register leaf at the slow corner. On the
 # placement the read paths into the capture flops missed by 0.24 ns with ideal clocks, the
-# tightest path into an SRAM input had 1.84 ns to spare, and A_DIN missed hold by 0.68 ns.
+# tightest path into an SRAM input had 1.84 ns to spare, and A_DIN missed hold by 0.68 ns. Below
+# the gated tree the branches land 0.2 ns either side of the aim, and at 0.8 ns descriptor bank 3's
+# capture missed by 0.04 ns in the flow gate (runs/pnr-19-drop.rst).
 export SRAM_CLOCK = core_clk
-export SRAM_CLOCK_LEAD = 0.8
+export SRAM_CLOCK_LEAD = 1.0
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_INVERTER = sg13g2_inv_2
 export SRAM_CLOCK_REACH = 1000

@@ -62,14 +62,91 @@ define_pdn_grid -name sram_columns -macro -cells $srams -orient {R90 R270 MXR90 
     -voltage_domains CORE
 add_pdn_connect -grid sram_columns -layers {Metal4 TopMetal1}
 
+# WIDER STACKS
+# A rail with one two-cut stack (42 ohm) keeps within the drop goal up to 37.7 uA only. pdngen sets
+# the cut count for a whole grid, so the vias of chosen stacks are replaced once the flow's pdngen
+# returns. Each stack is found by its net, its x and a y window.
+proc widen_stacks {net column_xs y0 y1 columns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set stacks [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            if {$x in $column_xs && $y > $y0 && $y < $y1} {
+                dict lappend stacks [list $x $y] [list $swire $box]
+            }
+        }
+    }
+    if {[dict size $stacks] == 0} {
+        utl::error FLW 925 "Wider stacks: no $net stack at x [lmap x $column_xs {expr {$x / double($dbu)}}] um between y [expr {$y0 / double($dbu)}] and [expr {$y1 / double($dbu)}] um."
+    }
+    # A place without a Via1 is a strap's own via, not a rail's stack, and stays.
+    dict for {place vias} $stacks {
+        set cuts [lmap pair $vias {[[[[lindex $pair 1] getBlockVia] getViaParams] getCutLayer] getName}]
+        if {"Via1" ni $cuts} {
+            dict unset stacks $place
+            continue
+        }
+        if {[lsort $cuts] ne {TopVia1 Via1 Via2 Via3 Via4}} {
+            utl::error FLW 925 [format "Wider stacks: the %s stack at (%.3f, %.3f) um has the cuts {%s}." \
+                $net {*}[lmap value $place {expr {$value / double($dbu)}}] $cuts]
+        }
+    }
+
+    if {[dict size $stacks] == 0} {
+        utl::error FLW 925 "Wider stacks: no $net rail stack at x [lmap x $column_xs {expr {$x / double($dbu)}}] um between y [expr {$y0 / double($dbu)}] and [expr {$y1 / double($dbu)}] um."
+    }
+
+    # wider vias
+    # The TopVia1 array keeps the strap's width on TopMetal1, so its enclosure there shrinks.
+    set wide [dict create]
+    set count 0
+    dict for {place vias} $stacks {
+        lassign $place x y
+        foreach pair $vias {
+            lassign $pair swire box
+            set via [$box getBlockVia]
+            set name [regsub {_1_\d+(_\d+_\d+)$} [$via getName] "_1_${columns}\\1"]
+            if {![dict exists $wide [$via getName]]} {
+                set params [$via getViaParams]
+                set old [$params getNumCutCols]
+                set size [$params getXCutSize]
+                set space [$params getXCutSpacing]
+                if {[$params getNumCutRows] != 1 || $old >= $columns || $name eq [$via getName]} {
+                    utl::error FLW 925 "Wider stacks: [$via getName] has [$params getNumCutRows] by $old cuts."
+                }
+                if {[[$params getCutLayer] getName] eq "TopVia1"} {
+                    set pad [expr {$old * $size + ($old - 1) * $space + 2 * [$params getXTopEnclosure]}]
+                    $params setXTopEnclosure [expr {($pad - $columns * $size - ($columns - 1) * $space) / 2}]
+                }
+                $params setNumCutCols $columns
+                set copy [$block findVia $name]
+                if {$copy eq "NULL"} {
+                    set copy [odb::dbVia_create $block $name]
+                    $copy setViaGenerateRule [$via getViaGenerateRule]
+                    $copy setViaParams $params
+                }
+                dict set wide [$via getName] $copy
+            }
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire [dict get $wide [$via getName]] $x $y $shape
+            incr count
+        }
+    }
+    return [list [dict size $stacks] $count]
+}
+
 # IMAGE CHANNEL STACKS
 # Every VDD rail between image banks 3 and 2 is fed by one stack, in the strap column at
-# IMAGE_STACK_X, so those stacks take IMAGE_STACK_COLUMNS cut columns. pdngen sets the cut count
-# for a whole grid, so its vias there are replaced once the flow's pdngen returns.
+# IMAGE_STACK_X, so those stacks take IMAGE_STACK_COLUMNS cut columns.
 proc widen_image_stacks {args} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set columns $::env(IMAGE_STACK_COLUMNS)
     set column_x [expr {round($::env(IMAGE_STACK_X) * $dbu)}]
 
     # channel between the banks
@@ -94,71 +171,19 @@ proc widen_image_stacks {args} {
     if {$column_x <= $x0 || $column_x >= $x1} {
         utl::error FLW 924 "Image channel stacks: x $::env(IMAGE_STACK_X) um lies outside the channel."
     }
-
-    # stacks of the column
-    set stacks [dict create]
-    foreach swire [[$block findNet VDD] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                continue
-            }
-            lassign [$box getViaXY] x y
-            if {$x == $column_x && $y > $y0 && $y < $y1} {
-                dict lappend stacks $y [list $swire $box]
-            }
-        }
-    }
-    if {[dict size $stacks] == 0} {
-        utl::error FLW 925 "Image channel stacks: no VDD stack at x $::env(IMAGE_STACK_X) um between the banks."
-    }
-    dict for {y vias} $stacks {
-        set cuts [lmap pair $vias {[[[[lindex $pair 1] getBlockVia] getViaParams] getCutLayer] getName}]
-        if {[lsort $cuts] ne {TopVia1 Via1 Via2 Via3 Via4}} {
-            utl::error FLW 925 [format "Image channel stacks: the stack at (%.3f, %.3f) um has the cuts {%s}." \
-                $::env(IMAGE_STACK_X) [expr {$y / double($dbu)}] $cuts]
-        }
-    }
-
-    # wider vias
-    # The TopVia1 array keeps the strap's width on TopMetal1, so its enclosure there shrinks.
-    set wide [dict create]
-    foreach pair [lindex [dict values $stacks] 0] {
-        set via [[lindex $pair 1] getBlockVia]
-        set params [$via getViaParams]
-        set old [$params getNumCutCols]
-        set size [$params getXCutSize]
-        set space [$params getXCutSpacing]
-        set name [regsub {_1_\d+(_\d+_\d+)$} [$via getName] "_1_${columns}\\1"]
-        if {[$params getNumCutRows] != 1 || $old >= $columns || $name eq [$via getName]} {
-            utl::error FLW 925 "Image channel stacks: [$via getName] has [$params getNumCutRows] by $old cuts."
-        }
-        if {[[$params getCutLayer] getName] eq "TopVia1"} {
-            set pad [expr {$old * $size + ($old - 1) * $space + 2 * [$params getXTopEnclosure]}]
-            $params setXTopEnclosure [expr {($pad - $columns * $size - ($columns - 1) * $space) / 2}]
-        }
-        $params setNumCutCols $columns
-        set copy [odb::dbVia_create $block $name]
-        if {$copy eq "NULL"} {
-            utl::error FLW 925 "Image channel stacks: the via $name exists already."
-        }
-        $copy setViaGenerateRule [$via getViaGenerateRule]
-        $copy setViaParams $params
-        dict set wide [$via getName] $copy
-    }
-
-    set count 0
-    dict for {y vias} $stacks {
-        foreach pair $vias {
-            lassign $pair swire box
-            set copy [dict get $wide [[$box getBlockVia] getName]]
-            set shape [$box getWireShapeType]
-            odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $copy $column_x $y $shape
-            incr count
-        }
-    }
+    lassign [widen_stacks VDD [list $column_x] $y0 $y1 $::env(IMAGE_STACK_COLUMNS)] stacks count
     utl::info FLW 926 [format "%d VDD stacks at x %.3f um between y %.3f and %.3f um widened to %d cut columns (%d vias)." \
-        [dict size $stacks] $::env(IMAGE_STACK_X) [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-        $columns $count]
+        $stacks $::env(IMAGE_STACK_X) [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        $::env(IMAGE_STACK_COLUMNS) $count]
+
+    # spans that the drop trace found over
+    # Each WIDE_STACKS entry is net:x,x,...:y low:y high:cut columns, in um.
+    foreach entry $::env(WIDE_STACKS) {
+        lassign [split $entry :] net xs low high columns
+        set column_xs [lmap x [split $xs ,] {expr {round($x * $dbu)}}]
+        lassign [widen_stacks $net $column_xs [expr {round($low * $dbu)}] [expr {round($high * $dbu)}] $columns] stacks count
+        utl::info FLW 927 [format "%d %s stacks at x %s um between y %s and %s um widened to %d cut columns (%d vias)." \
+            $stacks $net $xs $low $high $columns $count]
+    }
 }
 trace add execution pdngen leave widen_image_stacks
