@@ -148,3 +148,6 @@ ci-dry-24,2026-12-27,81bef23,ci,,,,,0,,,.ci/run on a clean clone with an empty H
 ci-dry-25,2026-12-27,6edda1d,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the release 1.5 documents: exit 0 in 1315 s beside the extra-rule DRC run; tree-latency passes and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT
 drc-extra-1.5,2026-12-27,5c0ecf2,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.5 GDS fc69c86a: 862 rules; 0 markers; 3780 s (a first attempt beside --release and the hand-off was stopped by memory after 939 s)
 ci-dry-26,2026-12-27,ea50706,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME after the extra-rule DRC record: exit 0 in 1428 s; tree-latency passes and its late-root copy fails; flow gate 28 passed; routed netlist EQUIVALENT; later commits change documents and records only
+pnr-17-gate-trial,2026-12-27,3ce95c7,final,-0.516,,0.035,,,,,leaf gates under the builder's tree on release 1.5's RTL (CLOCK_ROOT_TOLERANCE=9): 3229 gates and 757 buf_1 leaves; signoff clocks slack power: 135.83 mW; core_clk 2.385 1.553 1.088 ns (about 0.061 0.026 0.020 ns of room under 2.260 1.469 1.037 untrimmed) so core_clk is rebalanced to 2.380 1.547 1.092; setup -0.516 on 256 SRAM capture endpoints whose branches hung on leaf nets
+pnr-18-gated,2026-12-27,add68eb,final,0.353,,0.013,12,0,,2028500,first release 1.6 layout through make signoff: 27 checks pass; 135.48 mW; drop 0.139% VDD 0.173% VSS at hclk's leaf row (goal open); overflow 9 on 9 and 12 on 12 at the foot of image bank 2; core_clk 2.402 1.578 1.110 ns; hclk 0.878 0.539 0.354 ns
+ci-dry-27,2026-12-27,f29c4fb,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME: exit 2 in 1852 s; function checks pass (lock mutants bench coverage); tree-latency passes and its three bad copies fail; flow gate fails on setup -0.041 ns at descriptor bank 3's capture registers (SRAM branch 0.63 ns ahead against the 0.8 ns aim)
