@@ -148,13 +148,14 @@ export CLOCK_ROOT_CELLS =
 export CLOCK_WINDOW = hclk:0.050:0.010
 
 # Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, with the
-# root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. core_clk's is from the gated trial and held within
-# 8 ps on the first gated layout (2.402, 1.578 and 1.110 ns for 2.042, 1.353 and 0.948), hclk's is
-# from that layout (0.878, 0.539 and 0.354 ns for 0.809, 0.517 and 0.345; runs/pnr-18-gated.rst).
-# The estimate prices the trunks on Metal4 and Metal5 at the rule's width without their vias.
+# root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. Both clocks' are from the layout whose tree this
+# one repeats, read at the root delay that it chose (attempt 3 of runs/pnr-19-drop.rst). Nearly all
+# of the offset builds up on the trunk levels, and it moves with the tree: the first gated layout had
+# 0.36 ns at the slow corner, and the layout with the added stacks 0.24 ns. The estimate prices the
+# trunks on Metal4 and Metal5 at the rule's width and without their vias.
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
-export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.368:0.226:0.164 hclk:0.069:0.022:0.009
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.239:0.145:0.114 hclk:0.028:-0.003:-0.007
 # On the second candidate sign-off read the root delay itself 1.26, 1.12 and 1.05 times the
 # estimate on core_clk and 1.23, 1.21 and 1.17 times on hclk (a 300 um and a 490 um detour). The
 # estimate takes a via at a tenth of sign-off's resistance (runs/pnr-11-estimate.rst).
