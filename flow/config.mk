@@ -162,9 +162,13 @@ export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.239:0.145:0.114 hclk:0.028:-0.003:
 export CLOCK_ROOT_SIGNOFF_SCALE = 1.25:1.16:1.11
 export CLOCK_ROOT_DELAY_CELL = core_clk:sg13g2_buf_1 hclk:sg13g2_buf_1
 export CLOCK_ROOT_DELAY_LAST = sg13g2_buf_8
-export CLOCK_ROOT_DELAY_MOST = 3
+# hclk's root delay is a wire alone. Sign-off read its setting of one delay cell and a 60 um
+# detour 11 ps earlier at the slow corner than the 900 um detour of the layout that its offsets
+# come from, where the estimate put it 29 ps later (runs/pnr-20-latency.rst), so those offsets hold
+# for a wire only. A detour of 1200 um keeps the last stage in the west leg, east of either port.
+export CLOCK_ROOT_DELAY_MOST = core_clk:3 hclk:0
 export CLOCK_ROOT_DETOUR_STEP = 60
-export CLOCK_ROOT_DETOUR_MOST = 900
+export CLOCK_ROOT_DETOUR_MOST = 1200
 export CLOCK_ROOT_TOLERANCE = 0.04
 # The builder's root chain of core_clk took inv_8 and inv_4 on this placement, and the clock came
 # out 174 ps late by the placement's estimate; with the chain at the strongest sizes it reads

@@ -50,13 +50,17 @@ proc remove_root_delay {clock} {
     }
 }
 
-# CLOCK_ROOT_DELAY_CELL names a cell for each clock as clock:cell.
-proc delay_cell_of {clock} {
-    set item [lsearch -inline -glob $::env(CLOCK_ROOT_DELAY_CELL) $clock:*]
+# CLOCK_ROOT_DELAY_CELL and CLOCK_ROOT_DELAY_MOST give each clock's value as clock:value.
+proc clock_setting {name clock} {
+    set item [lsearch -inline -glob $::env($name) $clock:*]
     if {$item eq ""} {
-        utl::error FLW 933 "CLOCK_ROOT_DELAY_CELL names no delay cell for $clock."
+        utl::error FLW 933 "$name gives no value for $clock."
     }
     lindex [split $item :] 1
+}
+
+proc delay_cell_of {clock} {
+    clock_setting CLOCK_ROOT_DELAY_CELL $clock
 }
 
 # The last stage stands detour um east of the port along the north edge, where both clock ports
@@ -144,7 +148,7 @@ foreach item $::env(CLOCK_LATENCY) {
     set untrimmed [clock_means $clock]
     dict set root_untrimmed $clock $untrimmed
     set best [list [worst_miss $clock $untrimmed] -1 0 $untrimmed]
-    for {set cells 0} {$cells <= $::env(CLOCK_ROOT_DELAY_MOST)} {incr cells} {
+    for {set cells 0} {$cells <= [clock_setting CLOCK_ROOT_DELAY_MOST $clock]} {incr cells} {
         for {set detour 0} {$detour <= $::env(CLOCK_ROOT_DETOUR_MOST)} {incr detour $::env(CLOCK_ROOT_DETOUR_STEP)} {
             set means [means_with $clock $cells $detour]
             set miss [worst_miss $clock $means]
