@@ -38,11 +38,11 @@ eco_after := route
 final_after := eco
 
 synth_files := $(NETLIST) flow/flow.sdc constraints/func.sdc build/grade/grade.sdc
-floorplan_files := flow/pins.csv flow/revision_cells.tcl flow/floorplan.tcl flow/spares.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
+floorplan_files := flow/pins.csv flow/revision_cells.tcl flow/floorplan.tcl flow/spares.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl flow/stacks.tcl
 place_files := flow/global_placed.tcl flow/gate_groups.tcl flow/spare_domains.tcl flow/spare_gate.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/ties.tcl flow/reset_tree.tcl flow/port_buffers.tcl flow/port_trees.tcl flow/hclk_group.tcl flow/placed.tcl
 cts_files := flow/pre_cts.tcl flow/hclk_group.tcl flow/hclk_tree.tcl flow/corners.tcl flow/clock_window.tcl flow/clock_leaves.tcl flow/post_cts.tcl flow/root_delay.tcl flow/clock_rails.tcl build/grade/clock_trunk_ndr.tcl tools/pnr.mk tools/pnr/trunk_layers.tcl
 route_files := flow/pre_global_route.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl
-eco_files := flow/eco.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
+eco_files := flow/eco.tcl flow/stacks.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
 final_files := scripts/gds_dates.py
 
 .PHONY: FORCE

@@ -226,6 +226,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ECO
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.0
+# Rail stacks of two cut columns that carried over 37.7 uA in the drop trace of the routed layout
+# take four, as net:x,x,...:y:cut columns in um: the VDD rail piece under the builder's
+# clkbuf_5_0_0_core_clk (47.0 uA on its one stack, 0.198%) and the VSS rail under ingress buffer
+# 1's capture registers (40.7 and 38.0 uA, 0.160%). Each needs two more Metal2 and Metal4 tracks,
+# so the wires that come within ECO_STACK_CLEARANCE um of the wider vias are routed again
+# (runs/pnr-21-stacks.rst).
+export ECO_STACKS = VDD:212.68:914.76:4 VSS:452.08,477.28:2044.98:4
+export ECO_STACK_CLEARANCE = 0.4
 
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds

@@ -281,8 +281,22 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# STACKS
+# Stacks that the drop trace found over 37.7 uA with two cut columns take ECO_STACKS' columns
+# here, where their Metal2 to Metal4 tracks are known, and the wires that the wider vias meet are
+# routed again with the repaired nets.
+set stack_nets {}
+if {$::env(ECO_STACKS) ne ""} {
+    source [file join [file dirname [info script]] stacks.tcl]
+    set stack_nets [widen_routed_stacks $::env(ECO_STACKS) $::env(ECO_STACK_CLEARANCE)]
+    utl::info FLW 929 "ECO: [llength $stack_nets] nets meet the wider stacks: [lmap net $stack_nets {$net getName}]."
+}
+
 # The wires of every net on a new or resized cell are taken out and routed again.
 set touched [dict create]
+foreach net $stack_nets {
+    dict set touched $net 1
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
