@@ -151,3 +151,11 @@ ci-dry-26,2026-12-27,ea50706,ci,,,,,0,,,.ci/run on a clean clone with an empty H
 pnr-17-gate-trial,2026-12-27,3ce95c7,final,-0.516,,0.035,,,,,leaf gates under the builder's tree on release 1.5's RTL (CLOCK_ROOT_TOLERANCE=9): 3229 gates and 757 buf_1 leaves; signoff clocks slack power: 135.83 mW; core_clk 2.385 1.553 1.088 ns (about 0.061 0.026 0.020 ns of room under 2.260 1.469 1.037 untrimmed) so core_clk is rebalanced to 2.380 1.547 1.092; setup -0.516 on 256 SRAM capture endpoints whose branches hung on leaf nets
 pnr-18-gated,2026-12-27,add68eb,final,0.353,,0.013,12,0,,2028500,first release 1.6 layout through make signoff: 27 checks pass; 135.48 mW; drop 0.139% VDD 0.173% VSS at hclk's leaf row (goal open); overflow 9 on 9 and 12 on 12 at the foot of image bank 2; core_clk 2.402 1.578 1.110 ns; hclk 0.878 0.539 0.354 ns
 ci-dry-27,2026-12-27,f29c4fb,ci,,,,,0,,,.ci/run on a clean clone with an empty HOME: exit 2 in 1852 s; function checks pass (lock mutants bench coverage); tree-latency passes and its three bad copies fail; flow gate fails on setup -0.041 ns at descriptor bank 3's capture registers (SRAM branch 0.63 ns ahead against the 0.8 ns aim)
+pnr-19-drop-2,2026-12-27,033f76b,signoff,-0.011,,,3,0,,,attempt 2 of release 1.6: hclk's rail step from 4 uW and the density cap at the foot of image bank 2; 134.52 mW; drop 0.134% VDD 0.136% VSS; core_clk -32 0 +8 ps and hclk +22 -2 -15 ps from the figures; overflow 2 on 2 and 3 on 3; setup before the ECO stage
+pnr-19-drop-3,2026-12-27,a0f033d,signoff,0.055,,0.026,3,0,77233,2034031,attempt 3 (flow of 6f8baa8) built again: SIGNOFF FAIL on the drop (0.194% VDD at clkbuf_5_0_0_core_clk on a one-stack rail piece; 0.115% VSS) and the record; 134.25 mW; clock slew check 0.454 ns at the east end of clknet_4_0_0_core_clk; core_clk -145 -78 -54 ps and hclk -4 -32 -47 ps from the figures
+ci-dry-29,2026-12-27,a0f033d,ci,,,,3,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 1358 s; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT
+pnr-20-latency-4,2026-12-27,4d00ad0,signoff,,,,,,,,offsets measured again on attempt 3: sign-off's clocks read core_clk +8 +3 -8 ps and hclk -15 -40 -49 ps from the figures with one delay cell on each; whole sign-off stopped (attempt 3's tree)
+pnr-20-latency-5,2026-12-27,f0036a9,signoff,-0.013,,0.032,,0,77233,2023535,no SRAM branch on tree nets over 0.20 ns of slew by the estimate: clock slew 0.409 ns and drop 0.156% VDD 0.145% VSS but setup -0.013 ns at descriptor bank 0's capture and 7 data pins over 0.9 ns behind ECO buffers; 134.39 mW
+pnr-20-latency-6,2026-12-27,cd946ac,signoff,,,,,,,,hclk's root delay a wire alone (960 um): sign-off's clocks read hclk +13 -19 -34 ps and core_clk -2 0 -8 ps from the figures; tree stage of attempt 5
+pnr-20-latency-8,2026-12-27,49fd104,signoff,0.114,,0.029,1,0,77233,2021033,offsets of attempt 4 and hclk's wire on attempt 3's SRAM branches: SIGNOFF FAIL on the drop (0.198% VDD 0.160% VSS) and the record; own checks pass with clock slew 0.425 ns; core_clk +10 +12 +1 ps and hclk +29 -10 -28 ps from the figures; 134.17 mW
+ci-dry-30,2026-12-27,49fd104,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 1623 s; tree-latency by 0.284 0.158 0.105 ns with hclk +20 -17 -36 ps; flow gate 28 passed; overflow 2 on 2 and 1 on 1; routed netlist EQUIVALENT
