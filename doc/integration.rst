@@ -829,6 +829,46 @@ The spare cells and their ties are part of the GDS and of the netlist. Their
 outputs are open and their inputs tied, so they add only leakage and the
 spare registers' clock load.
 
+Release 1.6 against release 1.5
+-------------------------------
+
+Release 1.6 is a full-layer respin of release 1.5's RTL for power (Baize-SGW
+plan, section Release 1.6 change). The function and the register map are
+release 1.5's, and the ID reads 0x5347_0600. Every load condition drives a
+clock gate at the leaves of the tree, so the registers behind it no longer
+take the clock edge while they hold. The outline, the pins, the supply pins and
+the standalone SDC are to stay as in release 1.5. Release 1.6's set is not yet
+built, so the drop-in comparison against release 1.5's set has not run.
+
+The chip takes one change that is known now: core_clk's latency. With a gate
+at every leaf the block's tree lies 0.06 ns under release 1.5's figures at the
+slow corner, short of the 0.10 to 0.15 ns that a root delay needs to trim at
+every corner, so the chip rebalances its core_clk tree a last time, to the
+figures below (0.650 and 0.459 of the slow figure at the typical and fast
+corners). The chip's added delay D against release 1.2's 2.072 ns is then
+0.308 ns at the slow corner, and the interface pays 0.16 x D, 49 ps, where
+release 1.5 paid 30 ps. hclk stays on release 1.2's figures.
+
+.. list-table:: The chip's mean clock latency in ns
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` from release 1.5
+     - 2.260
+     - 1.469
+     - 1.037
+   * - ``core_clk`` from release 1.6
+     - 2.380
+     - 1.547
+     - 1.092
+   * - ``hclk``
+     - 0.856
+     - 0.557
+     - 0.394
+
 Release 1.5 against release 1.4
 -------------------------------
 
