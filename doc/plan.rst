@@ -2118,8 +2118,13 @@ figures. Its fast/slow ratio is 0.462 against the figures' 0.459.
 
 Sign-off read the trial 0.368, 0.226 and 0.164 ns over the tree stage's
 estimate at the slow, typical and fast corners, with the root delay counted
-at release 1.5's scale (1.25, 1.16 and 1.11 times the estimate). The tree
-stage aims with these offsets.
+at release 1.5's scale (1.25, 1.16 and 1.11 times the estimate). The offset
+grows almost all on the trunk levels and moves with the tree: the layout with
+the added stacks read 0.239, 0.145 and 0.114 ns, and core_clk came out 145 ps
+early there (pnr-19-drop). The tree stage now aims with the offsets of the
+layout whose tree it repeats up to the root delay, and a change to the
+netlist, the floorplan or the tree stage before the root delay needs them
+measured again (pnr-20-latency).
 
 hclk keeps release 1.2's 0.856, 0.557 and 0.394 ns and is held within 50 ps
 of them in both directions at every corner, with 15 ps inside that for the
@@ -2127,7 +2132,9 @@ estimate (0.821 to 0.891, 0.522 to 0.592 and 0.359 to 0.429 ns by the tree
 stage's reading). Its tree is built in a run of its own, taken through the
 clock rail step and fixed in place before core_clk's tree is built, and its
 root delay is trimmed last. The window is checked after the tree and after
-the rail step (upper bound) and after the root delay (both bounds).
+the rail step (upper bound) and after the root delay (both bounds). hclk's
+root delay is a wire alone, since its offsets, taken with a wire, misjudged a
+delay cell by 40 ps at the slow corner.
 
 Static drop
 ~~~~~~~~~~~
@@ -2138,6 +2145,15 @@ from 0.225% to 0.171%, with the worst pin of the channel at 1.606 mV against
 the goal's 1.584 mV. Gating the image pipelines takes about a sixth off the
 current there. The drop trace now reads the rails from the layout, and no
 rail piece is without a stack.
+
+On the gated layouts a strong cell of the tree set the peak each time, on a
+rail piece with one stack of two cut columns. The clock rail step moves or
+splits such a cell only where a site with a stack at each side lies within
+38 µm and its driver has loads to spare. The stacks of two cut columns that the
+trace of the routed layout still finds over 37.7 µA take four in the ECO
+stage, where the wires that cross them are known and can be routed again
+(pnr-21-stacks). On the candidate layout these were three stacks, and the drop
+fell from 0.198% to 0.126% on VDD and from 0.160% to 0.123% on VSS.
 
 Sign-off
 --------

@@ -159,3 +159,4 @@ pnr-20-latency-5,2026-12-27,f0036a9,signoff,-0.013,,0.032,,0,77233,2023535,no SR
 pnr-20-latency-6,2026-12-27,cd946ac,signoff,,,,,,,,hclk's root delay a wire alone (960 um): sign-off's clocks read hclk +13 -19 -34 ps and core_clk -2 0 -8 ps from the figures; tree stage of attempt 5
 pnr-20-latency-8,2026-12-27,49fd104,signoff,0.114,,0.029,1,0,77233,2021033,offsets of attempt 4 and hclk's wire on attempt 3's SRAM branches: SIGNOFF FAIL on the drop (0.198% VDD 0.160% VSS) and the record; own checks pass with clock slew 0.425 ns; core_clk +10 +12 +1 ps and hclk +29 -10 -28 ps from the figures; 134.17 mW
 ci-dry-30,2026-12-27,49fd104,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 1623 s; tree-latency by 0.284 0.158 0.105 ns with hclk +20 -17 -36 ps; flow gate 28 passed; overflow 2 on 2 and 1 on 1; routed netlist EQUIVALENT
+power-whole-16,2026-12-27,5f06c4d,signoff,,,,,,,,power of the release 1.6 candidate layout over the whole workload run (make power-whole on the candidate build): 51.01 mW; in the window 134.17 mW
