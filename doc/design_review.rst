@@ -591,8 +591,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        bytes, each on its own write enable, so none is.
      - sign-off's electrical (fanout) and clocks groups; the tree stage's leaf
        rule and the gate count and group sizes at each placement
-       (pnr-17-gate-trial, pnr-18-gated: 2,457 gates at placement, 3,158 after
-       the tree stage's split, against the budget's 1,700)
+       (pnr-17-gate-trial, pnr-18-gated; release-1.6: 2,455 groups at
+       placement, 3,186 gates after the tree stage's split, most of 4 or 6
+       registers, against the budget's 1,700)
    * - J2
      - The two-tap trunk read 2.241, 1.495 and 1.075 ns untrimmed, over the
        chip's 1.469 and 1.037 ns. Release 1.5's builder tree has 0.096 and
@@ -605,8 +606,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        most 2.38 ns at the slow corner with release 1.2's ratios.
      - pnr-17-gate-trial (0.061, 0.026 and 0.020 ns of room, ratio 0.462), the
        rebalance to 2.380, 1.547 and 1.092 ns in the plan and the integration
-       notes; ``make tree-latency`` and its late-root copy (in CI); the
-       drop-in's latency item
+       notes; ``make tree-latency`` and its late-root copy (in CI); sign-off's
+       latency on release-1.6 (+10, +12 and +1 ps) with the offsets of
+       pnr-20-latency; the drop-in's latency item, not yet run for 1.6
    * - J3
      - The plan guarded hclk only against lengthening at the fast corner.
        Release 1.5 leaves hclk 43 ps late at the slow corner and 21 ps early
@@ -620,8 +622,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        its root delay is trimmed last.
      - ``flow/hclk_tree.tcl`` and the window checks of the tree stage
        (``FLW 842``); ``make tree-latency`` and its copy without hclk's root
-       delay (in CI); sign-off latency in pnr-18-gated (+22, -18 and -40 ps);
-       the drop-in's latency item
+       delay (in CI); sign-off latency in pnr-18-gated (+22, -18 and -40 ps)
+       and release-1.6 (+29, -10 and -28 ps, hclk's root delay a wire alone);
+       the drop-in's latency item, not yet run for 1.6
    * - J4
      - Gate enables were the first setup paths to fail (-0.181 ns at a lane 3
        gate with three taps). A gate's clock arrives a gate delay before its
@@ -630,8 +633,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - No driver level (J1). Every gate enable keeps 0.30 ns of setup slack
        at the first placement at the slow corner with the derates; one that
        falls short is registered a stage earlier with a proof.
-     - the placement report's enable slack (0.748 ns worst on pnr-18-gated, none
-       under 0.30 ns); sign-off's slack group, setup +0.353 ns
+     - the placement report's enable slack (0.748 ns worst on pnr-18-gated and
+       1.426 ns on release-1.6, none under 0.30 ns); sign-off's slack group,
+       setup +0.353 ns and +0.114 ns
    * - J5
      - Every VDD rail between image banks 3 and 2 has one stack, and with no
        clock cell on the peak's rail the model still reads 0.174%. Gating
@@ -642,7 +646,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - ir-04-stacks; sign-off IR in the window and the drop trace on
        pnr-18-gated (image channel stacks at 0.88 to 1.16 mV; peaks at the
        hclk leaf row, fixed by the hclk rail pass); global route with the
-       stacks and the density cap at the foot of image bank 2
+       stacks and the density cap at the foot of image bank 2; the stacks of
+       pnr-19-drop and the ECO stage's of pnr-21-stacks, with the drop at
+       0.126% and 0.123% on release-1.6
    * - J6
      - With drivers only below large groups, small groups sit one level
        shallower, 0.06 to 0.13 ns early at the fast corner, against +0.059 ns
@@ -650,7 +656,8 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
      - lesser
      - Taken by J1: every gated group has its gate as the leaf, and a
        free-running group takes an ``sg13g2_buf_1`` in the gate's place.
-     - hold at the fast corner in sign-off (+0.013 ns on pnr-18-gated)
+     - hold at the fast corner in sign-off (+0.013 ns on pnr-18-gated,
+       +0.029 ns on release-1.6)
 
 The reviews also recomputed these and found them sound: the routing entry and
 address widths, the SRAM loads under the workload (image banks about 98%, the

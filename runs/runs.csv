@@ -160,3 +160,6 @@ pnr-20-latency-6,2026-12-27,cd946ac,signoff,,,,,,,,hclk's root delay a wire alon
 pnr-20-latency-8,2026-12-27,49fd104,signoff,0.114,,0.029,1,0,77233,2021033,offsets of attempt 4 and hclk's wire on attempt 3's SRAM branches: SIGNOFF FAIL on the drop (0.198% VDD 0.160% VSS) and the record; own checks pass with clock slew 0.425 ns; core_clk +10 +12 +1 ps and hclk +29 -10 -28 ps from the figures; 134.17 mW
 ci-dry-30,2026-12-27,49fd104,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 1623 s; tree-latency by 0.284 0.158 0.105 ns with hclk +20 -17 -36 ps; flow gate 28 passed; overflow 2 on 2 and 1 on 1; routed netlist EQUIVALENT
 power-whole-16,2026-12-27,5f06c4d,signoff,,,,,,,,power of the release 1.6 candidate layout over the whole workload run (make power-whole on the candidate build): 51.01 mW; in the window 134.17 mW
+release-1.6,2026-12-27,81c815e,signoff,0.114,,0.029,1,0,77233,2021033,make signoff from a clean checkout: SIGNOFF PASS (29 checks; power 134.17 mW and drop 0.126% within the goals; record 16 of 16) and every own check in about 42 minutes; DEF b7356074 GDS 2440f77d netlist f02e8d7d equal to the candidate build's; signoff run --release on the same build: SIGNOFF PASS
+rebuild-1.5,2026-12-27,5c0ecf2,signoff,0.305,,0.059,2,0,99141,2149019,make signoff and make handoff of release 1.5 in a clean checkout on this machine: DEF 441a8779 GDS fc69c86a netlist f5e283b3 as released; SIGNOFF OPEN with the two goals open as released; 27 files
+handoff-09-release,2026-12-27,81c815e,handoff,,,,,,,,make handoff in the clean checkout of release 1.6: 27 files; drop-in against release 1.5's set with release 1.5's set also as the latency base (release 1.2's set not on this machine): PASS after 745 antenna figures of 222 pins were stated; largest latency change 19.3 ps; not the release's comparison
