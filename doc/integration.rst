@@ -836,18 +836,38 @@ Release 1.6 is a full-layer respin of release 1.5's RTL for power (Baize-SGW
 plan, section Release 1.6 change). The function and the register map are
 release 1.5's, and the ID reads 0x5347_0600. Every load condition drives a
 clock gate at the leaves of the tree, so the registers behind it no longer
-take the clock edge while they hold. The outline, the pins, the supply pins and
-the standalone SDC are to stay as in release 1.5. Release 1.6's set is not yet
-built, so the drop-in comparison against release 1.5's set has not run.
+take the clock edge while they hold. Every ingress and egress beat of the
+workload run still falls on release 1.3's cycle with release 1.3's data
+(``make beats``). The block is synthesized, placed and routed anew, so every
+layer of the GDS changes and the chip needs a full new mask set. Its power in
+the window of sustained traffic is 134.2 mW at the typical corner (release
+1.5: 168.8 mW), and over the whole workload run 51.0 mW (102.9 mW).
 
-The chip takes one change that is known now: core_clk's latency. With a gate
-at every leaf the block's tree lies 0.06 ns under release 1.5's figures at the
-slow corner, short of the 0.10 to 0.15 ns that a root delay needs to trim at
-every corner, so the chip rebalances its core_clk tree a last time, to the
-figures below (0.650 and 0.459 of the slow figure at the typical and fast
-corners). The chip's added delay D against release 1.2's 2.072 ns is then
-0.308 ns at the slow corner, and the interface pays 0.16 x D, 49 ps, where
-release 1.5 paid 30 ps. hclk stays on release 1.2's figures.
+What the chip keeps, by the drop-in comparison against release 1.5's set
+(handoff-09-release): the outline, all 271 signal pins and both supply pins,
+identical in the DEF and the LEF; the standalone SDC of each mode, equal in
+content at every corner; the Liberty port timing within the specification's
+budgets in both sets (least margin 8.6 ps, the hold of ``scan_in[15]`` at the
+fast corner); and a static drop below release 1.5's on both rails (0.126% and
+0.123%). That comparison held hclk to release 1.5's set, because release 1.2's
+set was not at hand. Against release 1.2's figures hclk reads +29, -10 and
+-28 ps at the slow, typical and fast corners by sign-off.
+
+What the chip takes anew:
+
+* core_clk's latency. With a gate at every leaf the block's tree lies 0.06 ns
+  under release 1.5's figures at the slow corner, short of the 0.10 to 0.15 ns
+  that a root delay needs to trim at every corner, so the chip rebalances its
+  core_clk tree a last time, to the figures below (0.650 and 0.459 of the slow
+  figure at the typical and fast corners). The chip's added delay D against
+  release 1.2's 2.072 ns is then 0.308 ns at the slow corner, and the
+  interface pays 0.16 x D, 49 ps, where release 1.5 paid 30 ps. hclk stays on
+  release 1.2's figures.
+* The GDS, the DEF, the netlist, the SPEF of each corner and the six timing
+  views of release 1.6's set, and the antenna figures of 222 pins, stated in
+  Baize-SGW drop-in differences (section Accepted drop-in differences).
+* The SRAM clock pins lead core_clk's mean by 0.62 to 1.68 ns at the slow
+  corner (release 1.5: 0.61 to 1.01 ns).
 
 .. list-table:: The chip's mean clock latency in ns
    :header-rows: 1
@@ -868,6 +888,9 @@ release 1.5 paid 30 ps. hclk stays on release 1.2's figures.
      - 0.856
      - 0.557
      - 0.394
+
+Release 1.6 reads core_clk at 2.390, 1.559 and 1.093 ns and hclk at 0.885,
+0.547 and 0.366 ns by sign-off.
 
 Release 1.5 against release 1.4
 -------------------------------

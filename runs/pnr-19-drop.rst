@@ -1,5 +1,5 @@
 pnr-19-drop: attempts 2 and 3 of release 1.6 on the drop and the flow gate
-=========================================================================
+==========================================================================
 
 The first gated layout (pnr-18-gated) met the power goal and missed the drop
 at hclk's leaf row. Two more layouts followed, each through ``make signoff``

@@ -1,5 +1,5 @@
 pnr-20-latency: both clocks on their figures, and the net that the SRAM branches share
-=====================================================================================
+======================================================================================
 
 Attempt 3 (pnr-19-drop) ended with core_clk 145 ps early at the slow corner,
 hclk 47 ps early at the fast corner, and one builder's net over the clock slew
