@@ -55,9 +55,11 @@ margin, 8.6 ps on the hold of ``scan_in[15]`` at the fast corner, is the block's
 path. ``make handoff-dropin-bad`` was not run, since its hclk case is made from release 1.3's
 set.
 
+``make handoff`` ran again once the documents had landed, in the clean checkout moved to
+``c502bd8``, and copied the new drop-in differences and the integration notes into the set,
+leaving every file of the layout as it was.
+
 Not done
 --------
 
-* The comparison against release 1.2's set as the latency base, and its bad inputs.
-* The set in ``build/handoff`` still holds the drop-in differences of release 1.5, copied
-  before the new table was written. ``make handoff`` again copies the new one.
+The comparison against release 1.2's set as the latency base, and its bad inputs.

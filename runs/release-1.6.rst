@@ -377,10 +377,11 @@ Hand-off
 1.5's set passed with release 1.5's set also as the latency base, because release 1.2's set
 is not on this machine, so the release's comparison has not run.
 
+The kit's extra DRC rules ran once on the release GDS with no marker (drc-extra-1.6).
+
 What was not run
 ----------------
 
 * The drop-in comparison with release 1.2's set as the latency base, and its bad inputs.
-* The kit's extra DRC rules on the 1.6 GDS.
 * The whole run's power on this build: the figure is the candidate's, whose layout is the
   same bytes.

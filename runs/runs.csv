@@ -165,3 +165,4 @@ rebuild-1.5,2026-12-27,5c0ecf2,signoff,0.305,,0.059,2,0,99141,2149019,make signo
 handoff-09-release,2026-12-27,81c815e,handoff,,,,,,,,make handoff in the clean checkout of release 1.6: 27 files; drop-in against release 1.5's set with release 1.5's set also as the latency base (release 1.2's set not on this machine): PASS after 745 antenna figures of 222 pins were stated; largest latency change 19.3 ps; not the release's comparison
 ci-dry-31,2026-12-27,5f06c4d,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME with the ECO stacks and the stack procedure in flow/stacks.tcl: exit 0 in 1479 s; tree-latency by 0.284 0.158 0.105 ns; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-32,2026-12-27,75de36a,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME at the release 1.6 documents: exit 0 in 1611 s beside the extra-rule DRC run; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT; later commits change documents and records only
+drc-extra-1.6,2026-12-27,81c815e,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.6 GDS 2440f77d: 862 rules; 0 markers; 3549 s
