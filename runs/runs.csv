@@ -166,3 +166,4 @@ handoff-09-release,2026-12-27,81c815e,handoff,,,,,,,,make handoff in the clean c
 ci-dry-31,2026-12-27,5f06c4d,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME with the ECO stacks and the stack procedure in flow/stacks.tcl: exit 0 in 1479 s; tree-latency by 0.284 0.158 0.105 ns; flow gate 28 passed; routed netlist EQUIVALENT
 ci-dry-32,2026-12-27,75de36a,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME at the release 1.6 documents: exit 0 in 1611 s beside the extra-rule DRC run; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT; later commits change documents and records only
 drc-extra-1.6,2026-12-27,81c815e,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.6 GDS 2440f77d: 862 rules; 0 markers; 3549 s
+ci-dry-33,2026-12-27,aa85f67,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME at the landing of the release 1.6 work: exit 0 in 1569 s; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT; the later commit adds this row only
