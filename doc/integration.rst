@@ -519,9 +519,9 @@ engine (from release 1.2):
    and none is cut on either stream.
 
 Releases 1.0 and 1.1 read egress idle as 0, and their lane idle bits end with
-a frame's copy into the egress buffer, while up to 64 destination frames can
-still be in the egress unit, so on those releases LANE_STATUS cannot show that
-the egress unit is empty.
+a frame's copy into the egress buffer, while destination frames can still be
+in the egress unit, so on those releases LANE_STATUS cannot show that the
+egress unit is empty.
 
 ``core_rst_n`` reaches only the first flop of its synchronizer. The block
 bounds that path by one ``core_clk`` period and drops its hold check, so the
@@ -809,16 +809,14 @@ Release 1.3 has 215 groups, all of them free (pnr-07-respin). The plan
        ID.metal_revision, side by side in the north strip over the AHB
        pins
 
-ID reads 0x5347_0100 in release 1.0, 0x5347_0200 in release 1.1, 0x5347_0201
-in release 1.2, 0x5347_0300 in release 1.3 and 0x5347_0400 in release 1.4.
-Its bits 7:0 are the metal
-revision, 0x01 in 1.2 and 0x00 in every other release. Each bit's loads are wired to one of
-its two ties, and the other tie's output is open. A metal-only change sets a
-bit by moving its loads from one tie to the other, and makes a fix by wiring
-the inputs of spare gates away from their group's ties, their outputs to the
-logic, and a spare register's D and Q to the fix. The spare register is
-already clocked, reset and scanned, so the change adds no clock or reset
-wire. Every such cell's name starts with ``eco_``, and ``make spares-near``
+The ID of each release is given in the Baize-SGW interface specification,
+section Identification. Its bits 7:0 are the metal revision. Each bit's loads
+are wired to one of its two ties, and the other tie's output is open. A
+metal-only change sets a bit by moving its loads from one tie to the other,
+and makes a fix by wiring the inputs of spare gates away from their group's
+ties, their outputs to the logic, and a spare register's D and Q to the fix.
+The spare register is already clocked, reset and scanned, so the change adds
+no clock or reset wire. Every such cell's name starts with ``eco_``, and ``make spares-near``
 lists the nearest groups to a point or an instance with their free cells. Every
 register of the block must lie within 240 um of a group of its own clock, and
 the flow holds 220 um from global placement on. In release 1.3 the farthest

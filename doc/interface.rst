@@ -150,6 +150,8 @@ clears the ``hclk`` flops directly.
      - hclk
      - 0 OKAY, 1 ERROR
 
+hclk may stop between AHB transfers. The streams go on.
+
 Streams
 -------
 
@@ -199,10 +201,11 @@ Ingress
 ~~~~~~~
 
 The engine accepts beats only while the core is out of reset and ``CTRL.enable``
-is set. Clearing ``CTRL.enable`` inside a frame holds that frame open with
-``ing_ready`` low, so ingress idle stays 0 until enable is set again, and the
-frame then completes whole. A frame is dropped and counted in ``DROP_MALFORMED`` when its length
-is over 64 or its beat count differs from ``1 + ceil(length / 8)``. A frame is
+is set. A write to CTRL takes effect before its OKAY response. Clearing
+``CTRL.enable`` inside a frame holds that frame open with ``ing_ready`` low,
+so ingress idle stays 0 until enable is set again, and the frame then
+completes whole. A frame is dropped and counted in ``DROP_MALFORMED`` when its
+length is over 64 or its beat count differs from ``1 + ceil(length / 8)``. A frame is
 also dropped as malformed when a beat with ``ing_first`` arrives before its
 ``ing_last``, and the new header then starts a new frame. Outside a frame the
 receiver accepts and discards beats until one with ``ing_first`` arrives,
@@ -221,7 +224,8 @@ payload beats, with ``egr_first`` on the header and ``egr_last`` on the final
 beat. The header carries the bus, id, flags and length of the transmit list's
 header descriptor and the timestamp of the frame that built it. Payload bytes
 that no insert wrote are zero. Frames are counted in ``FRAMES_OUT`` when their
-last beat moves.
+last beat moves. How many frames the engine takes while ``egr_ready`` is held
+low is free.
 
 A core reset can cut a frame on the egress stream. The consumer then sees a
 header with ``egr_first`` before the cut frame's ``egr_last`` and must discard
@@ -292,7 +296,8 @@ destination frame and the remaining ``tx_count - 1`` are insert descriptors.
 A frame with ``tx_count = 0`` builds no destination frame.
 
 Each bank belongs to one lane: bank b is served by lane ``b mod LANES``. The
-frames of one routing entry are served by one lane, in arrival order.
+frames of one routing entry are therefore served by one lane. Frames are
+looked up in arrival order, and each lane serves its frames in that order.
 
 A lane reads a receive descriptor at most in every second core_clk cycle and
 a transmit descriptor in every cycle. An AHB access to a descriptor takes a
@@ -437,8 +442,9 @@ All registers are 32 bits wide at word-aligned byte addresses. Only 32-bit
 transfers (``ahb_hsize = 2``) at aligned addresses are accepted. Any other
 transfer, an access to an unmapped address, a write to a read-only register,
 and, while AHB_STATUS.core_in_reset reads 1, every access other than to ID and
-AHB_STATUS end with an ERROR response and change nothing. IDLE and BUSY
-transfers end with an OKAY response and no wait state. A transfer is taken
+AHB_STATUS end with an ERROR response. They change nothing, except for a table
+write that a core reset cuts (see the ``core_rst_n`` row of Resets). IDLE and
+BUSY transfers end with an OKAY response and no wait state. A transfer is taken
 only with ``ahb_hsel`` and ``ahb_hready`` high. Every other transfer has at
 least one wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and each
 beat of a burst is a single transfer. Register bits that the table below does
@@ -455,7 +461,7 @@ not name read 0.
    * - 0x0000
      - ID
      - RO
-     - 0x5347_0201
+     - see Identification
      - identification, served without the core
    * - 0x0004
      - AHB_STATUS
@@ -593,7 +599,9 @@ Identification
 ~~~~~~~~~~~~~~
 
 ID is a constant of each release and is read without the core, so it also
-answers while core_clk is stopped or in reset.
+answers while core_clk is stopped or in reset. While core_clk is stopped,
+software accesses only ID and AHB_STATUS. Any other access waits until
+core_clk runs again.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +670,8 @@ Each table and image word is 64 bits at two AHB addresses: the low half (bits
   A write of the high half of the same word commits the whole word in one
   memory write and empties the staging register. A write of a high half whose
   word does not match the staging register, or with the staging register
-  empty, ends with ERROR and commits nothing.
+  empty, ends with ERROR and commits nothing. A refused high half leaves the
+  staging register and the holder as they were.
 * A read of a low half reads the whole word once, returns the low half and
   holds the high half with its word address. A read of the high half of that
   word returns the held half and empties the holder. A read of a high half
@@ -672,7 +681,8 @@ Each table and image word is 64 bits at two AHB addresses: the low half (bits
   replaces the holder. The staging register and the holder are emptied by
   either reset.
 
-No lookup, lane or AHB read ever sees half of a write.
+No lookup, lane or AHB read ever sees half of a write. A table word reads back
+as it was written, reserved bits included.
 
 Ordering
 --------
@@ -738,7 +748,9 @@ the other side runs. With ``test_mode`` at 1 the synchronizer is bypassed, and
        needs the core ends with ERROR while AHB_STATUS.core_in_reset reads 1.
        That bit follows the port through the core's synchronizer and a
        two-flop synchronizer on ``hclk``, so it falls at most 3 ``core_clk``
-       and 3 ``hclk`` cycles after the port is released.
+       and 3 ``hclk`` cycles after the port is released. A table write in
+       flight when the core reset begins ends with ERROR and may have been
+       made.
    * - ``ahb_hresetn``
      - The AHB slave returns to idle with ``ahb_hreadyout`` high. The core
        finishes any table access in flight and drops its result. A high-half

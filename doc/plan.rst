@@ -298,12 +298,29 @@ bank therefore accepts one update in two cycles on average, and a lane starts
 one extract in two cycles. An insert takes one bank read, and a lane starts one
 insert per cycle. A header descriptor takes one cycle and no bank access.
 
-A lane overlaps its frames. The source payload is reloaded for the next frame
-once its header descriptor, if any, has been read and its last receive
-descriptor has passed edge 4, and the load runs while the transmit list goes
-on. The finished destination frame stays in the destination payload register
-and is handed to egress one beat per cycle, up to nine beats, while the next
-receive list runs. The next transmit list waits for that copy.
+Each frame also costs its lane cycles beyond its descriptors. Before the
+first descriptor read, the dispatcher reads the frame's header from the
+ingress buffer, offers the frame to the lane and loads the source payload one
+beat per cycle. This starts once the lane's frame slot is free, that is, once
+the previous frame's header descriptor, if any, has been read and its last
+receive descriptor has passed edge 4. After the last insert descriptor is
+read, the insert runs to edge 13, and only then is the finished destination
+frame handed to egress from the destination payload register, one beat per
+cycle and up to nine beats. The next transmit list waits for that copy.
+Measured at the ports on one lane, a frame of 60 receive descriptors takes
+142 cycles and a frame of a header and 62 inserts takes 89, about 22 and 26
+cycles beyond the 120 and 63 of their descriptors.
+
+A lane overlaps its frames as follows.
+
+* The load runs while the previous frame's transmit list goes on, and is
+  hidden when that list takes longer than the load.
+* The next receive list runs during the previous frame's last inserts and its
+  copy, and hides them when it takes longer.
+* Between frames without a transmit list nothing overlaps, because the slot
+  frees only after the last receive descriptor has passed edge 4. Between
+  frames without a receive list the load overlaps, but the next header
+  descriptor waits for the previous copy.
 
 A stall stops the lane's pipeline clock, which holds edges 3 to 6 and the
 request waiting for its grant. Descriptor reads go on while fewer than four
@@ -554,8 +571,9 @@ early by the following amount (an estimate).
 
 The SRAM clock pins are taken off the core_clk tree before it is built. Each
 is hung afterwards through an ``sg13g2_buf_8`` of its own from a tree net that
-makes it arrive 0.8 ns ahead of the mean register leaf at the slow corner. We
-set that aim from the placed design with ideal clocks.
+makes it arrive 1.0 ns ahead of the mean register leaf at the slow corner. We
+set that aim from the placed design with ideal clocks, with room for the
+branches, which land up to 0.2 ns either side of it below the gated tree.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +594,10 @@ set that aim from the placed design with ideal clocks.
      - -0.38 ns
      - gains as much
 
-An SRAM clock 0.8 ns early leaves the read paths about 0.4 ns after the branch
-variation, keeps about 1.0 ns on the SRAM inputs and covers the ``A_DIN`` hold
-at the slow corner. Hold at the SRAM inputs is still repaired to 0.1 ns of
+An SRAM clock 1.0 ns early leaves the read paths 0.76 ns (-0.24 + 1.0), or
+0.63 ns after the 0.13 ns of branch variation. It keeps 0.84 ns (1.84 - 1.0)
+on the SRAM inputs and takes the ``A_DIN`` hold at the slow corner to +0.32 ns
+(-0.68 + 1.0). Hold at the SRAM inputs is still repaired to 0.1 ns of
 margin against 0.03 ns elsewhere, because the macro's hold times are long and
 routing may stretch the short SRAM branches.
 
