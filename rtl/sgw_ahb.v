@@ -31,7 +31,7 @@ module sgw_ahb (
 );
 
     localparam [15:0] DESIGN_CODE = 16'h5347;
-    localparam [7:0]  BASE_REVISION = 8'h06;
+    localparam [7:0]  BASE_REVISION = 8'h07;
 
     localparam [2:0] READY  = 3'd0;
     localparam [2:0] DECODE = 3'd1;

@@ -53,11 +53,11 @@ module sgw_cdc (
         .q     (acknowledge_seen)
     );
 
-    // Reads as running after an AHB reset, so that a transfer in the first
-    // cycle after release goes ahead. A core still in reset ends it with ERROR.
-    sgw_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    // No reset. Both clocks run in either reset, so the pair follows the core
+    // reset at all times, also in the first hclk cycle after an AHB reset.
+    sgw_sync u_core_reset_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (1'b1),
         .d     (rst_n),
         .q     (core_running)
     );

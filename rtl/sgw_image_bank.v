@@ -78,16 +78,25 @@ module sgw_image_bank (
     // still has its write to come on the edge where this read would be.
     assign can_start = ~(capture_valid & capture_write);
 
-    // SRAM control flops take a synchronous reset.
+    // SRAM control flops take a synchronous reset, the read and capture
+    // stages too, since the forward decision reads their valid flags.
     always @(posedge clk) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
+            read_valid    <= 1'b0;
+            read_write    <= 1'b0;
+            capture_valid <= 1'b0;
+            capture_write <= 1'b0;
             merge_valid   <= 1'b0;
             merge_write   <= 1'b0;
         end else begin
             request_valid <= grant_valid;
             request_write <= grant_valid & grant_write;
+            read_valid    <= request_valid;
+            read_write    <= request_write;
+            capture_valid <= read_valid;
+            capture_write <= read_write;
             merge_valid   <= capture_valid;
             merge_write   <= capture_valid & capture_write;
         end
@@ -95,19 +104,11 @@ module sgw_image_bank (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid    <= 1'b0;
-            read_write    <= 1'b0;
-            capture_valid <= 1'b0;
-            capture_write <= 1'b0;
             forward_merge <= 1'b0;
             forward_prior <= 1'b0;
             read_forward_merge <= 1'b0;
             read_forward_prior <= 1'b0;
         end else begin
-            read_valid    <= request_valid;
-            read_write    <= request_write;
-            capture_valid <= read_valid;
-            capture_write <= read_write;
             read_forward_merge <= request_valid & request_after_read;
             read_forward_prior <= request_valid & request_after_capture;
             forward_merge <= read_forward_merge;

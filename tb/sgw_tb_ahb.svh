@@ -19,7 +19,7 @@
 
   // ID fields of release 1.3
   localparam logic [15:0] ID_DESIGN_CODE    = 16'h5347;
-  localparam logic [7:0]  ID_BASE_REVISION  = 8'h06;
+  localparam logic [7:0]  ID_BASE_REVISION  = 8'h07;
   localparam logic [7:0]  ID_METAL_REVISION = 8'h00;
 
   localparam int XMAX = 48;
