@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=sweep",
       "+test=banks",
-      "+test=idle"
+      "+test=idle",
+      "+test=core_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -156,6 +156,7 @@ module baize_sgw_tb;
       "sweep":    run_sweep();
       "banks":    run_banks();
       "idle":     run_idle();
+      "core_status": run_core_status();
       default:    fail({"unknown test ", test_name});
     endcase
     $display("BENCH PASS");

@@ -904,3 +904,138 @@
     check_counters(3);
     finish_quietly();
   endtask
+
+  // CORE STATUS AROUND AN AHB RESET
+  // Each round ends by writing a whole image word, the target of the next round's low-half write.
+  logic [15:0] status_word = IMAGE_BASE;
+  logic [63:0] status_value = 64'h0;
+  bit          status_known = 1'b0;
+  longint      ahb_release_cycle = 0;
+
+  // in hclk cycles, at least 4 of each clock
+  function automatic int ahb_reset_minimum();
+    int cycles = int'($ceil(4.0 * core_half_ns / hclk_half_ns));
+    return cycles > 4 ? cycles : 4;
+  endfunction
+
+  task automatic push_first_accesses(input bit write_first, input int reads_before, input int reads_after);
+    logic [31:0] low = status_value[31:0] ^ (random32() | 32'h1);
+    xf_clear();
+    if (write_first) xf_push(1'b1, status_word, low);
+    repeat (reads_before) xf_push(1'b0, REG_AHB_STATUS);
+    if (!write_first) xf_push(1'b1, status_word, low);
+    xf_push(1'b0, REG_CTRL);
+    repeat (reads_after) xf_push(1'b0, REG_AHB_STATUS);
+  endtask
+
+  // The status bit can only fall after core_rst_n rises, so a list that ends with the port still
+  // low must see 1 in every AHB_STATUS read.
+  task automatic check_first_accesses(input string what);
+    if (xf_taken[0] != ahb_release_cycle + 1)
+      fail($sformatf("%s: first transfer taken %0d hclk cycles after the AHB reset", what,
+                     xf_taken[0] - ahb_release_cycle));
+    if (!core_in_reset) fail({what, ": core_rst_n released before the first accesses ended"});
+    for (int i = 0; i < xf_count; i++) begin
+      string where = $sformatf("%s, transfer %0d in hclk cycle %0d after the AHB reset", what, i + 1,
+                               xf_taken[i] - ahb_release_cycle);
+      if (xf_addr[i] == REG_AHB_STATUS) begin
+        if (xf_resp[i] != OKAY) fail({where, ": AHB_STATUS read gave ERROR"});
+        if (xf_rdata[i] !== 32'h1)
+          fail($sformatf("%s: AHB_STATUS reads %08h with core_rst_n low, expected 00000001 (core_in_reset 1)",
+                         where, xf_rdata[i]));
+      end else if (xf_resp[i] != ERROR) begin
+        fail($sformatf("%s: %s gave OKAY with core_rst_n low, expected ERROR", where,
+                       xf_write[i] ? $sformatf("low-half write of image word %0d", (xf_addr[i] - IMAGE_BASE) / 8)
+                                   : "CTRL read"));
+      end
+    end
+  endtask
+
+  task automatic check_after_core_reset(input string what);
+    logic [63:0] fresh = {random32(), random32()};
+    wait_core_ready();
+    half_write(status_word, 1, ~status_value[63:32], ERROR, {what, ", high half after the failed low half"});
+    if (status_known) expect_word(status_word, status_value, {what, ", word after the failed low half"});
+    expect_read(REG_CTRL, 32'h0, OKAY, {what, ", CTRL after the core reset"});
+    status_word = IMAGE_BASE + 16'(8 * between(0, 2047));
+    word_write(status_word, fresh);
+    expect_word(status_word, fresh, {what, ", word written after the core reset"});
+    status_value = fresh;
+    status_known = 1'b1;
+  endtask
+
+  // AHB reset at its minimum length inside a core reset of 70 core_clk cycles
+  task automatic status_in_core_reset(input int round, input bit write_first);
+    string what = $sformatf("round %0d, AHB reset inside a core reset, %s first", round,
+                            write_first ? "low-half write" : "AHB_STATUS read");
+    repeat (between(0, 9)) @(posedge hclk);
+    @(negedge hclk);
+    #(0.1 * between(1, 49));
+    fork
+      begin
+        core_reset_assert();
+        repeat (70) @(posedge core_clk);
+        #0.5;
+        core_reset_release(0);
+      end
+      begin
+        wait_core_in_reset();
+        expect_read(REG_AHB_STATUS, 32'h1, OKAY, {what, ", before the AHB reset"});
+        repeat (between(0, 5)) @(posedge hclk);
+        ahb_reset_pulse(ahb_reset_minimum());
+        ahb_release_cycle = hclk_cycles;
+        push_first_accesses(write_first, 1, 1);
+        ahb_run();
+        check_first_accesses(what);
+      end
+    join
+    check_after_core_reset(what);
+  endtask
+
+  // Both resets asserted together, ahb_hresetn released first and core_rst_n 50 core_clk cycles later.
+  // The first round starts from time 0 with both resets low.
+  task automatic status_after_both(input int round, input bit write_first);
+    int longest = ahb_reset_minimum() > 7 ? ahb_reset_minimum() : 7;
+    string what = $sformatf("round %0d, %s with ahb_hresetn released first, %s first", round,
+                            round == 1 ? "power-up" : "both resets", write_first ? "low-half write" : "AHB_STATUS read");
+    if (round == 1) begin
+      core_reset_assert();
+      ahb_hresetn = 1'b0;
+      fork
+        begin
+          repeat (3) @(negedge core_clk);
+          checks_on = 1'b1;
+        end
+      join_none
+    end else begin
+      repeat (between(0, 9)) @(posedge hclk);
+      #0.2;
+      core_reset_assert();
+      ahb_hresetn = 1'b0;
+    end
+    repeat (between(ahb_reset_minimum(), longest)) @(posedge hclk);
+    #0.2;
+    ahb_hresetn = 1'b1;
+    ahb_release_cycle = hclk_cycles;
+    fork
+      begin
+        repeat (50) @(posedge core_clk);
+        #0.5;
+        core_reset_release(0);
+      end
+      begin
+        push_first_accesses(write_first, 2, 0);
+        ahb_run();
+        check_first_accesses(what);
+      end
+    join
+    check_after_core_reset(what);
+  endtask
+
+  task automatic run_core_status();
+    watchdog_ns = 200_000;
+    status_after_both(1, 1'b0);
+    for (int round = 2; round <= 9; round++) status_in_core_reset(round, round % 2 == 1);
+    for (int round = 10; round <= 16; round++) status_after_both(round, round % 2 == 0);
+    finish_quietly();
+  endtask
