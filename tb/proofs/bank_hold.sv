@@ -101,17 +101,20 @@ module bank_hold (
                    && held.forward_prior == released.forward_prior
                    && held.merge_valid == released.merge_valid
                    && held.merge_write == released.merge_write
-                   && held.merge_row == released.merge_row
-                   && held.merge_data == released.merge_data;
+                   && (!held.merge_valid || (held.merge_row == released.merge_row
+                                             && held.merge_data == released.merge_data));
 
     always @* begin
         if (!started) assume (same_state);
     end
 
     // STAGES THAT HOLD AN UPDATE
-    // Each held stage equals release 1.4's while its valid flag is set.
+    // Each held stage equals release 1.4's while its valid flag is set. The RTL clears its read
+    // and capture flags on the edge in reset and release 1.4 at once, so the state is compared
+    // out of reset only, and the merge register, which a capture in reset may still load, only
+    // while it holds an update.
     always @* begin
-        assert (same_state);
+        if (rst_n) assert (same_state);
         if (held.read_valid) begin
             assert (held.read_row == released.read_row);
             assert (held.read_data == released.read_data);
@@ -151,17 +154,22 @@ module bank_hold (
     // EQUAL OUTPUTS
     // The SRAM's read and enable differ only on the reads left out. response_data shows the SRAM's
     // word while no response is valid, and crossbar_idle proves that the crossbar then ignores it.
+    // The outputs that show the read and capture flags are compared out of reset only.
     always @* begin
-        assert (can_start == can_start_released);
-        assert (response_valid == response_valid_released);
+        if (rst_n) begin
+            assert (can_start == can_start_released);
+            assert (response_valid == response_valid_released);
+        end
         assert (response_source == response_source_released);
-        if (response_valid) begin
+        if (response_valid && rst_n) begin
             assert (response_data == response_data_released);
         end
         assert (sram_enable == (sram_write || sram_read));
         assert (sram_write == sram_write_released);
         assert (sram_addr == sram_addr_released);
-        assert (sram_wdata == sram_wdata_released);
+        if (sram_write) begin
+            assert (sram_wdata == sram_wdata_released);
+        end
     end
 
 endmodule

@@ -14,17 +14,24 @@ module bank_reset_checks (
 );
 
     // START IN RESET
-    reg started = 1'b0;
+    // The core reset comes from the synchronizer's flops and lasts at least 16 edges, so every
+    // reset here spans two or more.
+    reg       started = 1'b0;
+    reg [1:0] low_edges = 2'd0;
 
-    always @(posedge clk) started <= 1'b1;
+    always @(posedge clk) begin
+        started <= 1'b1;
+        if (rst_n) low_edges <= 2'd0;
+        else if (low_edges != 2'd2) low_edges <= low_edges + 2'd1;
+    end
 
-    always @* assume (started || !rst_n);
+    always @* assume (!rst_n || low_edges == 2'd2 || (started && low_edges == 2'd0));
 
     // The crossbar grants only what the bank can start.
     always @* assume (!grant_valid || can_start);
 
-    // Copies of the forward flags without their reset. Every reset of the core spans a clock
-    // edge, and the copies then equal the flags while the reset is high.
+    // Copies of the forward flags without their reset, which equal the flags while the reset is
+    // high.
     reg merge_copy;
     reg prior_copy;
 
