@@ -108,7 +108,7 @@ reason = "four-phase acknowledge from core_clk, held until the request falls"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2"]
-reason = "core-in-reset level for the AHB side, which lasts at least the core reset's minimum length"
+reason = "core-in-reset level for the AHB side on two flops without reset, which follow it through an AHB reset, and the level lasts at least the core reset's minimum length"
 
 [[crossing]]
 scheme = "qualified"
