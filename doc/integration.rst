@@ -500,7 +500,8 @@ specification's (Baize-SGW interface, section Resets).
        cycles after the port rises
    * - ``ahb_hresetn``
      - 4 ``hclk`` and 4 ``core_clk`` cycles
-     - the first transfer after release is served as usual
+     - the first transfer after release is served as usual, and ends with
+       ERROR if it needs a core that is still in reset
 
 Drain before a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

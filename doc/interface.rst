@@ -654,6 +654,10 @@ core_clk runs again.
      - 0x06
      - 0x00
      - 0x5347_0600
+   * - 1.7
+     - 0x07
+     - 0x00
+     - 0x5347_0700
 
 Each metal_revision bit has one tie-high and one tie-low cell in the base
 layers. The bit's loads connect to one of them and the other's output is
@@ -747,8 +751,12 @@ the other side runs. With ``test_mode`` at 1 the synchronizer is bypassed, and
        table, descriptors and image keep their contents. An AHB access that
        needs the core ends with ERROR while AHB_STATUS.core_in_reset reads 1.
        That bit follows the port through the core's synchronizer and a
-       two-flop synchronizer on ``hclk``, so it falls at most 3 ``core_clk``
-       and 3 ``hclk`` cycles after the port is released. A table write in
+       two-flop synchronizer on ``hclk`` that no reset clears, so it rises at
+       most 3 ``core_clk`` and 3 ``hclk`` cycles after the port falls, falls
+       at most 3 ``core_clk`` and 3 ``hclk`` cycles after the port is
+       released, and holds its value through an AHB reset. A change of the
+       port while ``hclk`` is stopped shows from the second ``hclk`` edge
+       after ``hclk`` starts again. A table write in
        flight when the core reset begins ends with ERROR and may have been
        made.
    * - ``ahb_hresetn``

@@ -630,7 +630,10 @@ AHB table accesses cross in ``sgw_cdc`` by a four-phase handshake.
 * The synchronized core reset crosses to hclk through a two-flop synchronizer
   as ``core_in_reset``. While it is 1 the hclk side ends a pending access and
   each new one that needs the core with ERROR. All table accesses count as
-  needing the core, low-half writes and high-half reads included.
+  needing the core, low-half writes and high-half reads included. The two
+  flops take no reset. Both clocks run during either reset, so they follow
+  the core reset through an AHB reset too, and the first transfer after an
+  AHB reset sees the core as it is.
 
 The data registers hold still for at least two cycles of the receiving clock
 before the synchronized request or acknowledge reaches them. Every path
@@ -650,14 +653,17 @@ they act as follows.
   net is timed with recovery and removal checks. core_clk must run during the
   reset.
 * SRAM control registers (``A_MEN``, ``A_WEN``, ``A_REN``) take a synchronous
-  reset. SRAM address and data registers take none. A reset then cannot move
-  an SRAM input inside its hold window, and SRAM contents survive either reset.
+  reset, and so does every flop whose value reaches an SRAM input, such as
+  the valid flags of the image banks' read and capture stages, which the
+  forward decision reads. SRAM address and data registers take none. A reset
+  then cannot move an SRAM input inside its hold window, and SRAM contents
+  survive either reset.
 * ``ahb_hresetn`` is released by the fabric on an hclk edge and drives the
   hclk flops directly. A synchronizer would hold the slave in reset during the
   first transfer after release. The signal is timed as an AHB input with
   recovery and removal checks.
 * In ``sgw_cdc`` only the handshake flops and state machines are reset, each by
-  the reset of its domain. The address, data and returned data registers take
+  the reset of its domain, and the ``core_in_reset`` synchronizer is not. The address, data and returned data registers take
   no reset, and a reset on one side does not change a value that the other
   side is sampling.
 * The staging register and the read holder are emptied by ``ahb_hresetn``
