@@ -9,9 +9,12 @@ CI_DIR := build/ci
 ci: ci-function ci-flow
 
 # The proofs of mk/proofs.mk run first, four at a time, and answer the mutants that no simulation
-# can catch. The egress unit's own testbench follows, with its broken copies.
+# can catch, with the trace of the SRAM inputs. The egress unit's own testbench follows, with its
+# broken copies.
 ci-function:
 	$(MAKE) --no-print-directory -j 4 proofs
+	$(MAKE) --no-print-directory sram-inputs
+	$(MAKE) --no-print-directory sram-inputs-bad
 	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory egress-bench
 	$(MAKE) --no-print-directory egress-bench-bad

@@ -79,3 +79,28 @@ endef
 $(foreach name,$(filter-out $(REFERENCE_PROOFS),$(PROOF_NAMES)),$(eval $(call proof_rules,$(name))))
 $(foreach name,$(REFERENCE_PROOFS),$(eval $(call reference_proof_rules,$(name))))
 $(foreach break,$(PROOF_BREAKS),$(eval $(call broken_rules,$(break))))
+
+# SRAM INPUTS
+# Every data and control input of the SRAM macros is traced in the elaborated RTL to the flops
+# behind it, and none may have an asynchronous clear or set. A copy whose image banks clear their
+# read stage asynchronously must fail.
+SRAM_INPUTS_WORK ?= build/sram-inputs
+SRAM_INPUTS_BAD := tests/cases/proofs/bank_edges/sgw_image_bank.sed
+SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+sram_inputs = python3 scripts/sram_inputs.py --top $(DESIGN) --work $(1) --macros 13 \
+	$(SRAM_LIBERTY:%=--liberty %) $(2) > $(1).log 2>&1
+
+.PHONY: sram-inputs sram-inputs-bad
+sram-inputs:
+	@mkdir -p $(SRAM_INPUTS_WORK)
+	@$(call sram_inputs,$(SRAM_INPUTS_WORK)/rtl,$(RTL_SOURCES)); status=$$?; \
+		grep -E '^(FAIL|sram inputs)' $(SRAM_INPUTS_WORK)/rtl.log || tail -n 20 $(SRAM_INPUTS_WORK)/rtl.log; exit $$status
+
+sram-inputs-bad: $(SRAM_INPUTS_BAD)
+	@rm -rf $(SRAM_INPUTS_WORK)/bad && mkdir -p $(SRAM_INPUTS_WORK)/bad
+	@sed -f $< rtl/sgw_image_bank.v > $(SRAM_INPUTS_WORK)/bad/sgw_image_bank.v
+	@! $(call sram_inputs,$(SRAM_INPUTS_WORK)/bad/run,$(patsubst rtl/sgw_image_bank.v,$(SRAM_INPUTS_WORK)/bad/sgw_image_bank.v,$(RTL_SOURCES)))
+	@grep -q '^FAIL  u_image_bank_0.u_macro: .* A_MEN image_banks\[0\].u_image_pipeline.read_valid' $(SRAM_INPUTS_WORK)/bad/run.log
+	@grep -q '^FAIL  sram inputs: 4 of 13 macros' $(SRAM_INPUTS_WORK)/bad/run.log
+	@echo "sram inputs: fails on image banks whose read stage is cleared asynchronously"
