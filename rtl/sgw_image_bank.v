@@ -102,7 +102,9 @@ module sgw_image_bank (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The forward flags clear on the same edge as the stages that carry them,
+    // so the capture stage keeps the decision that left its read out.
+    always @(posedge clk) begin
         if (!rst_n) begin
             forward_merge <= 1'b0;
             forward_prior <= 1'b0;
