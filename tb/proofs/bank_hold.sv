@@ -151,6 +151,14 @@ module bank_hold (
         end
     end
 
+    // A capture stage that takes the SRAM's word follows a read that was issued, also in the
+    // cycle in which a reset falls, where the stage is still valid.
+    always @* begin
+        if (started && held.capture_valid && !held.forward_merge && !held.forward_prior) begin
+            assert (read_issued[1]);
+        end
+    end
+
     // EQUAL OUTPUTS
     // The SRAM's read and enable differ only on the reads left out. response_data shows the SRAM's
     // word while no response is valid, and crossbar_idle proves that the crossbar then ignores it.
