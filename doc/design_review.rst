@@ -22,8 +22,8 @@ what the design now does, and the testbench run, flow run or check that
 covers it.
 
 Testbench runs are named by their ``+test`` value (random seeds 1 to 3,
-workload, ahb, tables, resets, sweep, banks and idle, the last with parts
-tail, enable and drain), and all ten pass on the RTL. Release 1.2 added the
+workload, ahb, tables, resets, sweep, banks, idle with parts tail, enable and
+drain, and core_status), and all eleven pass on the RTL. Release 1.2 added the
 idle run in a patched testbench, and release 1.3 takes it into ``tb/``. The
 egress unit's own testbench checks egress idle in every cycle.
 Flow runs are named by their run record. The project's own checks (floorplan
@@ -62,7 +62,9 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        input with recovery and removal checks. ``core_rst_n`` keeps its
        synchronizer.
      - resets, with an access in the first hclk cycle after each of two AHB
-       resets during traffic, and both resets together
+       resets during traffic, and both resets together, and core_status,
+       with AHB_STATUS and a low-half write in the first hclk cycle after an
+       AHB reset inside a core reset and after both resets
    * - R3
      - A list with base 496 and 20 descriptors runs into rows 0 to 3 of bank
        1, which belongs to another lane.
@@ -131,10 +133,12 @@ TopMetal2 spacing) are listed in the Baize-SGW plan, section Sign-off.
        returns zero with OKAY, or an SRAM write lands at a random address.
      - moderate
      - Only the crossing's handshake flops and state machines are reset. SRAM
-       control registers take a synchronous reset, and SRAM address and data
-       registers none.
+       control registers take a synchronous reset, as does every flop whose
+       value reaches an SRAM input, and SRAM address and data registers none.
      - sweep, with each reset started in every cycle of a half access, the
-       tables checked afterwards
+       tables checked afterwards, the proof bank_edges (image bank SRAM
+       inputs still between clock edges under a reset at any time) and the
+       SRAM input check of every macro
    * - R11
      - A zero-length frame reuses the slot of an 8-byte frame, and its entry
        extracts bytes 0 and 1 of the earlier frame.

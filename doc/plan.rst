@@ -2180,6 +2180,42 @@ stage, where the wires that cross them are known and can be routed again
 (pnr-21-stacks). On the candidate layout these were three stacks, and the drop
 fell from 0.198% to 0.126% on VDD and from 0.160% to 0.123% on VSS.
 
+Release 1.7 change
+------------------
+
+Release 1.7 is a full-layer respin of release 1.6 with two reset mends in the
+RTL and ID 0x5347_0700. The rest of the function, the flow and its settings
+are release 1.6's.
+
+* The two flops that carry the core reset to the hclk side as
+  ``core_in_reset`` take no reset (section Clock crossing). From the first
+  hclk cycle after an AHB reset, AHB_STATUS shows the core's state, and an
+  access that needs a core in reset ends with ERROR.
+* The image banks' read and capture stages take the synchronous reset of the
+  stage before them, because their valid flags reach the SRAM enable and read
+  through the forward decision (section Resets), and so do the forward flags
+  that travel with them, so that in the cycle in which a reset falls the
+  capture stage still uses the decision that left its read out. No SRAM input
+  of the 13 macros then depends on a flop with an asynchronous clear.
+
+Three checks cover the mends, and each fails on release 1.6's RTL. The
+testbench run core_status makes AHB_STATUS reads and low-half writes in the
+first hclk cycle after an AHB reset inside a core reset and after both resets
+with ``ahb_hresetn`` released first. The proof ``bank_edges`` steps the
+solver faster than core_clk, lets the reset fall at any step and holds every
+SRAM input of an image bank still between clock edges. The SRAM input check
+traces every data and control input of each macro to the flops behind it in
+the elaborated RTL. Static timing does not see the second fault, because the
+timer leaves clear and preset arcs out and only checks recovery at the flops.
+
+The layout is a new run of release 1.6's flow on the same die, macros, pins,
+grid and supply pins, and must drop into the chip of release 1.6: outline,
+pins and supply pins identical to release 1.6's set, the standalone SDC equal
+in content, each pin's antenna figures not worse or stated, the Liberty port
+timing within the budgets, and each clock's mean latency within 50 ps of the
+chip's figures (core_clk as rebalanced for release 1.6, hclk release 1.2's).
+Sign-off and release are as for release 1.6.
+
 Sign-off
 --------
 
