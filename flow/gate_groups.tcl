@@ -8,6 +8,26 @@
 set block [ord::get_db_block]
 set group_span [expr {$::env(GATE_GROUP_SPAN) * [$block getDefUnits]}]
 
+# A group with registers on both sides of an SRAM has its centre on the macro, where drawing it
+# in would stack registers that legalization then throws to either side. Such a group keeps its
+# places, and the tree stage splits it by place.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc on_macro {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set pools [dict create]
 foreach inst [$block getInsts] {
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
@@ -16,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 set moved 0
+set straddling 0
 set groups_made 0
 set gates_before 0
 set copies 0
@@ -35,9 +56,11 @@ dict for {key gates} $pools {
         set ys [lmap item $group {lindex $item 1}]
         set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$extent > $group_span} {
+        lassign [centre_of $group] cx cy
+        if {$extent > $group_span && [on_macro $cx $cy $macro_boxes]} {
+            incr straddling
+        } elseif {$extent > $group_span} {
             set scale [expr {double($group_span) / $extent}]
-            lassign [centre_of $group] cx cy
             set drawn {}
             foreach item $group {
                 lassign $item x y iterm
@@ -60,4 +83,4 @@ dict for {key gates} $pools {
     incr copies $added
     incr removed $dropped
 }
-utl::info FLW 836 "Registers behind one enable: $gates_before gates shared out over $groups_made groups within $::env(GATE_GROUP_SPAN) um ($copies copies, $removed removed), $moved registers moved."
+utl::info FLW 836 "Registers behind one enable: $gates_before gates shared out over $groups_made groups within $::env(GATE_GROUP_SPAN) um ($copies copies, $removed removed), $moved registers moved, $straddling groups across a macro left as placed."
