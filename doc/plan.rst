@@ -1983,7 +1983,8 @@ spare registers keep a free-running clock.
 * A free-running group takes an ``sg13g2_buf_1`` in the gate's place, so every
   core_clk register sits one leaf cell below the builder's tree.
 * Placement draws the registers of one enable into the fewest even groups of 8
-  within 30 µm after global placement. The tree stage splits an enable again,
+  within 30 µm after global placement. A group with registers on both sides
+  of an SRAM, whose centre lies on the macro, keeps its places. The tree stage splits an enable again,
   into the fewest even groups that keep the leaf rule, only where legalization
   has spread a group past it.
 * The only load conditions split by byte are the lanes' 64 destination bytes,
@@ -2184,8 +2185,8 @@ Release 1.7 change
 ------------------
 
 Release 1.7 is a full-layer respin of release 1.6 with two reset mends in the
-RTL and ID 0x5347_0700. The rest of the function, the flow and its settings
-are release 1.6's.
+RTL and ID 0x5347_0700. The rest of the function is release 1.6's, and so are
+the flow and its settings but for one placement rule (below).
 
 * The two flops that carry the core reset to the hclk side as
   ``core_in_reset`` take no reset (section Clock crossing). From the first
@@ -2207,6 +2208,13 @@ SRAM input of an image bank still between clock edges. The SRAM input check
 traces every data and control input of each macro to the flops behind it in
 the elaborated RTL. Static timing does not see the second fault, because the
 timer leaves clear and preset arcs out and only checks recovery at the flops.
+
+On the mended RTL, global placement left one group of image bank 3's merge
+register on both sides of the macro, and drawing it towards its centre put a
+register on the macro, 236.5 µm from a spare group at the spare gate. A group
+whose centre lies on a macro now keeps its places (Release 1.6 change,
+Gates), and the tree stage splits it by place as it does any group that
+legalization spreads.
 
 The layout is a new run of release 1.6's flow on the same die, macros, pins,
 grid and supply pins, and must drop into the chip of release 1.6: outline,
