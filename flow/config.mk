@@ -235,5 +235,11 @@ export ECO_HOLD_MARGIN = 0.0
 export ECO_STACKS = VDD:212.68:914.76:4 VSS:452.08,477.28:2044.98:4
 export ECO_STACK_CLEARANCE = 0.4
 
+# A leaf of one weak clock cell whose registers span more than ECO_LEAF_SPAN um (half perimeter)
+# has a register moved back beside the others in the ECO stage. Release 1.6's routed layout met
+# sign-off's 150 ps at the typical corner with such leaves up to 88.7 um (7 registers), and a leaf
+# of 6 registers over 151.3 um read 173.9 ps on release 1.7's first route (runs/pnr-22-leaf.rst).
+export ECO_LEAF_SPAN = 100
+
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
