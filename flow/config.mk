@@ -130,6 +130,11 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none $(CT
 export CLOCK_LEAF_CLOCK = core_clk
 export CLOCK_LEAF_RULE = 8:40 7:60
 export CLOCK_LEAF_BUFFER = sg13g2_buf_1
+# After the tree stage's repair, a weak leaf whose registers span more than CLOCK_LEAF_SPAN um has
+# its farthest register moved back beside the others. Release 1.6's routed layout met 150 ps at
+# the typical corner with weak leaves up to 88.7 um (7 registers), and a leaf of 6 registers over
+# 151.3 um read 173.9 ps on release 1.7's first route (runs/pnr-22-leaf.rst).
+export CLOCK_LEAF_SPAN = 100
 # Mean latency at the slow, typical and fast corners on which the chip balances its tree (sign-off's
 # figure). hclk keeps release 1.2's. The builder's core_clk tree came out 2.163 ns at the slow
 # corner on release 1.5's placement, past release 1.2's 2.072 ns, and no root delay can take time
@@ -234,12 +239,6 @@ export ECO_HOLD_MARGIN = 0.0
 # (runs/pnr-21-stacks.rst).
 export ECO_STACKS = VDD:212.68:914.76:4 VSS:452.08,477.28:2044.98:4
 export ECO_STACK_CLEARANCE = 0.4
-
-# A leaf of one weak clock cell whose registers span more than ECO_LEAF_SPAN um (half perimeter)
-# has a register moved back beside the others in the ECO stage. Release 1.6's routed layout met
-# sign-off's 150 ps at the typical corner with such leaves up to 88.7 um (7 registers), and a leaf
-# of 6 registers over 151.3 um read 173.9 ps on release 1.7's first route (runs/pnr-22-leaf.rst).
-export ECO_LEAF_SPAN = 100
 
 # FINAL
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds

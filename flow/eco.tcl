@@ -265,66 +265,10 @@ utl::info FLW 975 "ECO: $added cells added to the routed layout."
 source [file join [file dirname [info script]] hclk_group.tcl]
 utl::info FLW 987 "[join_hclk_region] ECO cells of the hclk registers join their region."
 
-# CLOCK LEAVES
-# Legalization after the tree stage's repair can throw a register far from its leaf cell, where
-# the hold buffers have filled a channel. A leaf of one weak cell (a clock gate or an
-# sg13g2_buf_1) whose registers span more than ECO_LEAF_SPAN um (half perimeter) then misses
-# sign-off's 150 ps at the typical corner, so the register farthest from the others is moved to
-# their centre, and legalization gives it the nearest free site.
-set dbu [$block getDefUnits]
-set leaf_span [expr {round($::env(ECO_LEAF_SPAN) * $dbu)}]
-set leaf_moved {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(slgcp|buf)_1$} [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdfrbp_* [[[$iterm getInst] getMaster] getName]]} {
-            set loads {}
-            break
-        }
-        lappend loads [$iterm getInst]
-    }
-    if {[llength $loads] < 3} {
-        continue
-    }
-    while {[llength $loads] >= 3} {
-        set xs [lmap inst $loads {lindex [$inst getLocation] 0}]
-        set ys [lmap inst $loads {lindex [$inst getLocation] 1}]
-        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$extent <= $leaf_span} {
-            break
-        }
-        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set far [lindex [lsort -integer -decreasing -index 0 [lmap inst $loads {
-            lassign [$inst getLocation] x y
-            list [expr {abs($x - $cx) + abs($y - $cy)}] $inst
-        }]] 0 1]
-        set loads [lsearch -all -inline -not -exact $loads $far]
-        set x [expr {[tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 0}]] / [llength $loads]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 1}]] / [llength $loads]}]
-        utl::info FLW 934 [format "ECO: %s moved from (%.1f, %.1f) to (%.1f, %.1f) beside the other registers of %s." \
-            [$far getName] {*}[lmap value [$far getLocation] {expr {$value / double($dbu)}}] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName]]
-        $far setLocation $x $y
-        lappend leaf_moved $far
-    }
-}
-
-set changed $leaf_moved
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$inst in $leaf_moved} {
-        continue
-    }
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {

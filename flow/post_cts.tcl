@@ -362,6 +362,58 @@ repair_timing_helper -hold
 unset_clock_uncertainty -hold $sram_clock_pins
 utl::info FLW 957 "[join_hclk_region] repair cells of the hclk registers join their region."
 detailed_placement
+
+# CLOCK LEAVES AFTER REPAIR
+# Legalization after the repair can throw a register far from its leaf cell where the hold buffers
+# fill a channel, and a weak leaf whose registers span more than CLOCK_LEAF_SPAN then misses
+# sign-off's 150 ps at the typical corner. Such a register goes back beside the others, and
+# legalization gives it the nearest free site, which routing would no longer offer.
+set dbu [$block getDefUnits]
+set span [expr {round($::env(CLOCK_LEAF_SPAN) * $dbu)}]
+set leaf_moved {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(slgcp|buf)_1$} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdfrbp_* [[[$iterm getInst] getMaster] getName]]} {
+            set loads {}
+            break
+        }
+        lappend loads [$iterm getInst]
+    }
+    while {[llength $loads] >= 3} {
+        set places [lmap inst $loads {$inst getLocation}]
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent <= $span} {
+            break
+        }
+        lassign [centre_of $places] cx cy
+        set far [lindex [lsort -integer -decreasing -index 0 [lmap inst $loads {
+            lassign [$inst getLocation] x y
+            list [expr {round(abs($x - $cx) + abs($y - $cy))}] $inst
+        }]] 0 1]
+        set loads [lsearch -all -inline -not -exact $loads $far]
+        lassign [centre_of [lmap inst $loads {$inst getLocation}]] x y
+        utl::info FLW 934 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) beside the other registers of %s." \
+            [$far getName] {*}[lmap value [$far getLocation] {expr {$value / double($dbu)}}] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName]]
+        $far setLocation [expr {round($x)}] [expr {round($y)}]
+        lappend leaf_moved $far
+    }
+}
+if {[llength $leaf_moved] > 0} {
+    detailed_placement
+}
+utl::info FLW 940 "[llength $leaf_moved] registers moved back beside their clock leaf."
 estimate_parasitics -placement
 
 report_tns -digits 3
