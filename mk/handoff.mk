@@ -331,7 +331,7 @@ $(HANDOFF_DIR)/drop_in_differences.rst: doc/drop_in_differences.rst
 # read as they stand and none is rebuilt, so build/handoff is compared only after make handoff has
 # written it. Clock arrivals are measured once for each content of a set's netlist, extraction and
 # SDC, and kept in DROPIN_LATENCY.
-DROPIN_BASE ?= build/handoff-1.5
+DROPIN_BASE ?= build/handoff-1.6
 DROPIN_LATENCY_BASE ?= build/handoff-1.2
 
 # From release 1.5 the chip balances core_clk on the figures of flow/config.mk (Baize-SGW
