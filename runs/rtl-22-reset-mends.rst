@@ -115,8 +115,12 @@ items) and coverage passing, but mutants failing::
 Mutant 1, bank 3's ``forward_merge`` without its clear, was proved equivalent
 on release 1.6's RTL and was now undecided within the proof's 20 s processor
 limit (its log is empty). The same run with ``patience = 10`` in a scratch
-clone gave the same verdict, since the limit does not scale. Following the
-mutant showed a fault of that first form. In the cycle in which the
+clone gave the same verdict, since the limit does not scale. Both runs shared
+the machine with layout and sign-off jobs, and a later sign-off under such a
+load left another mutant undecided that other runs prove equivalent
+(signoff-05-candidate-1.7), so the verdict may owe something to the load; the
+first form was not run again on a quiet machine. Following the mutant showed a
+fault of that first form all the same. In the cycle in which the
 synchronized reset falls, the capture stage is still valid, because it clears
 on the edge, while the forward flags are already clear. The stage then takes
 the SRAM's word also for an access whose read was left out, answers the

@@ -167,3 +167,8 @@ ci-dry-31,2026-12-27,5f06c4d,ci,,,,1,0,,,.ci/run on a clean clone with an empty 
 ci-dry-32,2026-12-27,75de36a,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME at the release 1.6 documents: exit 0 in 1611 s beside the extra-rule DRC run; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT; later commits change documents and records only
 drc-extra-1.6,2026-12-27,81c815e,drc,,,,,0,,,signoff drc with extra_rules = true on the release 1.6 GDS 2440f77d: 862 rules; 0 markers; 3549 s
 ci-dry-33,2026-12-27,aa85f67,ci,,,,1,0,,,.ci/run on a clean clone with an empty HOME at the landing of the release 1.6 work: exit 0 in 1569 s; tree-latency and its three bad copies; flow gate 28 passed; routed netlist EQUIVALENT; the later commit adds this row only
+rtl-22-reset-mends,2026-12-28,1eb96a8,function,,,,,,,,core_in_reset pair without reset and image bank stages on the synchronous reset: core_status fails on release 1.6's RTL and passes; bank_edges and the SRAM input check fail on release 1.6's banks and pass; mutants 25 of 30 on the first form (forward flags left asynchronous) and 26 of 30 with the forward flags on the edge (scratch clone)
+pnr-22-leaf-a,2026-12-28,61dfb75,place,,,,,,77245,,global placement stopped at the spare gate: image bank 3's merge register drawn onto the macro 236.5 um from a spare group; groups across a macro now keep their places
+pnr-22-leaf-b,2026-12-28,f1e69b9,route,0.146,,0.015,8,0,77245,,routed with no router violation; sign-off timing run: slack and electrical pass; clocks fail at 173.87 ps at the typical corner on one gate's 6 registers (capture_row[3] of image bank 2 thrown 127 um by the tree stage's legalization)
+pnr-22-leaf,2026-12-28,3446985,final,0.167,,0.010,10,0,77245,2032090,the tree stage moves the register back beside its gate before routing; sign-off timing run passes slack, electrical and clocks; overflow 7 on 7 at the first route and 10 on 10 at the full route
+signoff-05-candidate-1.7,2026-12-28,3446985,signoff,0.167,,0.010,10,0,77245,2032090,make signoff's steps in a clean clone with --record: SIGNOFF FAIL on the drop goal alone (0.164% VDD 0.159% VSS against 0.132%; one stack in the image channel at 92.35 uA); 27 checks and every own check pass; power 135.54 mW; hclk +62 ps at the slow corner against release 1.2's latency
