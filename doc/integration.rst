@@ -848,9 +848,10 @@ identical in the DEF and the LEF; the standalone SDC of each mode, equal in
 content at every corner; the Liberty port timing within the specification's
 budgets in both sets (least margin 8.6 ps, the hold of ``scan_in[15]`` at the
 fast corner); and a static drop below release 1.5's on both rails (0.126% and
-0.123%). That comparison held hclk to release 1.5's set, because release 1.2's
-set was not at hand. Against release 1.2's figures hclk reads +29, -10 and
--28 ps at the slow, typical and fast corners by sign-off.
+0.123%). The clock insertion delay, compared with release 1.2's set as the
+latency base (handoff-10-sets), is within 50 ps at every corner: hclk +26.2,
+-11.3 and -29.9 ps at the slow, typical and fast corners, and core_clk +9.6,
++11.6 and +1.0 ps from the rebalanced figures below.
 
 What the chip takes anew:
 

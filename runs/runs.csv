@@ -173,3 +173,4 @@ pnr-22-leaf-b,2026-12-28,f1e69b9,route,0.146,,0.015,8,0,77245,,routed with no ro
 pnr-22-leaf,2026-12-28,3446985,final,0.167,,0.010,10,0,77245,2032090,the tree stage moves the register back beside its gate before routing; sign-off timing run passes slack, electrical and clocks; overflow 7 on 7 at the first route and 10 on 10 at the full route
 signoff-05-candidate-1.7,2026-12-28,3446985,signoff,0.167,,0.010,10,0,77245,2032090,make signoff's steps in a clean clone with --record: SIGNOFF FAIL on the drop goal alone (0.164% VDD 0.159% VSS against 0.132%; one stack in the image channel at 92.35 uA); 27 checks and every own check pass; power 135.54 mW; hclk +62 ps at the slow corner against release 1.2's latency
 ci-dry-35,2026-12-28,0a0bab6,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME at the release 1.7 candidate's flow and RTL: exit 0 in 3091 s on a machine that ran two hand-off builds beside it; proofs, SRAM input check and its bad copy, function checks with both mutant bars, the flow to the routed layout, flow gate and the routed netlist EQUIVALENT; later commits change documents, records and signoff/pending only
+handoff-10-sets,2026-12-28,3446985,handoff,,,,,,,,sets of releases 1.2 (handoff-eco at b111325) 1.3 (make -k handoff at 9d1cfb7) 1.6 (81c815e) and the 1.7 candidate built again to their released layouts; release 1.6 against release 1.2's latency base: PASS, largest change 29.9 ps (hclk fast); the 1.7 candidate against release 1.6: FAIL on hclk latency (+62 ps slow) the drop and 672 antenna figures not yet stated
