@@ -44,9 +44,9 @@ up, so its leaf over 151.3 um read 173.9 ps. On release 1.6's routed layout the 
 of one weak cell spanned 88.7 um (7 registers), and 141.6 ps was the worst clock pin.
 
 A first repair in the ECO stage moved the register back to the centre of the other five on the
-routed layout. Legalization there gave it back its old site::
-
-    [WARNING DPL-9537] On the routed layout 1 cell(s) moved over 12 rows, image_banks\[2\].u_image_pipeline.capture_row\[3\]$_DFFE_PP_ by 131.1 um, since no place was free nearer. Check the timing after the route.
+routed layout. Legalization there found no free site nearer on the routed layout and gave it
+back its old one, 131.1 um away, and a site that the placement check finds legal beside the
+gate was refused as well.
 
 The move now happens in the tree stage, after the repair's legalization and before routing
 (``CLOCK_LEAF_SPAN``, 100 um): a weak leaf, a gate or an ``sg13g2_buf_1``, whose registers span
