@@ -153,14 +153,17 @@ export CLOCK_ROOT_CELLS =
 export CLOCK_WINDOW = hclk:0.050:0.010
 
 # Sign-off's figure over the tree stage's estimate at the slow, typical and fast corners, with the
-# root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. Both clocks' are from the layout whose tree this
-# one repeats, read at the root delay that it chose (attempt 3 of runs/pnr-19-drop.rst). Nearly all
+# root delay counted at CLOCK_ROOT_SIGNOFF_SCALE. core_clk's are from the layout whose tree this
+# one repeats, read at the root delay that it chose (attempt 3 of runs/pnr-19-drop.rst). hclk's are
+# read on release 1.7's first candidate, whose hclk tree this run builds again, at its 240 um
+# detour: sign-off read 0.918, 0.572 and 0.387 ns against 0.846, 0.540 and 0.369 ns by the scaled
+# estimate (runs/signoff-05-candidate-1.7.rst). Nearly all
 # of the offset builds up on the trunk levels, and it moves with the tree: the first gated layout had
 # 0.36 ns at the slow corner, and the layout with the added stacks 0.24 ns. The estimate prices the
 # trunks on Metal4 and Metal5 at the rule's width and without their vias.
 # Delay cells set the root delay's coarse steps, and the last stage's wire, out to
 # CLOCK_ROOT_DETOUR_MOST um and back in steps of CLOCK_ROOT_DETOUR_STEP, the fine ones.
-export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.239:0.145:0.114 hclk:0.028:-0.003:-0.007
+export CLOCK_ROOT_SIGNOFF_OFFSET = core_clk:0.239:0.145:0.114 hclk:0.072:0.032:0.018
 # On the second candidate sign-off read the root delay itself 1.26, 1.12 and 1.05 times the
 # estimate on core_clk and 1.23, 1.21 and 1.17 times on hclk (a 300 um and a 490 um detour). The
 # estimate takes a via at a tenth of sign-off's resistance (runs/pnr-11-estimate.rst).
@@ -236,8 +239,18 @@ export ECO_HOLD_MARGIN = 0.0
 # clkbuf_5_0_0_core_clk (47.0 uA on its one stack, 0.198%) and the VSS rail under ingress buffer
 # 1's capture registers (40.7 and 38.0 uA, 0.160%). Each needs two more Metal2 and Metal4 tracks,
 # so the wires that come within ECO_STACK_CLEARANCE um of the wider vias are routed again
-# (runs/pnr-21-stacks.rst).
-export ECO_STACKS = VDD:212.68:914.76:4 VSS:452.08,477.28:2044.98:4
+# (runs/pnr-21-stacks.rst). The rest are the rails that release 1.7's first candidate read over
+# 1.5 mV (0.125%): the channel's VDD rail between image banks 3 and 2 at y 1330.56 um, whose one
+# four-cut stack carried 92.35 uA (1.973 mV) and takes six cut columns below TopVia1 (14.3 ohm),
+# the channel's VSS rails at y 1326.78 and 1477.98 um (1.912 and 1.564 mV), the VDD and VSS rails
+# of the hclk region's south rows at y 2063.88 and 2060.10 um (1.753 and 1.878 mV), the VSS rail
+# under image banks 0 and 1 at y 941.22 um (1.773 mV) and a lane's VSS rail at y 623.70 um
+# (1.519 mV) (runs/pnr-23-drop-latency.rst).
+export ECO_STACKS = VDD:212.68:914.76:4 VSS:452.08,477.28:2044.98:4 \
+	VDD:1497.88:1330.56:6 VDD:1044.28,1119.88,1195.48:2063.88:4 \
+	VSS:1460.08,1535.68:1326.78:4 VSS:1460.08,1535.68:1477.98:4 \
+	VSS:1082.08,1157.68,1233.28:2060.10:4 VSS:1989.28,2064.88,2140.48,2216.08,2291.68:941.22:4 \
+	VSS:2518.48,2594.08:623.70:4
 export ECO_STACK_CLEARANCE = 0.4
 
 # FINAL

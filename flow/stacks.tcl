@@ -38,7 +38,9 @@ proc widen_stacks {net column_xs y0 y1 columns} {
     }
 
     # wider vias
-    # The TopVia1 array keeps the strap's width on TopMetal1, so its enclosure there shrinks.
+    # The TopVia1 array keeps the strap's width on TopMetal1, so its enclosure there shrinks. It
+    # takes only as many columns as keep that enclosure at the one pdngen gave across the strap
+    # (four in a 4 um strap), and a stack asked for more keeps its TopVia1 array as it is.
     set wide [dict create]
     set count 0
     dict for {place vias} $stacks {
@@ -46,27 +48,41 @@ proc widen_stacks {net column_xs y0 y1 columns} {
         foreach pair $vias {
             lassign $pair swire box
             set via [$box getBlockVia]
-            set name [regsub {_1_\d+(_\d+_\d+)$} [$via getName] "_1_${columns}\\1"]
             if {![dict exists $wide [$via getName]]} {
                 set params [$via getViaParams]
                 set old [$params getNumCutCols]
                 set size [$params getXCutSize]
                 set space [$params getXCutSpacing]
-                if {[$params getNumCutRows] != 1 || $old >= $columns || $name eq [$via getName]} {
+                if {[$params getNumCutRows] != 1 || $old >= $columns} {
                     utl::error FLW 925 "Wider stacks: [$via getName] has [$params getNumCutRows] by $old cuts."
                 }
+                set fit $columns
                 if {[[$params getCutLayer] getName] eq "TopVia1"} {
                     set pad [expr {$old * $size + ($old - 1) * $space + 2 * [$params getXTopEnclosure]}]
-                    $params setXTopEnclosure [expr {($pad - $columns * $size - ($columns - 1) * $space) / 2}]
+                    set fit [expr {min($columns, ($pad - 2 * [$params getYTopEnclosure] + $space) / ($size + $space))}]
                 }
-                $params setNumCutCols $columns
-                set copy [$block findVia $name]
-                if {$copy eq "NULL"} {
-                    set copy [odb::dbVia_create $block $name]
-                    $copy setViaGenerateRule [$via getViaGenerateRule]
-                    $copy setViaParams $params
+                if {$fit <= $old} {
+                    dict set wide [$via getName] NULL
+                } else {
+                    set name [regsub {_1_\d+(_\d+_\d+)$} [$via getName] "_1_${fit}\\1"]
+                    if {$name eq [$via getName]} {
+                        utl::error FLW 925 "Wider stacks: [$via getName] has no cut count in its name."
+                    }
+                    if {[[$params getCutLayer] getName] eq "TopVia1"} {
+                        $params setXTopEnclosure [expr {($pad - $fit * $size - ($fit - 1) * $space) / 2}]
+                    }
+                    $params setNumCutCols $fit
+                    set copy [$block findVia $name]
+                    if {$copy eq "NULL"} {
+                        set copy [odb::dbVia_create $block $name]
+                        $copy setViaGenerateRule [$via getViaGenerateRule]
+                        $copy setViaParams $params
+                    }
+                    dict set wide [$via getName] $copy
                 }
-                dict set wide [$via getName] $copy
+            }
+            if {[dict get $wide [$via getName]] eq "NULL"} {
+                continue
             }
             set shape [$box getWireShapeType]
             odb::dbSBox_destroy $box
