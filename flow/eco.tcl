@@ -60,9 +60,21 @@ global_route -start_incremental
 # Only a check that misses is repaired, so that a layout that meets timing stays as it is.
 # Sign-off's extraction can put a slew over its limit where the flow's estimate did not (0.925 ns
 # on a scan path into a capture flop), so slew, capacitance and fanout come first.
+# Sign-off's electrical check also reads the nets of scan_en and test_mode, which case analysis
+# holds constant in both modes, so the design rules are repaired with that case analysis lifted,
+# as in the flow's own constraints. On release 1.7's second candidate an sg13g2_inv_1 of the
+# scan_en tree drove a buffer that had joined the hclk region 1 mm away (1.043 ns).
+foreach scene $scenes {
+    set_mode $scene
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 with_output_to_variable design_rules {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 if {[string match *VIOLATED* $design_rules]} {
     repair_design -verbose
+}
+foreach scene $scenes {
+    set_mode $scene
+    set_case_analysis [expr {[string match shift_* $scene] ? 1 : 0}] [get_ports {scan_en test_mode}]
 }
 
 # ENDPOINTS THAT MISS
