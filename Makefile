@@ -151,6 +151,8 @@ pictures: flow/layout_image.tcl flow/congestion_image.tcl
 # that extraction. The whole sign-off and the project's own checks then run on the result, and
 # make fails if either does.
 SIGNOFF_JOBS ?= 10
+# A release run adds --record or --release to the whole sign-off.
+SIGNOFF_ARGS ?=
 ECO_TIMING_DIR := build/signoff/eco-timing
 
 .PHONY: signoff
@@ -159,7 +161,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks --out $(ECO_TIMING_DIR) \
 		|| test -f $(ECO_TIMING_DIR)/report.json
 	$(MAKE) --no-print-directory final ECO_SIGNOFF=$(ECO_TIMING_DIR)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); signoff_status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); signoff_status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; checks_status=$$?; \
 	test $$signoff_status -eq 0 -a $$checks_status -eq 0
 
