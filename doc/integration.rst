@@ -420,10 +420,10 @@ The specification allows 2% of static drop on each rail from the chip's supply
 to the cells. The block's own drop and the chip grid's add, so the chip's grid
 may take what the block leaves. From release 1.4 sign-off measures the block's
 drop with the power of the window of sustained traffic in the workload run
-(168.8 mW at the typical corner in release 1.5), and every TopMetal1 pin held
-at the supply. The figures below are those of release 1.5's whole sign-off,
-which ``figures.rst`` of the set repeats (handoff-08-release), with release
-1.4's beside them (handoff-07-release).
+(135.5 mW at the typical corner in release 1.7), and every TopMetal1 pin held
+at the supply. The figures below are those of release 1.7's whole sign-off,
+which ``figures.rst`` of the set repeats (handoff-11-release), with release
+1.6's beside them (handoff-09-release).
 
 .. list-table::
    :header-rows: 1
@@ -432,25 +432,25 @@ which ``figures.rst`` of the set repeats (handoff-08-release), with release
      - Block's drop
      - Left to the chip's grid
      - Worst point in the block (um)
-     - Release 1.4, drop and left
+     - Release 1.6, drop and left
    * - ``VDD``
-     - 0.225% (2.70 mV)
-     - 1.77%
-     - ``_120486_`` (1475.89, 1663.53)
-     - 0.239%, 1.76%
+     - 0.124% (1.49 mV)
+     - 1.88%
+     - ``u_image_bank_3.capture[16]$_DFF_P_`` (1459.76, 1473.68)
+     - 0.126%, 1.87%
    * - ``VSS``
-     - 0.160% (1.92 mV)
-     - 1.84%
-     - ``_115514_`` (2092.43, 873.43)
-     - 0.212%, 1.79%
+     - 0.122% (1.46 mV)
+     - 1.88%
+     - ``clkbuf_leaf_388_core_clk`` (2037.58, 918.21)
+     - 0.123%, 1.88%
 
 ``VDD`` peaks in the channel between image banks 3 and 2, where the image
-pipelines stream and every rail has a single via stack, and ``VSS`` in the
-dense logic of the east leg. Release 1.4's ``VSS`` peak at the top of the
-channel between the routing table and image bank 3 is gone, because strong
-clock cells now stand on rails with a via stack at each side. A chip grid
-that was checked against the 1.76% and 1.79% that release 1.4 left has margin
-against release 1.5's 1.77% and 1.84%; release 1.3 left 1.48% and 1.53%.
+pipelines stream and every rail has a single via stack, and ``VSS`` under
+image banks 0 and 1. Strong clock cells stand on rails with a via stack at
+each side, and the stacks of the rails that the first layout of release 1.7
+found over the goal have four or six cut columns. A chip grid that was checked
+against what release 1.4 left (1.76% and 1.79%) has margin against release
+1.7's 1.88% on both rails; release 1.3 left 1.48% and 1.53%.
 
 Clocks and resets
 -----------------
@@ -827,6 +827,46 @@ register is 186.8 um from one on core_clk and 157.2 um on hclk (219 um and
 The spare cells and their ties are part of the GDS and of the netlist. Their
 outputs are open and their inputs tied, so they add only leakage and the
 spare registers' clock load.
+
+Release 1.7 against release 1.6
+-------------------------------
+
+Release 1.7 is a full-layer respin of release 1.6 with two reset mends
+(Baize-SGW plan, section Release 1.7 change), and the ID reads 0x5347_0700.
+AHB_STATUS.core_in_reset now reads 1 from the first hclk cycle after an AHB
+reset while the core is in reset, so an access that needs the core ends with
+ERROR from that cycle on (section Clocks and resets). The image banks' SRAM
+enables and reads change only at clock edges when a core reset starts. The
+register map and every ingress and egress beat of the workload run are
+release 1.6's. The block is synthesized, placed and routed anew, so every
+layer of the GDS changes and the chip needs a full new mask set. Its power in
+the window of sustained traffic is 135.5 mW at the typical corner (release
+1.6: 134.2 mW).
+
+What the chip keeps, by the drop-in comparison against release 1.6's set, with
+release 1.2's set as the latency base (handoff-11-release): the outline, all
+271 signal pins and both supply pins, identical in the DEF and the LEF; the
+standalone SDC of each mode, equal in content at every corner; the Liberty
+port timing within the specification's budgets in both sets (least margin
+72.1 ps, the hold of ``scan_in[15]`` at the fast corner); a static drop at or
+below release 1.6's on both rails (0.124% and 0.122%); and each clock's mean
+latency within 50 ps of the chip's figures at every corner: core_clk -27.5,
++2.1 and +4.3 ps from the rebalanced figures of release 1.6, and hclk +11.3,
+-18.1 and -29.8 ps from release 1.2's, at the slow, typical and fast corners.
+Release 1.7 reads core_clk at 2.353, 1.549 and 1.096 ns and hclk at 0.867,
+0.539 and 0.365 ns by sign-off.
+
+What the chip takes anew:
+
+* The GDS, the DEF, the netlist, the SPEF of each corner and the six timing
+  views of release 1.7's set, and the antenna figures of 227 pins (711
+  figures), stated in Baize-SGW drop-in differences (section Accepted drop-in
+  differences).
+* The SRAM clock pins lead core_clk's mean by 0.627 to 1.554 ns at the slow
+  corner (release 1.6: 0.619 to 1.683 ns).
+* Software that waits for ``core_in_reset`` to read 0 before it loads the
+  tables no longer sees 0 in the first hclk cycles after an AHB reset during
+  a core reset.
 
 Release 1.6 against release 1.5
 -------------------------------
@@ -1226,12 +1266,13 @@ Open points
 Drop-in comparison
 ------------------
 
-Release 1.5 must drop into the chip built around release 1.4 with one change
-at the chip's level, the rebalanced core_clk (section Clock tree). The chip's
-tree is otherwise balanced on release 1.2's latency, so the comparison takes
-two base sets and the rebalanced figures. ``make handoff-dropin`` compares a
+Release 1.7 must drop into the chip built around release 1.6 with no change
+at the chip's level. The chip's tree is balanced on release 1.2's latency for
+hclk and on the figures to which it rebalanced core_clk for release 1.6
+(section Clock tree), so the comparison takes two base sets and the
+rebalanced figures. ``make handoff-dropin`` compares a
 new set (``DROPIN_NEW``, by default ``build/handoff``) with the base set
-(``DROPIN_BASE``, by default ``build/handoff-1.4``) and holds its clock
+(``DROPIN_BASE``, by default ``build/handoff-1.6``) and holds its clock
 insertion delay to the latency base (``DROPIN_LATENCY_BASE``, by default
 ``build/handoff-1.2``), with core_clk held to the figures of
 ``CLOCK_LATENCY`` in ``flow/config.mk`` (``DROPIN_REBALANCED``). It writes ``build/handoff-work/dropin/dropin.rst`` and
@@ -1273,9 +1314,8 @@ holds.
      - every port of each func view within the specification's port budgets,
        in the new set and in the base set
 
-``build/handoff-1.4`` is a copy of release 1.4's set that matches its own
-``SHA256SUMS``, and ``build/handoff-1.2`` is release 1.2's set (section
-Hand-off set).
+``build/handoff-1.6`` is release 1.6's set, written by ``make handoff`` at its
+commit, and ``build/handoff-1.2`` is release 1.2's set (section Hand-off set).
 
 We measure the clock arrival ourselves in the open timer, in one session for
 each set and corner with only that corner's Liberty loaded, on the set's

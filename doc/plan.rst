@@ -2186,7 +2186,7 @@ Release 1.7 change
 
 Release 1.7 is a full-layer respin of release 1.6 with two reset mends in the
 RTL and ID 0x5347_0700. The rest of the function is release 1.6's, and so are
-the flow and its settings but for one placement rule (below).
+the flow and its settings but for the layout rules below.
 
 * The two flops that carry the core reset to the hclk side as
   ``core_in_reset`` take no reset (section Clock crossing). From the first
@@ -2214,7 +2214,21 @@ register on both sides of the macro, and drawing it towards its centre put a
 register on the macro, 236.5 µm from a spare group at the spare gate. A group
 whose centre lies on a macro now keeps its places (Release 1.6 change,
 Gates), and the tree stage splits it by place as it does any group that
-legalization spreads.
+legalization spreads. After the tree stage's hold repair, a weak clock leaf
+(a gate or an ``sg13g2_buf_1``) whose registers span more than 100 µm has its
+farthest register moved back beside the others before routing, because one
+such leaf of 151 µm read 173.9 ps at its clock pins at the typical corner.
+
+The first layout of the mended RTL read a static drop of 0.164% on VDD and
+0.159% on VSS, on six rail spans over the goal, and hclk 62 ps later than its
+figure at the slow corner. The ECO stage widens the stacks that feed those
+spans on the routed layout: six cut columns of Via1 to Via4 on the channel's
+VDD rail at y 1330.56 µm, whose four-cut stack carried 92.35 µA (a 4 µm
+TopMetal1 strap holds no more than four TopVia1 columns), and four on the
+others. hclk's root delay aims with sign-off's offsets over the estimate read
+on that layout. The ECO stage repairs design rules with the case analysis of
+``scan_en`` and ``test_mode`` lifted, because sign-off's electrical check reads
+the slew of their nets although both modes hold them constant.
 
 The layout is a new run of release 1.6's flow on the same die, macros, pins,
 grid and supply pins, and must drop into the chip of release 1.6: outline,

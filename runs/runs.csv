@@ -174,3 +174,6 @@ pnr-22-leaf,2026-12-28,3446985,final,0.167,,0.010,10,0,77245,2032090,the tree st
 signoff-05-candidate-1.7,2026-12-28,3446985,signoff,0.167,,0.010,10,0,77245,2032090,make signoff's steps in a clean clone with --record: SIGNOFF FAIL on the drop goal alone (0.164% VDD 0.159% VSS against 0.132%; one stack in the image channel at 92.35 uA); 27 checks and every own check pass; power 135.54 mW; hclk +62 ps at the slow corner against release 1.2's latency
 ci-dry-35,2026-12-28,0a0bab6,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME at the release 1.7 candidate's flow and RTL: exit 0 in 3091 s on a machine that ran two hand-off builds beside it; proofs, SRAM input check and its bad copy, function checks with both mutant bars, the flow to the routed layout, flow gate and the routed netlist EQUIVALENT; later commits change documents, records and signoff/pending only
 handoff-10-sets,2026-12-28,3446985,handoff,,,,,,,,sets of releases 1.2 (handoff-eco at b111325) 1.3 (make -k handoff at 9d1cfb7) 1.6 (81c815e) and the 1.7 candidate built again to their released layouts; release 1.6 against release 1.2's latency base: PASS, largest change 29.9 ps (hclk fast); the 1.7 candidate against release 1.6: FAIL on hclk latency (+62 ps slow) the drop and 672 antenna figures not yet stated
+pnr-23-drop-latency-b,2026-12-28,4ca3f76,signoff,0.168,,0.037,10,0,77245,2031170,wider stacks in the ECO stage on the rails over 1.5 mV and hclk's offsets read again: drop 0.124% VDD 0.122% VSS (goal 0.132%); hclk root detour 120 um; SIGNOFF FAIL on electrical (a scan_en net at 1.043 ns that the ECO's timer read under case analysis) and on the drop goal's pending row
+pnr-23-drop-latency,2026-12-28,4c111d4,signoff,0.165,,0.037,10,0,77245,2031170,the ECO stage repairs design rules with scan_en and test_mode free: SIGNOFF PASS with --record (28 checks and every own check); overflow 12 on 11 at the first route and 10 on 10 at the full route; run on the build of 4ca3f76 with the pending row removed (a70eb75)
+ci-dry-36,2026-12-28,4ca3f76,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 4807 s of which about 31 min held stopped while a sign-off ran its mutants; later commits change the ECO stage (not run in CI) and the Makefile's sign-off arguments
