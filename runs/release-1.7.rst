@@ -122,11 +122,12 @@ Hand-off
 
 ``make handoff`` wrote the set from the candidate build of the same bytes, and its drop-in
 comparison against release 1.6's set passed with the antenna figures of 227 pins stated in
-``doc/drop_in_differences.rst`` (handoff-11-release). The kit's extra DRC rules ran once on
-the release GDS (drc-extra-1.7).
+``doc/drop_in_differences.rst`` (handoff-11-release). The kit's extra DRC rules were started once on the release GDS and
+had not finished when the records landed (drc-extra-1.7).
 
 What was not run
 ----------------
 
+* The kit's extra DRC rules did not finish (drc-extra-1.7).
 * No power breakdown by kind and unit was made for this release, since its change is not a
   power change; the window's figure is sign-off's.

@@ -177,3 +177,4 @@ handoff-10-sets,2026-12-28,3446985,handoff,,,,,,,,sets of releases 1.2 (handoff-
 pnr-23-drop-latency-b,2026-12-28,4ca3f76,signoff,0.168,,0.037,10,0,77245,2031170,wider stacks in the ECO stage on the rails over 1.5 mV and hclk's offsets read again: drop 0.124% VDD 0.122% VSS (goal 0.132%); hclk root detour 120 um; SIGNOFF FAIL on electrical (a scan_en net at 1.043 ns that the ECO's timer read under case analysis) and on the drop goal's pending row
 pnr-23-drop-latency,2026-12-28,4c111d4,signoff,0.165,,0.037,10,0,77245,2031170,the ECO stage repairs design rules with scan_en and test_mode free: SIGNOFF PASS with --record (28 checks and every own check); overflow 12 on 11 at the first route and 10 on 10 at the full route; run on the build of 4ca3f76 with the pending row removed (a70eb75)
 ci-dry-36,2026-12-28,4ca3f76,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 4807 s of which about 31 min held stopped while a sign-off ran its mutants; later commits change the ECO stage (not run in CI) and the Makefile's sign-off arguments
+ci-dry-37,2026-12-28,7ab177b,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME at release 1.7's documents: exit 0 in 3958 s beside the kit's extra DRC rules; proofs, SRAM input check and its bad copy, function checks with both mutant bars, the flow to the routed layout, flow gate and the routed netlist EQUIVALENT
