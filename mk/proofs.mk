@@ -10,10 +10,12 @@ PROOF_BREAKS := $(patsubst tests/cases/proofs/%.sed,%,$(wildcard tests/cases/pro
 .PHONY: proofs
 proofs: $(PROOF_NAMES:%=proof-%) $(foreach break,$(PROOF_BREAKS),broken-$(subst /,.,$(break)))
 
-# Runs proof $(1) from folder $(2) in work folder $(3) and wants verdict $(4).
+# Runs proof $(1) from folder $(2) in work folder $(3) and wants verdict $(4). sby would otherwise
+# join make's job slots, and a proof's second engine would wait for a free slot while the first
+# runs; each proof runs its engines side by side on two slots of its own instead.
 define run_proof
 @rm -rf $(3) && mkdir -p $(dir $(3))
-@cd $(2) && sby -f -d $(abspath $(3)) $(1).sby > /dev/null 2>&1; \
+@cd $(2) && env -u MAKEFLAGS sby -j 2 -f -d $(abspath $(3)) $(1).sby > /dev/null 2>&1; \
 	verdict=$$(cut -d' ' -f1 $(abspath $(3))/status 2>/dev/null); \
 	if [ "$$verdict" = "$(4)" ]; then echo "pass  proof $(1) $(5): $(4) as it should"; \
 	else echo "FAIL  proof $(1) $(5): $${verdict:-no verdict}, wanted $(4) (see $(3)/logfile.txt)"; exit 1; fi
