@@ -125,9 +125,108 @@ comparison against release 1.6's set passed with the antenna figures of 227 pins
 ``doc/drop_in_differences.rst`` (handoff-11-release). The kit's extra DRC rules were started once on the release GDS and
 had not finished when the records landed (drc-extra-1.7).
 
+Power
+-----
+
+``make power-breakdown POWER_SIGNOFF=build/signoff/baize_sgw`` split sign-off's power in the
+window on the release run's sign-off folder (power-1.7, run after the release on the folder of
+the clean checkout of ``b30cfcc``): the instances add up to 135.548 mW, report.json's figure.
+Release 1.6's column is that of release-1.6, in the same window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.6 (mW)
+     - Release 1.7 (mW)
+   * - clock network
+     - 28.75
+     - 29.31 (5,080 cells: 1,811 buffers and inverters, 3,269 gates)
+   * - registers
+     - 57.68
+     - 57.45
+   * - combinational logic
+     - 17.44
+     - 18.48
+   * - SRAMs
+     - 29.09
+     - 29.09
+   * - spare cells, ties, diodes, fill
+     - 1.20
+     - 1.21
+   * - all
+     - 134.17
+     - 135.55
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.6 (mW)
+     - Release 1.7 (mW)
+   * - lanes 0 to 3
+     - 41.05
+     - 41.50
+   * - the 13 SRAM units (macro and capture registers)
+     - 35.62
+     - 35.69
+   * - image bank pipelines 0 to 3
+     - 15.50
+     - 15.58
+   * - ``u_dispatch``
+     - 1.01
+     - 1.00
+   * - ``u_egress``
+     - 2.33
+     - 2.34
+   * - ``u_image_xbar``
+     - 3.30
+     - 3.55
+   * - ``u_route``
+     - 0.56
+     - 0.56
+   * - ``u_ingress``
+     - 1.40
+     - 1.35
+   * - ``u_regs``, ``u_cdc``, ``u_ahb``, reset synchronizer
+     - 3.45
+     - 3.46
+
+The combinational line rose by 1.04 mW and the clock network by 0.56 mW against release 1.6, in
+a new full layout. The rises were not traced to cells.
+
+Clock trunk wire
+----------------
+
+``make trunk-wire-grt`` on the release run's global route database (trunk-1.7, run after the
+release; database sha256 ``8f627792``). The budgets are those of the plan, section Release 1.6
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Budget
+     - Release 1.6
+     - Release 1.7
+   * - core_clk trunk nets
+     - 1,100
+     - 745
+     - 754
+   * - core_clk trunk wire, all layers
+     - 480 mm
+     - 458.2 mm
+     - 456.8 mm
+   * - hclk trunk wire
+     - 9 mm
+     - 9.51 mm
+     - 10.03 mm (31 trunk nets), over the budget
+
+hclk's trunk wire grew by 0.52 mm against release 1.6 although the root delay's detour fell from
+960 um to 120 um. Where the added wire lies was not traced; the hclk latency stays within
+29.8 ps of the chip's figures (handoff-11-release).
+
 What was not run
 ----------------
 
 * The kit's extra DRC rules did not finish (drc-extra-1.7).
-* No power breakdown by kind and unit was made for this release, since its change is not a
-  power change; the window's figure is sign-off's.

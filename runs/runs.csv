@@ -178,3 +178,7 @@ pnr-23-drop-latency-b,2026-12-28,4ca3f76,signoff,0.168,,0.037,10,0,77245,2031170
 pnr-23-drop-latency,2026-12-28,4c111d4,signoff,0.165,,0.037,10,0,77245,2031170,the ECO stage repairs design rules with scan_en and test_mode free: SIGNOFF PASS with --record (28 checks and every own check); overflow 12 on 11 at the first route and 10 on 10 at the full route; run on the build of 4ca3f76 with the pending row removed (a70eb75)
 ci-dry-36,2026-12-28,4ca3f76,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME: exit 0 in 4807 s of which about 31 min held stopped while a sign-off ran its mutants; later commits change the ECO stage (not run in CI) and the Makefile's sign-off arguments
 ci-dry-37,2026-12-28,7ab177b,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME at release 1.7's documents: exit 0 in 3958 s beside the kit's extra DRC rules; proofs, SRAM input check and its bad copy, function checks with both mutant bars, the flow to the routed layout, flow gate and the routed netlist EQUIVALENT
+ci-stop-37,2026-12-28,cce92d9,ci,,,,,,,,the project's CI at the landing of cce92d9: exit 2 after 1560 s; proof lane_hold on its stall copy stopped at its 1200 s limit (TIMEOUT) because sby took make's job slots and the base case waited behind the PDR engines; the other proofs and copies passed
+proofs-38,2026-12-28,638f731,proofs,,,,,,,,make -j 4 proofs with each proof on two slots of its own and lane_hold's base case on Yices: 38 of 38 as they should in 12.5 min; longest lane_hold on the RTL 366 s and its stall copy 257 s (was 897 s in ci-dry-37)
+power-1.7,2026-12-28,b30cfcc,power,,,,,,,,make power-breakdown on release-1.7's sign-off folder: 135.548 mW; clock network 29.31 registers 57.45 logic 18.48 SRAMs 29.09 other 1.21
+trunk-1.7,2026-12-28,b30cfcc,grt,,,,,,,,make trunk-wire-grt on release-1.7's global route database: core_clk 754 trunk nets 456.8 mm; hclk 31 trunk nets 10.03 mm against the plan's 9 mm
