@@ -182,3 +182,4 @@ ci-stop-37,2026-12-28,cce92d9,ci,,,,,,,,the project's CI at the landing of cce92
 proofs-38,2026-12-28,638f731,proofs,,,,,,,,make -j 4 proofs with each proof on two slots of its own and lane_hold's base case on Yices: 38 of 38 as they should in 12.5 min; longest lane_hold on the RTL 366 s and its stall copy 257 s (was 897 s in ci-dry-37)
 power-1.7,2026-12-28,b30cfcc,power,,,,,,,,make power-breakdown on release-1.7's sign-off folder: 135.548 mW; clock network 29.31 registers 57.45 logic 18.48 SRAMs 29.09 other 1.21
 trunk-1.7,2026-12-28,b30cfcc,grt,,,,,,,,make trunk-wire-grt on release-1.7's global route database: core_clk 754 trunk nets 456.8 mm; hclk 31 trunk nets 10.03 mm against the plan's 9 mm
+ci-dry-38,2026-12-28,638f731,ci,,,,10,0,,,.ci/run on a clean clone with an empty HOME after the proofs' mend: exit 0 in 2471 s; 38 proofs and copies as they should with the longest 403 s (lane_hold on the RTL) and the stall copy 247 s; function checks with both mutant bars, the flow to the routed layout, flow gate 28 passed and the routed netlist EQUIVALENT; later commits change records, the README and the pending row's text
